@@ -119,12 +119,37 @@ set_output_delay {*}$outside -max 1290 $axil_outputs
 set_output_delay {*}$outside -min 0 $axil_outputs
 
 # Test ports
-# The chains are stitched after placement, so scan_in and scan_out reach flops
-# in functional mode too. They carry shift data only, and get the tester's
-# budget of the shift mode, 30% of the core period, so that every port is timed.
-set scan_inputs [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
-set_input_delay -clock core_clk -max 353 $scan_inputs
-set_input_delay -clock core_clk -min 0 $scan_inputs
-set_output_delay -clock core_clk -max 353 $scan_outputs
-set_output_delay -clock core_clk -min 0 $scan_outputs
+# The chains are stitched after placement, one clock domain a chain, so
+# scan_in and scan_out reach flops in functional mode too. Each port gets the
+# tester's budget of the shift mode, 30% of the period of the clock at its end
+# of the chain. Before stitching the ports reach no flop and take core_clk.
+proc scan_port_clock {port} {
+    set forward [expr {[get_property $port direction] eq "input"}]
+    set away [expr {$forward ? "input" : "output"}]
+    set back [expr {$forward ? "output" : "input"}]
+    set nets [[[sta::get_port_pin $port] term] net]
+    for {set step 0} {$step < 64 && [llength $nets]} {incr step} {
+        set next {}
+        foreach pin [get_pins -quiet -of_objects $nets -filter "direction == $away"] {
+            set cell [get_cells -of_objects $pin]
+            set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+            if {[llength $clock_pin] && [llength [get_property $clock_pin clocks]]} {
+                return [lindex [get_property $clock_pin clocks] 0]
+            }
+            lappend next {*}[get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction == $back"]]
+        }
+        set nets $next
+    }
+    return [get_clocks core_clk]
+}
+foreach port [get_ports {scan_in* scan_out*}] {
+    set clock [scan_port_clock $port]
+    set budget [expr {0.3 * [get_property $clock period]}]
+    if {[get_property $port direction] eq "input"} {
+        set_input_delay -clock $clock -max $budget $port
+        set_input_delay -clock $clock -min 0 $port
+    } else {
+        set_output_delay -clock $clock -max $budget $port
+        set_output_delay -clock $clock -min 0 $port
+    }
+}

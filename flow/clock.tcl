@@ -89,6 +89,75 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $macro_clock_pins] macro clock pins held back"
 
+# Gather the half_clk divider, its inverters and the clock mux at the core_clk pin
+# Where the logic pulled them, they sat 87 um from the pin. The port's weak
+# driver, the divider's small flop and their small standard-flavor cells then
+# took about 270 ps of the half_clk insertion at the slow corner.
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set half_x [expr {[$pin_box xMin] + 2 * $dbu}]
+set half_y [expr {[[$block getCoreArea] yMin] + 2 * $row_height}]
+set half_cells {}
+foreach inst [$block getInsts] {
+    if {[string match {u_clock_reset.divider*} [$inst getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster SDFHx4_ASAP7_75t_$tag]
+        lappend half_cells $inst
+    }
+}
+foreach iterm [[$block findNet u_clock_reset.half_clk] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set mux [$iterm getInst]
+    $mux swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_\w+$} [[$mux getMaster] getName] _ASAP7_75t_$tag]]
+    lappend half_cells $mux
+    foreach input [$mux getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        set driver [driver_of [$input getNet]]
+        if {$driver eq "NULL" || ![string match INV* [[[$driver getInst] getMaster] getName]]} continue
+        [$driver getInst] swapMaster [[ord::get_db] findMaster INVx3_ASAP7_75t_$tag]
+        lappend half_cells [$driver getInst]
+    }
+}
+
+# Give the clock mux an inverter of its own
+# The divider's inverter also drives the core logic that reads the phase,
+# and its slow edge at the mux input cost the mux 50 ps.
+set divider [lindex $half_cells 0]
+set mux_inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx3_ASAP7_75t_$tag] half_clk_mux_inverter]
+[$mux_inverter findITerm A] connect [[$divider findITerm QN] getNet]
+set mux_input_net [odb::dbNet_create $block half_clk_mux_input]
+[$mux_inverter findITerm Y] connect $mux_input_net
+foreach input [$mux getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+    set driver [driver_of [$input getNet]]
+    if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL" &&
+            [[[$driver getInst] findITerm A] getNet] eq [[$divider findITerm QN] getNet]} {
+        $input disconnect
+        $input connect $mux_input_net
+    }
+}
+lappend half_cells $mux_inverter
+
+set offset 0
+foreach inst $half_cells {
+    $inst setLocation [expr {$half_x + $offset}] $half_y
+    $inst setPlacementStatus PLACED
+    set offset [expr {$offset + [[$inst getMaster] getWidth] + 2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+    puts "clock: [$inst getName] as [[$inst getMaster] getName] at the core_clk pin"
+}
+
+# Use strong fast clock gates
+# The tree builder delays the ungated registers to match the gated branches,
+# so a slow gate adds to the insertion of the whole core_clk tree.
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_$tag]
+        incr gates
+    }
+}
+puts "clock: $gates clock gates to ICGx2_ASAP7_75t_$tag"
+detailed_placement
+
 # Build the trees with strong buffers, clustered sinks and balanced levels
 # The buffers are of the fastest flavor, since the tree's insertion limit
 # binds at the slow corner. They are a few hundred of the block's cells.
@@ -181,28 +250,49 @@ for {set lane 0} {$lane < 4} {incr lane} {
     puts "clock: rx${lane}_fclk capture branch drives $count flops, $removed tree buffers removed"
 }
 
-# Speed up the half_clk root
-# The divider's inverter and the clock mux drive the root buffer, and at
-# the slow corner their small standard-flavor cells took 250 ps of the
-# half_clk insertion.
-set mux_output [[$block findNet u_clock_reset.half_clk] getITerms]
-foreach iterm $mux_output {
-    if {![$iterm isOutputSignal]} continue
-    set mux [$iterm getInst]
-    $mux swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_\w+$} [[$mux getMaster] getName] _ASAP7_75t_$tag]]
-    foreach input [$mux getITerms] {
-        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-        set driver [driver_of [$input getNet]]
-        if {$driver eq "NULL" || ![string match INV* [[[$driver getInst] getMaster] getName]]} continue
-        [$driver getInst] swapMaster [[ord::get_db] findMaster INVx3_ASAP7_75t_$tag]
-        puts "clock: [[$driver getInst] getName] to INVx3_ASAP7_75t_$tag"
+# Drive each transmit lane's DDR flops from one leaf of their own
+# The forwarded clock and its data leave through the same DDR cells, so the
+# pins stay within their window only if those flops share one clock net.
+for {set lane 0} {$lane < 4} {incr lane} {
+    set clock_pins {}
+    set x 0
+    set y 0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![string match "g_tx\\\[$lane\\\].u_tx_lane.*" $name] || ![string match SDF* [[$inst getMaster] getName]]} continue
+        lappend clock_pins [$inst findITerm CLK]
+        set x [expr {$x + [[$inst getBBox] xMin]}]
+        set y [expr {$y + [[$inst getBBox] yMin]}]
     }
-    puts "clock: [$mux getName] to [[$mux getMaster] getName]"
+    set count [llength $clock_pins]
+    set leaf [driver_of [[lindex $clock_pins 0] getNet]]
+    set parent [[[$leaf getInst] findITerm A] getNet]
+    set branch [add_clock_buffer tx${lane}_ddr_clock BUFx12f_ASAP7_75t_$tag $parent [expr {$x / $count}] [expr {$y / $count}]]
+    set removed [move_clock_pins $clock_pins $branch]
+    puts "clock: tx$lane DDR branch drives $count flops from [$parent getName], $removed tree buffers removed"
 }
+
+# Buffer the core_clk pin
+# The port's driver is weak, and the wire to the tree roots and the divider
+# slowed every edge that leaves it.
+set pin_buffer [add_clock_buffer core_clk_pin_buffer BUFx16f_ASAP7_75t_$tag $core_port_net \
+    [expr {[$pin_box xMin] - 4 * $dbu}] [expr {[[$block getCoreArea] yMin] + $row_height}]]
+set moved 0
+foreach iterm [$core_port_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "core_clk_pin_buffer"} {
+        $iterm disconnect
+        $iterm connect $pin_buffer
+        incr moved
+    }
+}
+puts "clock: core_clk pin buffer drives $moved loads"
 
 # Legalize the tree
 detailed_placement
 global_connect
+
+# Order the scan chains by clock leaf
+source flow/restitch.tcl
 write_db $build/results/4_1_tree.odb
 
 # Read the constraints again with the tree built
@@ -214,6 +304,9 @@ estimate_parasitics -placement
 
 # Report the trees
 source flow/report_clock.tcl
+
+# Repair slew and load on the restitched scan nets
+repair_design
 
 # Repair the worst setup paths at the slow corner
 repair_timing -setup -setup_margin 0 -repair_tns $setup_repair_tns -max_passes $setup_repair_passes -skip_last_gasp

@@ -19,6 +19,19 @@ estimate_parasitics -global_routing
 report_tns -digits 1
 report_wns -digits 1
 
+# Repair setup on the global routes
+# Placement estimates miss the detours around the macros, so paths that
+# crossed the gap between the data pairs lose slack here.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns $setup_repair_tns -max_passes $setup_repair_passes -skip_last_gasp
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $build/reports/5_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_tns -digits 1
+report_wns -digits 1
+
 # Check antennas on the global routes
 check_antennas -report_file $build/reports/5_antenna_global.txt
 write_db $build/results/5_1_grt.odb
