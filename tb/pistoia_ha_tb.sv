@@ -293,13 +293,16 @@ module pistoia_ha_tb;
   end
 
   // Receive lane clocks, 2.5 ns with their own offsets
+  // A held clock stays low and resumes on its own grid of edges.
+  bit rx_clock_held[4] = '{default: 0};
+
   for (genvar lane = 0; lane < 4; lane++) begin : rx_clock
     initial begin
       rx_fclk[lane] = 0;
       #(rx_offset_ns[lane]);
       forever begin
         #1.25;
-        rx_fclk[lane] = ~rx_fclk[lane];
+        if (!rx_clock_held[lane] || rx_fclk[lane] !== 1'b0) rx_fclk[lane] = ~rx_fclk[lane];
       end
     end
 
@@ -555,6 +558,10 @@ module pistoia_ha_tb;
 
   // Count a returned credit
   function automatic void credit_return(input int lane, input real time_ns);
+    if (rx_clock_held[lane]) begin
+      fail($sformatf("credit returned to lane %0d while its rx_fclk is stopped", lane));
+      return;
+    end
     if (rx_rst_n[lane] !== 1'b1) begin
       if (time_ns > credit_grace_until[lane]) fail($sformatf("credit returned to lane %0d during its reset", lane));
       return;
@@ -1035,6 +1042,26 @@ module pistoia_ha_tb;
     end
   endtask
 
+  // Check host_rsp_ready over the first rising core_clk edges after rst_n is released
+  // In functional mode the units run again from the fourth edge, so host_rsp_ready is still low a quarter period
+  // after the third. In test mode the synchronizers and the units' reset registers are bypassed, so the host port
+  // runs from the first edge and offers a free fill buffer. The release must fall between two rising edges.
+  task automatic check_release(input string what);
+    bit bypassed;
+    bypassed = test_mode;
+    for (int count = 1; count <= 4; count++) begin
+      @(posedge core_clk);
+      #(period_ns / 4.0);
+      if (!bypassed && count < 4 && host_rsp_ready !== 1'b0) begin
+        fail($sformatf("%s: host_rsp_ready high after rising edge %0d from the release of rst_n", what, count));
+      end
+      if (bypassed && host_rsp_ready !== 1'b1) begin
+        fail($sformatf("%s: host_rsp_ready low after rising edge %0d from the release of rst_n in test mode", what,
+                       count));
+      end
+    end
+  endtask
+
   // Reset everything at power-up
   task automatic power_up();
     logic [31:0] value;
@@ -1065,6 +1092,9 @@ module pistoia_ha_tb;
     for (int lane = 0; lane < 4; lane++) rx_rst_n[lane] = 1;
     #3.1;
     rst_n = 1;
+    fork
+      check_release("power-up");
+    join_none
     axil.read(REG_FIFO_DEPTH, value);
     fifo_depth = int'(value);
     $display("%0.3f ns: out of reset, FIFO_DEPTH %0d", $realtime, fifo_depth);
@@ -1350,6 +1380,9 @@ module pistoia_ha_tb;
     host.hold_reads = 0;
     garbage_in_reset = 0;
     rst_n = 1;
+    fork
+      check_release("core reset in traffic");
+    join_none
     $display("%0.3f ns: rst_n released, a register read and queued requests are waiting", $realtime);
     start = $realtime;
     while (!register_read_done && $realtime - start < 1000.0) #5.0;
@@ -1377,6 +1410,7 @@ module pistoia_ha_tb;
                completions_counted);
     end
     core_reset_test_mode();
+    core_reset_late_clock();
   endtask
 
   // Scan test mode with scan_en low
@@ -1394,6 +1428,9 @@ module pistoia_ha_tb;
     @(negedge core_clk);
     #(0.1);
     rst_n = 1;
+    fork
+      check_release("test mode");
+    join_none
     $display("%0.3f ns: rst_n released in test mode", $realtime);
 
     // Check the forwarded clocks a quarter period after each core_clk edge
@@ -1428,7 +1465,39 @@ module pistoia_ha_tb;
     test_mode = 0;
     #(10.0 * period_ns);
     rst_n = 1;
+    fork
+      check_release("functional mode after test mode");
+    join_none
     $display("%0.3f ns: rst_n released in functional mode", $realtime);
+    wait_credits();
+  endtask
+
+  // Core reset with one lane's forwarded clock stopped until after the release
+  // The receive side of lane 2 cannot leave reset without its clock, so that lane returns no credit and its STATUS
+  // bit stays set until the clock runs, while the other lanes return theirs.
+  task automatic core_reset_late_clock();
+    logic [31:0] value;
+    int id;
+    $display("%0.3f ns: rx2_fclk stopped, then rst_n asserted", $realtime);
+    rx_clock_held[2] = 1;
+    #10.0;
+    core_reset_assert();
+    #(20.0 * period_ns);
+    rst_n = 1;
+    $display("%0.3f ns: rst_n released with rx2_fclk stopped", $realtime);
+    #400.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane != 2 && credits[lane] != fifo_depth) fail($sformatf("lane %0d holds %0d credits after the reset", lane,
+                                                                   credits[lane]));
+    end
+    axil.read(REG_STATUS, value);
+    if (value != 32'h4) fail($sformatf("STATUS reads %h while rx2_fclk is stopped", value));
+
+    // Start the clock and send in the first cycle with a credit
+    rx_clock_held[2] = 0;
+    $display("%0.3f ns: rx2_fclk running again", $realtime);
+    id = send_read(2, line_address('h1A00, 60));
+    wait_done(id, 3000.0);
     wait_credits();
   endtask
 
@@ -1517,6 +1586,35 @@ module pistoia_ha_tb;
       start = $realtime;
       while (restart_pending[lane] && $realtime - start < 3000.0) #5.0;
       if (restart_pending[lane]) fail($sformatf("lane %0d returned no credit after its reset", lane));
+    end
+
+    // Pulse a lane reset just longer than a core cycle as the lane's read reaches its FIFO
+    // The read's last half-word is taken on a rising rx_fclk edge, and the reset is asserted just after it, so the
+    // entry is still written on the next rising edge. Its write pointer reaches core_clk about when the lane reset
+    // has been released there, and the core side must still drop the read. Nothing else is sent on the lane for
+    // 300 ns after it restarts, so a late completion of the read has no owner.
+    for (int trial = 0; trial < 8; trial++) begin
+      int lane;
+      real rise;
+      lane = trial % 4;
+      traffic_pause[lane] = 1;
+      start = $realtime;
+      while ((lane_queue[lane].size() != 0 || current[lane] >= 0 || credits[lane] != fifo_depth) &&
+             $realtime - start < 3000.0) #5.0;
+      rise = rx_offset_ns[lane] + 1.25 + 2.5 * $ceil(($realtime + 30.0 - rx_offset_ns[lane] - 1.25) / 2.5);
+      id = send_ending(lane, OPCODE_READ, line_address('h940 + trial, 33), rise);
+      #(rise + 0.05 - $realtime);
+      $display("%0.3f ns: rx%0d_rst_n pulsed for %0.2f ns after the read's last half-word", $realtime, lane,
+               1.2 + 0.02 * real'(trial));
+      lane_reset_assert(lane);
+      #(1.2 + 0.02 * real'(trial));
+      rx_rst_n[lane] = 1;
+      check_edge(id, rise);
+      start = $realtime;
+      while (restart_pending[lane] && $realtime - start < 3000.0) #5.0;
+      if (restart_pending[lane]) fail($sformatf("lane %0d returned no credit after its reset pulse", lane));
+      #300.0;
+      traffic_pause[lane] = 0;
     end
     #1000.0;
     stop_traffic();
@@ -1641,6 +1739,66 @@ module pistoia_ha_tb;
     wait_idle(5000.0, "dirty victim read-back");
   endtask
 
+  // A read replays on its line's write-back while the host takes the last beat
+  // With way mask 0x3 the miss of line C takes the dirty line A as victim, and C's fill is held at the host. The host
+  // takes nothing until a swept number of core cycles after the read of A ends, so in one trial the read replays on
+  // A's eviction buffer just as the buffer frees. No other resource is released after that while C's fill is held,
+  // and the read, which needs neither C's fill nor its MSHR entry, must still go ahead.
+  task automatic hazard_replay_on_write_back();
+    logic [31:0] line_a;
+    logic [31:0] line_b;
+    logic [31:0] line_c;
+    real last_edge;
+    int set;
+    int reader;
+    int writes;
+    int id;
+    $display("%0.3f ns: a read replays on its line's write-back as the host takes it, way mask 0x3", $realtime);
+    axil.write(REG_WAY_MASK, 32'h3);
+    for (int offset = -2; offset < 20; offset++) begin
+      set = offset < 16 ? 28 + offset : 31 + offset;
+      line_a = line_address('h1900 + offset + 2, set);
+      line_b = line_address('h1940 + offset + 2, set);
+      line_c = line_address('h1980 + offset + 2, set);
+
+      // Dirty A in way 0, clean B in way 1, and the tree pointing at way 0
+      id = send_write(0, line_a);
+      wait_idle(5000.0, "write-back replay setup");
+      id = send_read(1, line_b);
+      wait_idle(5000.0, "write-back replay setup");
+
+      // Miss of C with A's write-back held at the host
+      writes = host.writes_taken;
+      host.ready_percent = 0;
+      host.held_lines[line_c] = 1;
+      id = send_read(1, line_c);
+      #150.0;
+
+      // Read A, then let the host take the write-back offset core cycles after the read's last half-word
+      last_edge = lane_edge(2, $realtime + 20.0);
+      reader = send_ending(2, OPCODE_READ, line_a, last_edge);
+      fork
+        begin
+          automatic real delay = last_edge + period_ns * real'(offset) - $realtime;
+          if (delay > 0.0) #(delay);
+          host.ready_percent = 100;
+        end
+      join_none
+      wait_done(reader, 1500.0);
+      check_edge(reader, last_edge);
+      if (host.writes_taken != writes + 1) fail($sformatf("the miss of line %h wrote back %0d lines, not line %h",
+                                                          line_c, host.writes_taken - writes, line_a));
+      if (requests[reader].state == DONE) begin
+        $display("%0.3f ns: host took the write-back %0d core cycles after the read ended, the read went ahead",
+                 $realtime, offset);
+      end
+      host.release_line(line_c);
+      wait_idle(5000.0, "write-back replay trial");
+    end
+    host.ready_percent = 100;
+    axil.write(REG_WAY_MASK, 32'hF);
+  endtask
+
   task automatic test_hazards();
     watchdog_ns = 60000.0;
     hazard_write_hits();
@@ -1648,6 +1806,7 @@ module pistoia_ha_tb;
     hazard_victim_race();
     hazard_same_lane();
     hazard_dirty_victim_pair();
+    hazard_replay_on_write_back();
   endtask
 
   // A hit read meets the write or fill beats of its own line
