@@ -37,7 +37,7 @@ the gap between the pairs.
 | Transmit rate, read-hit phase | 53.8 Gb/s | 54.42 Gb/s (met) | same |
 | Hit, merge and miss counters against the reference model | equal | equal in every phase (met) | bench test=workload, b550e50 |
 | Read-hit latency | 10 core cycles | RTL assertion holds in every run; pin-level worst 17.84 ns against the 20 ns bound | bench test=latency, b550e50 |
-| Mutants | 26 of 30, 14 of 20 in control | passed, 7 survivors listed below | `signoff --only mutants` on 0358d42 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 in control (passed), 6 survivors listed below | `signoff --only mutants` on 08f0ccb |
 | Coverage of lines and branches | 90% | passed | same |
 
 
@@ -77,16 +77,21 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   between placements of the same RTL.
 - The clock trees miss core_clk insertion and skew and half_clk insertion at SS, and the transmit pins miss the
   120 ps window at SS, on the tree database measured so far.
-- The mutant check passes on commit 0358d42 with seven survivors, each needing a better test: a one-cycle delay of
-  a hit read that stays inside the latency bound (ha_data_array), a replay entry's ready bit (ha_replay_queue), the
-  FIFO's settle condition before leaving a lane reset (ha_lane_fifo), the reset stage's test-mode bypass, and three
-  in the host port that change only payload pins while host_req_valid is low, which the interface leaves undefined.
-  The half_clk mux and the fill's way-queue room check, which survived on b550e50, now fail the bench.
+- The mutant check passes on commit 08f0ccb with six survivors that no check of the specified behaviour at the pins
+  can catch. A hit read that no longer starts at once in P3 (ha_data_array) reaches the pins 8 or 9 core cycles
+  after its grant instead of 7 or 8, which is still inside the 10-cycle bound. Entry 5 of the replay queue toggling
+  its ready bit only re-issues that entry more often, which changes no outcome and no specified rate. The test-mode
+  bypass stuck off for one lane's FIFO read pointer resets that pointer a cycle late in test mode, while the lane's
+  core side is still in reset and reloads the pointer from the write pointer. The three in the host port change
+  payload pins only while host_req_valid is low, which the interface leaves undefined. The FIFO settle count that
+  survived on 0358d42 now fails the `core_reset` run, which starts one lane's clock after the reset is released.
 - The `hazards` and `ordering` runs start a write and its racing reads together, so their reads are granted 25 to
   45 ns before the write, and the one-grant races that the review table names for R4 and R13 are probably not
   reached there. The `races` run reaches the six model counterexamples by sweeping the spacing at the pins, but the
   grant spacing itself is never seen.
 - The pipeline model does not follow the RTL's replay queue (age bits with wake-up bits) and has no resets or
-  epochs; a lost wake-up in the RTL scheme has not been checked. Livelock is not checked by either model.
+  epochs; a lost wake-up in the RTL scheme has not been model-checked. The `hazards` run sweeps the host's take of a
+  write-back across the replay of a read of that line, which catches a pushed entry that misses its wake-up. Livelock
+  is not checked by either model.
 - The per-lane count of outstanding requests is not checked against overflow; it relies on the sender's credits.
 - Gate-level simulation, equivalence, crossings, IR drop, DRC and LVS have not run.
