@@ -20,6 +20,9 @@ module ha_data_array
   output logic                              fill_copy_buffer,
   output logic [1:0]                        fill_copy_beat,
   input  logic [BEAT_WIDTH-1:0]             fill_copy_data,
+  output logic                              ahead_valid,
+  output logic [1:0]                        ahead_line_buffer,
+  output logic [1:0]                        ahead_beat,
   output logic                              response_valid,
   output logic [1:0]                        response_line_buffer,
   output logic [1:0]                        response_beat,
@@ -489,6 +492,11 @@ module ha_data_array
       victim_stage_beat <= {victim_stage_beat[0], head_beat[victim_way]};
     end
   end
+
+  // Name the response bus beat one cycle ahead
+  assign ahead_valid = response_stage_valid[0];
+  assign ahead_line_buffer = response_stage_target[0];
+  assign ahead_beat = response_stage_beat[0];
 
   // Drive the response bus
   assign response_valid = response_stage_valid[1];

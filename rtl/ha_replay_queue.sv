@@ -78,6 +78,16 @@ module ha_replay_queue
     end
   end
 
+  // Apply the wake one cycle late
+  // The wake arrives late from the beat scheduler, so it is registered and
+  // ORed into the ready bits where they are read. Entries taken in the wake's
+  // cycle are left out, which gives the same ready bits as an immediate wake.
+  logic wake_held;
+  logic [REPLAY_ENTRIES-1:0] taken_held;
+  logic [REPLAY_ENTRIES-1:0] ready_now;
+
+  assign ready_now = ready | (wake_held ? ~taken_held : '0);
+
   // Update the entries
   // The next state leaves out the take, which arrives late from the arbiter
   // and only clears the issued entry.
@@ -95,7 +105,7 @@ module ha_replay_queue
   always_comb begin
     valid_next = entry_valid;
     waiting_next = waiting;
-    ready_next = ready;
+    ready_next = ready_now;
     request_next = request;
     older_next = older;
     for (int entry = 0; entry < REPLAY_ENTRIES; entry++) begin
@@ -106,9 +116,6 @@ module ha_replay_queue
         request_next[entry] = push_request;
         older_next[entry] = entry_valid;
       end else begin
-        if (wake) begin
-          ready_next[entry] = 1'b1;
-        end
         if (requeue_valid && requeue_slot == 3'(entry)) begin
           waiting_next[entry] = 1'b1;
         end
@@ -132,10 +139,14 @@ module ha_replay_queue
       ready <= '0;
       request <= '0;
       older <= '0;
+      wake_held <= 1'b0;
+      taken_held <= '0;
     end else begin
       entry_valid <= valid_next;
       waiting <= waiting_next & ~take_mask;
       ready <= ready_next & ~take_mask;
+      wake_held <= wake;
+      taken_held <= take_mask;
       request <= request_next;
       older <= older_next;
     end
@@ -154,7 +165,7 @@ module ha_replay_queue
   logic [2:0] slot_stay;
   logic [2:0] slot_taken;
 
-  assign candidate_stay = entry_valid & waiting & ready & ~stale;
+  assign candidate_stay = entry_valid & waiting & ready_now & ~stale;
   assign candidate_taken = candidate_stay & ~issue_mask;
 
   always_comb begin

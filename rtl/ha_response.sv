@@ -19,6 +19,9 @@ module ha_response
   input  logic [1:0]                        answers_line_buffer,
   input  logic [1:0]                        answers_count,
   input  requester_t [3:0]                  answers,
+  input  logic                              ahead_valid,
+  input  logic [1:0]                        ahead_line_buffer,
+  input  logic [1:0]                        ahead_beat,
   input  logic                              load_valid,
   input  logic [1:0]                        load_line_buffer,
   input  logic [1:0]                        load_beat,
@@ -75,8 +78,22 @@ module ha_response
 
   assign line_buffer_free = ~busy;
 
-  // Find buffers ready to frame
+  // Register first beats that load on the next edge
+  // The data array names each beat one cycle before it loads, so the frame
+  // engine reads a register of its own instead of the response bus.
   logic [LINE_BUFFERS-1:0] beat_arriving;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_arriving <= '0;
+    end else begin
+      for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+        beat_arriving[buffer] <= ahead_valid && ahead_line_buffer == 2'(buffer) && ahead_beat == 2'd0;
+      end
+    end
+  end
+
+  // Find buffers ready to frame
   logic [LINE_BUFFERS-1:0] ready;
   requester_t [LINE_BUFFERS-1:0] current;
   logic [LINE_BUFFERS-1:0] current_stale;
@@ -84,7 +101,6 @@ module ha_response
 
   always_comb begin
     for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
-      beat_arriving[buffer] = load_valid && load_line_buffer == 2'(buffer) && load_beat == 2'd0;
       ready[buffer] = busy[buffer] && answered[buffer] && (first_beat[buffer] || beat_arriving[buffer]);
       buffer_requesters = requesters[buffer];
       current[buffer] = buffer_requesters[next_answer[buffer]];
@@ -98,63 +114,101 @@ module ha_response
   logic [1:0] frame_beat;
   logic frame_last;
   logic [1:0] rotate;
-  logic pick_found;
+  logic [LINE_BUFFERS-1:0][LINE_BUFFERS-1:0] ahead;
+  logic [LINE_BUFFERS-1:0] pick_onehot;
   logic [1:0] pick;
   logic start;
   logic skip;
 
+  // Pick the first ready buffer in the rotation
+  // ahead[b] holds the buffers that come before b after rotate, so each
+  // buffer's pick bit is found in parallel.
   always_comb begin
-    pick_found = 1'b0;
+    for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+      for (int other = 0; other < LINE_BUFFERS; other++) begin
+        ahead[buffer][other] = (other + LINE_BUFFERS - int'(rotate)) % LINE_BUFFERS
+                               < (buffer + LINE_BUFFERS - int'(rotate)) % LINE_BUFFERS;
+      end
+      pick_onehot[buffer] = ready[buffer] && (ready & ahead[buffer]) == '0;
+    end
     pick = '0;
-    for (int offset = LINE_BUFFERS - 1; offset >= 0; offset--) begin
-      if (ready[(int'(rotate) + offset) % LINE_BUFFERS]) begin
-        pick_found = 1'b1;
-        pick = 2'((int'(rotate) + offset) % LINE_BUFFERS);
+    for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+      if (pick_onehot[buffer]) begin
+        pick = pick | 2'(buffer);
       end
     end
   end
 
-  assign start = advance && !frame_active && pick_found && !current_stale[pick];
-  assign skip = advance && !frame_active && pick_found && current_stale[pick];
+  assign start = advance && !frame_active && (pick_onehot & ~current_stale) != '0;
+  assign skip = advance && !frame_active && (pick_onehot & current_stale) != '0;
 
   // Write completions
+  // The queue is a ring, so a push never depends on the pop, which is
+  // decided late by the frame engine.
   requester_t [COMPLETION_ENTRIES-1:0] completion;
+  logic [1:0] completion_head;
+  logic [1:0] completion_tail;
   logic [2:0] completion_count;
   logic [2:0] completion_held;
+  requester_t completion_first;
   logic completion_push;
   logic completion_release;
   logic completion_pop;
   logic completion_stale;
 
+  always_comb begin
+    completion_first = '0;
+    for (int entry = 0; entry < COMPLETION_ENTRIES; entry++) begin
+      if (completion_head == 2'(entry)) begin
+        completion_first = completion[entry];
+      end
+    end
+  end
+
   assign completion_push = p3.write_hit || p3.write_alloc;
   assign completion_release = p3.op.valid && !p3.op.fill && p3.op.request.write && !completion_push;
   assign completion_pop = advance && !start && completion_count != '0;
-  assign completion_stale = completion[0].epoch != lane_epoch[completion[0].lane];
+  assign completion_stale = completion_first.epoch != lane_epoch[completion_first.lane];
   assign completion_available = completion_held < 3'(COMPLETION_ENTRIES);
 
   // Keep count of reserved and queued completions
+  logic [2:0] completion_held_kept;
+  logic [2:0] completion_count_kept;
+
+  assign completion_held_kept = completion_held + 3'(reserve_completion) - 3'(completion_release);
+  assign completion_count_kept = completion_count + 3'(completion_push);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       completion_held <= '0;
+    end else if (completion_pop) begin
+      completion_held <= completion_held_kept - 1'b1;
     end else begin
-      completion_held <= completion_held + 3'(reserve_completion) - 3'(completion_release) - 3'(completion_pop);
+      completion_held <= completion_held_kept;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       completion <= '0;
+      completion_head <= '0;
+      completion_tail <= '0;
       completion_count <= '0;
     end else begin
-      for (int entry = 0; entry < COMPLETION_ENTRIES; entry++) begin
-        if (completion_pop && entry < COMPLETION_ENTRIES - 1) begin
-          completion[entry] <= completion[entry + 1];
-        end
-      end
       if (completion_push) begin
-        completion[2'(completion_count - 3'(completion_pop))] <= p3.op.request.requester;
+        for (int entry = 0; entry < COMPLETION_ENTRIES; entry++) begin
+          if (completion_tail == 2'(entry)) begin
+            completion[entry] <= p3.op.request.requester;
+          end
+        end
+        completion_tail <= completion_tail + 1'b1;
       end
-      completion_count <= completion_count + 3'(completion_push) - 3'(completion_pop);
+      if (completion_pop) begin
+        completion_head <= completion_head + 1'b1;
+        completion_count <= completion_count_kept - 1'b1;
+      end else begin
+        completion_count <= completion_count_kept;
+      end
     end
   end
 
@@ -166,7 +220,7 @@ module ha_response
       answer_done[current[pick].lane] = 1'b1;
     end
     if (completion_pop) begin
-      completion_done[completion[0].lane] = 1'b1;
+      completion_done[completion_first.lane] = 1'b1;
     end
   end
 
@@ -200,8 +254,8 @@ module ha_response
       end
       if (!start && completion_count != '0 && !completion_stale) begin
         frame_bits[1] <= 1'b1;
-        frame_bits[3:2] <= completion[0].lane;
-        frame_bits[11:4] <= completion[0].tag;
+        frame_bits[3:2] <= completion_first.lane;
+        frame_bits[11:4] <= completion_first.tag;
       end
     end
   end

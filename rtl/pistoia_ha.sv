@@ -467,6 +467,9 @@ module pistoia_ha
   logic fill_copy_buffer;
   logic [1:0] fill_copy_beat;
   logic [BEAT_WIDTH-1:0] fill_copy_data;
+  logic response_ahead;
+  logic [1:0] response_ahead_buffer;
+  logic [1:0] response_ahead_beat;
   logic response_load;
   logic [1:0] response_load_buffer;
   logic [1:0] response_load_beat;
@@ -495,6 +498,9 @@ module pistoia_ha
     .fill_copy_buffer     (fill_copy_buffer),
     .fill_copy_beat       (fill_copy_beat),
     .fill_copy_data       (fill_copy_data),
+    .ahead_valid          (response_ahead),
+    .ahead_line_buffer    (response_ahead_buffer),
+    .ahead_beat           (response_ahead_beat),
     .response_valid       (response_load),
     .response_line_buffer (response_load_buffer),
     .response_beat        (response_load_beat),
@@ -629,6 +635,9 @@ module pistoia_ha
     .answers_line_buffer  (answers_line_buffer),
     .answers_count        (answers_count),
     .answers              (answers),
+    .ahead_valid          (response_ahead),
+    .ahead_line_buffer    (response_ahead_buffer),
+    .ahead_beat           (response_ahead_beat),
     .load_valid           (response_load),
     .load_line_buffer     (response_load_buffer),
     .load_beat            (response_load_beat),
