@@ -14,6 +14,7 @@ module ha_arbiter
   output logic                                   replay_take,
   input  logic [3:0]                             replay_free_next,
   input  logic [2:0]                             fresh_ahead,
+  input  logic [LANES-1:0]                       fresh_lanes,
   input  logic [LANES-1:0]                       hdr_valid,
   input  logic [LANES-1:0][63:0]                 hdr,
   input  logic [LANES-1:0][FIFO_INDEX_WIDTH-1:0] hdr_index,
@@ -202,9 +203,9 @@ module ha_arbiter
   // no answer of an old epoch can look current after the epoch wraps. A
   // legal sender has at most 256 requests of a lane outstanding. Grants
   // and finishes are counted one edge late, so a grant still counts before
-  // its request reaches P3 and before its lane can leave a reset.
+  // its request reaches P3 and before its lane can leave a reset. The
+  // grants are read from the fresh requests in P0.
   logic [LANES-1:0][8:0] outstanding;
-  logic [LANES-1:0] granted;
   logic [LANES-1:0] dropped;
   logic [LANES-1:0] removed;
   logic [LANES-1:0] answered;
@@ -212,20 +213,18 @@ module ha_arbiter
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      granted <= '0;
       dropped <= '0;
       removed <= '0;
       answered <= '0;
       completed <= '0;
       outstanding <= '0;
     end else begin
-      granted <= grant.valid ? hdr_pop : '0;
       dropped <= drop_done;
       removed <= replay_removed;
       answered <= answer_done;
       completed <= completion_done;
       for (int lane = 0; lane < LANES; lane++) begin
-        outstanding[lane] <= outstanding[lane] + 9'(granted[lane])
+        outstanding[lane] <= outstanding[lane] + 9'(fresh_lanes[lane])
                              - 9'(dropped[lane]) - 9'(removed[lane])
                              - 9'(answered[lane]) - 9'(completed[lane]);
       end

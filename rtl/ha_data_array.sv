@@ -90,6 +90,7 @@ module ha_data_array
       .rst_n        (rst_n),
       .push_victim  (p3.victim_job && p3.job_way == 2'(way)),
       .victim_job   (victim_job),
+      .write_main   (p3.main_job && p3.job_way == 2'(way)),
       .push_main    (p3.main_job && p3.job_way == 2'(way) && !direct_start[way]),
       .main_job     (p3.job),
       .head_valid   (head_valid[way]),
@@ -355,16 +356,18 @@ module ha_data_array
   assign job_removed = read_take != '0 || (head_advance & {head_beat[3] == 2'd3, head_beat[2] == 2'd3,
                                                            head_beat[1] == 2'd3, head_beat[0] == 2'd3}) != '0;
 
-  // Send the picked beat's select to its lane FIFO
+  // Send the w1 beat's select to its lane FIFO
+  // The select is taken from the w1 registers, so the write pick ends here
+  // and only registered bits cross the strip to the FIFOs.
   always_comb begin
     data_read = '0;
-    if (write_issue && head_job[write_way].kind == JOB_WRITE) begin
-      data_read[head_job[write_way].lane] = 1'b1;
+    if (w1_valid && w1_job.kind == JOB_WRITE) begin
+      data_read[w1_job.lane] = 1'b1;
     end
   end
 
-  assign data_index = head_job[write_way].index;
-  assign data_beat = head_beat[write_way];
+  assign data_index = w1_job.index;
+  assign data_beat = w1_beat;
 
   // Read the write beat from its lane or fill buffer
   // The selects are one-hot, so each bit drives one 128-bit AND-OR leg.

@@ -6,6 +6,7 @@ module ha_host_port
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  port_rst_n,
+  input  logic                  scan_en,
   output logic                  host_req_valid,
   input  logic                  host_req_ready,
   output logic                  host_req_write,
@@ -45,13 +46,30 @@ module ha_host_port
 );
 
   // Queue the read requests of new misses
+  // The queue is a ring, so a push never depends on the pop, which follows
+  // host_req_ready late in the cycle.
   logic [READ_QUEUE_ENTRIES-1:0][SET_WIDTH:0] queue_entry;
   line_t [READ_QUEUE_ENTRIES-1:0] queue_line;
+  logic [1:0] queue_head;
+  logic [1:0] queue_tail;
   logic [2:0] queue_count;
   logic queue_push;
+  logic [SET_WIDTH:0] first_entry;
+  line_t first_line;
 
   assign queue_push = p3.read_alloc;
   assign read_queue_free = 3'(READ_QUEUE_ENTRIES) - queue_count;
+
+  always_comb begin
+    first_entry = '0;
+    first_line = '0;
+    for (int position = 0; position < READ_QUEUE_ENTRIES; position++) begin
+      if (queue_head == 2'(position)) begin
+        first_entry = queue_entry[position];
+        first_line = queue_line[position];
+      end
+    end
+  end
 
   // Register the request pins
   // host_req_ready only enables the load of the pin registers, so the pin
@@ -84,11 +102,6 @@ module ha_host_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
-      host_req_write <= 1'b0;
-      host_req_addr <= '0;
-      host_req_tag <= '0;
-      host_req_data <= '0;
-      host_req_last <= 1'b0;
       write_active <= 1'b0;
       write_buffer <= 1'b0;
       write_beat <= '0;
@@ -96,26 +109,53 @@ module ha_host_port
     end else if (request_load) begin
       if (write_active || write_start) begin
         request_valid <= 1'b1;
-        host_req_write <= 1'b1;
-        host_req_addr <= evict_line[evict_read_buffer];
-        host_req_tag <= {7'h40, evict_read_buffer};
-        host_req_data <= evict_read_data;
-        host_req_last <= evict_read_beat == 2'd3;
         write_active <= evict_read_beat != 2'd3;
         write_buffer <= evict_read_buffer;
         write_beat <= evict_read_beat + 1'b1;
         prefer_write <= 1'b0;
       end else if (read_send) begin
         request_valid <= 1'b1;
-        host_req_write <= 1'b0;
-        host_req_addr <= queue_line[0];
-        host_req_tag <= {1'b0, queue_entry[0]};
-        host_req_data <= '0;
-        host_req_last <= 1'b1;
         prefer_write <= 1'b1;
       end else begin
         request_valid <= 1'b0;
       end
+    end
+  end
+
+  // Load the request payload through a clock gate
+  // host_req_ready then reaches one gate enable instead of the load muxes of
+  // 170 pin registers.
+  logic payload_load;
+  logic payload_clk;
+
+  assign payload_load = !rst_n || (request_load && (write_active || write_start || read_send));
+
+  ha_clock_gate u_payload_gate (
+    .clk       (clk),
+    .enable    (payload_load),
+    .scan_en   (scan_en),
+    .gated_clk (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
+    if (!rst_n) begin
+      host_req_write <= 1'b0;
+      host_req_addr <= '0;
+      host_req_tag <= '0;
+      host_req_data <= '0;
+      host_req_last <= 1'b0;
+    end else if (write_active || write_start) begin
+      host_req_write <= 1'b1;
+      host_req_addr <= evict_line[evict_read_buffer];
+      host_req_tag <= {7'h40, evict_read_buffer};
+      host_req_data <= evict_read_data;
+      host_req_last <= evict_read_beat == 2'd3;
+    end else begin
+      host_req_write <= 1'b0;
+      host_req_addr <= first_line;
+      host_req_tag <= {1'b0, first_entry};
+      host_req_data <= '0;
+      host_req_last <= 1'b1;
     end
   end
 
@@ -129,24 +169,34 @@ module ha_host_port
     end
   end
 
-  // Shift the read queue
+  // Push and pop the read queue
+  logic [2:0] queue_count_kept;
+
+  assign queue_count_kept = queue_count + 3'(queue_push);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_entry <= '0;
       queue_line <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
       queue_count <= '0;
     end else begin
-      if (read_queue_pop) begin
-        for (int position = 0; position < READ_QUEUE_ENTRIES - 1; position++) begin
-          queue_entry[position] <= queue_entry[position + 1];
-          queue_line[position] <= queue_line[position + 1];
-        end
-      end
       if (queue_push) begin
-        queue_entry[2'(queue_count - 3'(read_queue_pop))] <= {p3.op.request.line.set, p3.op.mshr_way};
-        queue_line[2'(queue_count - 3'(read_queue_pop))] <= p3.op.request.line;
+        for (int position = 0; position < READ_QUEUE_ENTRIES; position++) begin
+          if (queue_tail == 2'(position)) begin
+            queue_entry[position] <= {p3.op.request.line.set, p3.op.mshr_way};
+            queue_line[position] <= p3.op.request.line;
+          end
+        end
+        queue_tail <= queue_tail + 1'b1;
       end
-      queue_count <= queue_count + 3'(queue_push) - 3'(read_queue_pop);
+      if (read_queue_pop) begin
+        queue_head <= queue_head + 1'b1;
+        queue_count <= queue_count_kept - 1'b1;
+      end else begin
+        queue_count <= queue_count_kept;
+      end
     end
   end
 

@@ -31,7 +31,8 @@ module ha_lane_fifo #(
   output logic                   credit_pending,
   input  logic                   credit_take,
   output logic                   in_reset,
-  output logic [EPOCH_WIDTH-1:0] epoch
+  output logic [EPOCH_WIDTH-1:0] epoch,
+  output logic [EPOCH_WIDTH-1:0] epoch_next
 );
 
   localparam int CODE_WIDTH = $clog2(2 * DEPTH);
@@ -186,36 +187,16 @@ module ha_lane_fifo #(
   assign hdr = 64'(head);
   assign hdr_epoch = epoch;
 
-  // Register the beat select next to the storage
-  // Each lane keeps its own copy, so the select of the write data fans out
-  // only inside the lane.
-  logic select_valid;
-  logic [INDEX_WIDTH-1:0] select_index;
-  logic [1:0] select_beat;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      select_valid <= 1'b0;
-    end else begin
-      select_valid <= data_read;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (data_read) begin
-      select_index <= data_index;
-      select_beat <= data_beat;
-    end
-  end
-
   // Select the data beat
+  // The data array registers the beat select in w1, one cycle after its
+  // write pick, and the beat is registered here at the end of w1.
   logic [127:0] entry_beat;
 
   always_comb begin
     entry_beat = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       for (int beat = 0; beat < 4; beat++) begin
-        if (select_index == INDEX_WIDTH'(entry) && select_beat == 2'(beat)) begin
+        if (data_index == INDEX_WIDTH'(entry) && data_beat == 2'(beat)) begin
           entry_beat = entry_beat | storage[entry][64 + 128 * beat +: 128];
         end
       end
@@ -227,7 +208,7 @@ module ha_lane_fifo #(
 
   ha_clock_gate u_beat_clock_gate (
     .clk       (clk),
-    .enable    (select_valid),
+    .enable    (data_read),
     .scan_en   (scan_en),
     .gated_clk (beat_clk)
   );
@@ -295,7 +276,11 @@ module ha_lane_fifo #(
   end
 
   // Start a new epoch at each lane reset
+  // The next epoch is given out too, so that a unit far from the lane can
+  // keep a register of its own that follows epoch exactly.
   logic lane_reset_seen;
+
+  assign epoch_next = epoch + EPOCH_WIDTH'(lane_reset && !lane_reset_seen);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -303,9 +288,7 @@ module ha_lane_fifo #(
       epoch <= '0;
     end else begin
       lane_reset_seen <= lane_reset;
-      if (lane_reset && !lane_reset_seen) begin
-        epoch <= epoch + 1'b1;
-      end
+      epoch <= epoch_next;
     end
   end
 

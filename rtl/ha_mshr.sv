@@ -8,6 +8,8 @@ module ha_mshr
   input  logic                  p0_valid,
   input  logic [SET_WIDTH-1:0]  p0_set,
   input  logic [SET_WIDTH-1:0]  p1_set,
+  input  logic                  p3_set_match,
+  input  logic                  held_set_match,
   output mshr_row_t             p1_row,
   output logic [1:0]            p1_valid,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -61,27 +63,25 @@ module ha_mshr
   // A row written on the edge that reads it comes back unknown, so the
   // last written row is held one more cycle for the bypass.
   logic p4_write;
-  logic [SET_WIDTH-1:0] p4_set;
   mshr_row_t p4_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p4_write <= 1'b0;
-      p4_set <= '0;
       p4_row <= '0;
     end else begin
       p4_write <= p3.mshr_write;
-      p4_set <= p3_set;
       p4_row <= p3.mshr_row;
     end
   end
 
   // Bypass the row in P1
+  // The set compares are registered by the tag pipeline a cycle early.
   logic p3_hits_p1;
   logic p4_hits_p1;
 
-  assign p3_hits_p1 = p3.mshr_write && p3_set == p1_set;
-  assign p4_hits_p1 = p4_write && p4_set == p1_set;
+  assign p3_hits_p1 = p3.mshr_write && p3_set_match;
+  assign p4_hits_p1 = p4_write && held_set_match;
 
   always_comb begin
     if (p3_hits_p1) begin

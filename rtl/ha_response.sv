@@ -28,7 +28,7 @@ module ha_response
   input  logic [BEAT_WIDTH-1:0]             load_data,
   input  logic                              reserve_completion,
   output logic                              completion_available,
-  input  logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch,
+  input  logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch_next,
   input  logic [LANES-1:0]                  credit_pending,
   output logic [LANES-1:0]                  credit_take,
   output logic [LANES-1:0]                  answer_done,
@@ -93,9 +93,23 @@ module ha_response
     end
   end
 
+  // Keep a copy of the lane epochs next to the frame engine
+  logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_epoch <= '0;
+    end else begin
+      lane_epoch <= lane_epoch_next;
+    end
+  end
+
   // Find buffers ready to frame
+  // Every recorded answer is checked against its lane's epoch in parallel,
+  // and the answer count then selects one bit.
   logic [LINE_BUFFERS-1:0] ready;
   requester_t [LINE_BUFFERS-1:0] current;
+  logic [LINE_BUFFERS-1:0][3:0] answer_stale;
   logic [LINE_BUFFERS-1:0] current_stale;
   requester_t [3:0] buffer_requesters;
 
@@ -104,7 +118,10 @@ module ha_response
       ready[buffer] = busy[buffer] && answered[buffer] && (first_beat[buffer] || beat_arriving[buffer]);
       buffer_requesters = requesters[buffer];
       current[buffer] = buffer_requesters[next_answer[buffer]];
-      current_stale[buffer] = current[buffer].epoch != lane_epoch[current[buffer].lane];
+      for (int answer = 0; answer < 4; answer++) begin
+        answer_stale[buffer][answer] = buffer_requesters[answer].epoch != lane_epoch[buffer_requesters[answer].lane];
+      end
+      current_stale[buffer] = answer_stale[buffer][next_answer[buffer]];
     end
   end
 

@@ -19,6 +19,7 @@ module ha_tag_pipe
   output outcome_t                          p3,
   output logic [WAYS-1:0]                   read_ahead,
   output logic [2:0]                        fresh_ahead,
+  output logic [LANES-1:0]                  fresh_lanes,
   output logic                              answers_valid,
   output logic [1:0]                        answers_line_buffer,
   output logic [1:0]                        answers_count,
@@ -89,6 +90,22 @@ module ha_tag_pipe
   assign p1_set = p1.request.line.set;
   assign p3_set = p3.op.request.line.set;
 
+  // Compare the P1 set with the writes ahead one cycle early
+  // The operation in P2 reaches P3, and P3 the held write registers, on the
+  // edge that moves P0 into P1, so both compares take registered sets.
+  logic p3_set_match;
+  logic held_set_match;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p3_set_match <= 1'b1;
+      held_set_match <= 1'b1;
+    end else begin
+      p3_set_match <= p2.op.request.line.set == p0_set;
+      held_set_match <= p3_set == p0_set;
+    end
+  end
+
   // Hold the tag write for the empty slot
   // The arbiter grants nothing in the cycle after P3 decides a tag write, so
   // the macros are free for it on the next edge.
@@ -108,6 +125,23 @@ module ha_tag_pipe
       tag_write_set <= p3_set;
       tag_write_way <= p3.tag_way;
       tag_write_value <= p3.tag_value;
+    end
+  end
+
+  // Decode the ways of the tag writes ahead
+  logic [WAYS-1:0] p3_tag_ways;
+  logic [WAYS-1:0] held_tag_ways;
+  outcome_t p3_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p3_tag_ways <= '0;
+      held_tag_ways <= '0;
+    end else begin
+      for (int way = 0; way < WAYS; way++) begin
+        p3_tag_ways[way] <= p3_next.tag_write && p3_next.tag_way == 2'(way);
+      end
+      held_tag_ways <= p3_tag_ways;
     end
   end
 
@@ -139,6 +173,8 @@ module ha_tag_pipe
     .p0_valid            (p0.valid),
     .p0_set              (p0_set),
     .p1_set              (p1_set),
+    .p3_set_match        (p3_set_match),
+    .held_set_match      (held_set_match),
     .p1_row              (p1_row),
     .p1_valid            (p1_mshr_valid),
     .p3                  (p3),
@@ -207,7 +243,7 @@ module ha_tag_pipe
   logic [WAYS-1:0] p1_hit_raw;
   logic [1:0] p1_mshr_match;
 
-  assign p3_state_in_p1 = p3.state_write && p3_set == p1_set;
+  assign p3_state_in_p1 = p3.state_write && p3_set_match;
   assign p1_tag = p1.request.line.tag;
   assign query_line = p1.request.line;
   assign query_replayed = p1.replayed;
@@ -218,9 +254,9 @@ module ha_tag_pipe
 
     // Bypass tag writes not yet in the macros
     for (int way = 0; way < WAYS; way++) begin
-      if (p3.tag_write && p3_set == p1_set && p3.tag_way == 2'(way)) begin
+      if (p3_set_match && p3_tag_ways[way]) begin
         p1_tags[way] = p3.tag_value;
-      end else if (tag_write_valid && tag_write_set == p1_set && tag_write_way == 2'(way)) begin
+      end else if (held_set_match && held_tag_ways[way]) begin
         p1_tags[way] = tag_write_value;
       end else begin
         p1_tags[way] = TAG_WIDTH'(tag_read[way]);
@@ -308,7 +344,7 @@ module ha_tag_pipe
     mshr_valid = (same_set && p3.mshr_write) ? p3.mshr_valid : p2.mshr_valid;
     mshr_row = (same_set && p3.mshr_write) ? p3.mshr_row : p2.mshr_row;
     for (int way = 0; way < WAYS; way++) begin
-      if (same_set && p3.tag_write && p3.tag_way == 2'(way)) begin
+      if (same_set && p3_tag_ways[way]) begin
         hit_raw[way] = p2.same_line_ahead;
         tags[way] = p3.tag_value;
       end else begin
@@ -416,7 +452,6 @@ module ha_tag_pipe
   logic [1:0] fill_way;
   mshr_entry_t merge_entry;
   mshr_entry_t alloc_entry;
-  outcome_t p3_next;
   logic [3:0] valid_next;
   logic [3:0] dirty_next;
   logic [1:0] mshr_valid_next;
@@ -440,14 +475,29 @@ module ha_tag_pipe
     alloc_entry.data_way = victim_way;
   end
 
+  // Build the MSHR row and valid bits to write
+  // Only a fill, a merge and an allocation write the row, and the row is read
+  // only where mshr_write is set. The row is therefore chosen by the kind of
+  // operation and by in_flight alone, which keeps the decision off its 64 bits.
+  always_comb begin
+    mshr_valid_next = mshr_valid;
+    mshr_row_next = mshr_row;
+    if (p2.op.fill) begin
+      mshr_valid_next[p2.op.mshr_way] = 1'b0;
+    end else if (in_flight) begin
+      mshr_row_next[flight_entry] = merge_entry;
+    end else begin
+      mshr_valid_next[free_entry] = 1'b1;
+      mshr_row_next[free_entry] = alloc_entry;
+    end
+  end
+
   always_comb begin
     p3_next = '0;
     p3_next.op = p2.op;
     valid_next = line_valid;
     dirty_next = line_dirty;
     p3_next.lru = lru;
-    mshr_valid_next = mshr_valid;
-    mshr_row_next = mshr_row;
     p3_next.job.set = request.line.set;
     p3_next.job.target = p2.op.line_buffer;
     p3_next.job.lane = request.requester.lane;
@@ -466,7 +516,6 @@ module ha_tag_pipe
         dirty_next[fill_way] = 1'b0;
         p3_next.lru = lru_touch(lru, fill_way);
         p3_next.mshr_write = 1'b1;
-        mshr_valid_next[p2.op.mshr_way] = 1'b0;
         p3_next.answer_count = mshr_row[p2.op.mshr_way].count;
         p3_next.tag_write = 1'b1;
         p3_next.tag_way = fill_way;
@@ -501,7 +550,6 @@ module ha_tag_pipe
             p3_next.merge = 1'b1;
             p3_next.op.mshr_way = flight_entry;
             p3_next.mshr_write = 1'b1;
-            mshr_row_next[flight_entry] = merge_entry;
             p3_next.merge_slot = flight_count + 1'b1;
           end else begin
             p3_next.replay = 1'b1;
@@ -511,8 +559,6 @@ module ha_tag_pipe
           p3_next.read_alloc = 1'b1;
           p3_next.op.mshr_way = free_entry;
           p3_next.mshr_write = 1'b1;
-          mshr_valid_next[free_entry] = 1'b1;
-          mshr_row_next[free_entry] = alloc_entry;
           p3_next.merge_slot = '0;
           p3_next.state_write = 1'b1;
           valid_next[victim_way] = 1'b0;
@@ -571,6 +617,14 @@ module ha_tag_pipe
       p3 <= '0;
     end else begin
       p3 <= p3_next;
+    end
+  end
+
+  // Name the lane of a fresh request in P0
+  always_comb begin
+    fresh_lanes = '0;
+    if (p0.valid && !p0.fill && !p0.replayed) begin
+      fresh_lanes[p0.request.requester.lane] = 1'b1;
     end
   end
 

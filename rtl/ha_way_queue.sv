@@ -7,6 +7,7 @@ module ha_way_queue
   input  logic       rst_n,
   input  logic       push_victim,
   input  job_t       victim_job,
+  input  logic       write_main,
   input  logic       push_main,
   input  job_t       main_job,
   output logic       head_valid,
@@ -69,14 +70,8 @@ module ha_way_queue
     end
   end
 
-  // Remove a finished head or a started read
-  logic remove;
-  logic [1:0] remove_position;
+  // Count the jobs
   logic [2:0] count;
-  logic [2:0] kept;
-
-  assign remove = read_take || (head_advance && beat == 2'd3);
-  assign remove_position = read_take ? read_position : 2'd0;
 
   always_comb begin
     count = '0;
@@ -85,43 +80,61 @@ module ha_way_queue
     end
   end
 
-  assign kept = count - 3'(remove);
   assign free_count = 3'(JOB_ENTRIES) - count;
 
-  // Shift down over the removed entry and append the new jobs
-  job_t [JOB_ENTRIES-1:0] entry_next;
-  logic [JOB_ENTRIES-1:0] valid_next;
+  // Build the next entries for each removal
+  // Option 0 removes nothing, option 1 the finished head and option 2 the
+  // started read. The removal and the direct start of a read are decided
+  // late, so every option is built from early terms and the removal only
+  // selects one. The main job is written whenever P3 has one for this way,
+  // and only its valid bit waits for push_main. The room check in P2 keeps
+  // that slot inside the queue.
+  job_t [2:0][JOB_ENTRIES-1:0] entry_option;
+  logic [2:0][JOB_ENTRIES-1:0] valid_option;
+  logic [2:0][1:0] gap;
+  logic [2:0][2:0] kept;
 
   always_comb begin
-    for (int position = 0; position < JOB_ENTRIES; position++) begin
-      if (remove && 2'(position) >= remove_position && position < JOB_ENTRIES - 1) begin
-        entry_next[position] = entry[position + 1];
-        valid_next[position] = entry_valid[position + 1];
-      end else if (remove && position == JOB_ENTRIES - 1) begin
-        entry_next[position] = entry[position];
-        valid_next[position] = 1'b0;
-      end else begin
-        entry_next[position] = entry[position];
-        valid_next[position] = entry_valid[position];
+    for (int option = 0; option < 3; option++) begin
+      gap[option] = (option == 2) ? read_position : 2'd0;
+      kept[option] = (option == 0) ? count : count - 1'b1;
+      for (int position = 0; position < JOB_ENTRIES; position++) begin
+        if (option != 0 && 2'(position) >= gap[option] && position < JOB_ENTRIES - 1) begin
+          entry_option[option][position] = entry[position + 1];
+          valid_option[option][position] = entry_valid[position + 1];
+        end else if (option != 0 && position == JOB_ENTRIES - 1) begin
+          entry_option[option][position] = entry[position];
+          valid_option[option][position] = 1'b0;
+        end else begin
+          entry_option[option][position] = entry[position];
+          valid_option[option][position] = entry_valid[position];
+        end
       end
-    end
-    if (push_victim) begin
-      entry_next[kept[1:0]] = victim_job;
-      valid_next[kept[1:0]] = 1'b1;
-    end
-    if (push_main) begin
-      entry_next[2'(kept + 3'(push_victim))] = main_job;
-      valid_next[2'(kept + 3'(push_victim))] = 1'b1;
+      if (push_victim) begin
+        entry_option[option][kept[option][1:0]] = victim_job;
+        valid_option[option][kept[option][1:0]] = 1'b1;
+      end
+      if (write_main) begin
+        entry_option[option][2'(kept[option] + 3'(push_victim))] = main_job;
+        valid_option[option][2'(kept[option] + 3'(push_victim))] = push_main;
+      end
     end
   end
 
+  // Shift down over the removed entry and append the new jobs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
       entry <= '0;
+    end else if (read_take) begin
+      entry_valid <= valid_option[2];
+      entry <= entry_option[2];
+    end else if (head_advance && beat == 2'd3) begin
+      entry_valid <= valid_option[1];
+      entry <= entry_option[1];
     end else begin
-      entry_valid <= valid_next;
-      entry <= entry_next;
+      entry_valid <= valid_option[0];
+      entry <= entry_option[0];
     end
   end
 

@@ -211,6 +211,7 @@ module pistoia_ha
   logic [LANES-1:0] credit_take;
   logic [LANES-1:0] lane_in_reset;
   logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch;
+  logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch_next;
   logic [LANES-1:0] drain_busy;
   logic [LANES-1:0] data_done;
   logic [FIFO_INDEX_WIDTH-1:0] data_done_index;
@@ -269,7 +270,8 @@ module pistoia_ha
       .credit_pending (credit_pending[lane]),
       .credit_take    (credit_take[lane]),
       .in_reset       (lane_in_reset[lane]),
-      .epoch          (lane_epoch[lane])
+      .epoch          (lane_epoch[lane]),
+      .epoch_next     (lane_epoch_next[lane])
     );
 
     // Finish a write's entry after its data copy
@@ -331,6 +333,7 @@ module pistoia_ha
   logic replay_take;
   logic [3:0] replay_free_next;
   logic [2:0] fresh_ahead;
+  logic [LANES-1:0] fresh_lanes;
   logic [LINE_BUFFERS-1:0] line_buffer_free;
   logic completion_available;
   op_t grant;
@@ -363,6 +366,7 @@ module pistoia_ha
     .replay_take          (replay_take),
     .replay_free_next     (replay_free_next),
     .fresh_ahead          (fresh_ahead),
+    .fresh_lanes          (fresh_lanes),
     .hdr_valid            (hdr_valid),
     .hdr                  (hdr),
     .hdr_index            (hdr_index),
@@ -453,6 +457,7 @@ module pistoia_ha
     .p3                  (p3),
     .read_ahead          (read_ahead),
     .fresh_ahead         (fresh_ahead),
+    .fresh_lanes         (fresh_lanes),
     .answers_valid       (answers_valid),
     .answers_line_buffer (answers_line_buffer),
     .answers_count       (answers_count),
@@ -562,6 +567,7 @@ module pistoia_ha
     .clk               (core_clk),
     .rst_n             (host_port_rst_n),
     .port_rst_n        (core_rst_n),
+    .scan_en           (scan_en),
     .host_req_valid    (host_req_valid),
     .host_req_ready    (host_req_ready),
     .host_req_write    (host_req_write),
@@ -644,7 +650,7 @@ module pistoia_ha
     .load_data            (response_load_data),
     .reserve_completion   (reserve_completion),
     .completion_available (completion_available),
-    .lane_epoch           (lane_epoch),
+    .lane_epoch_next      (lane_epoch_next),
     .credit_pending       (credit_pending),
     .credit_take          (credit_take),
     .answer_done          (answer_done),
