@@ -242,10 +242,10 @@ eviction buffer. The queue keeps P3 order. Each cycle the scheduler serves at mo
      - Writes, fill writes
      - One beat of the job at the head of a way queue, picked three cycles before the macro writes it
 
-A picked write beat passes two stages. In w1 the lane FIFO registers the beat next to its storage, from its own copy
-of the beat select. In w2 that beat, or the fill buffer beat, is registered at the macro pair together with the
-macro controls. The FIFO entry of a write is freed once w1 has read its last beat, and a fill buffer once w2 has read
-its last beat.
+A picked write beat passes two stages. The pick is registered in the data array as w1, and in w1 the lane FIFO
+registers the beat next to its storage, selected by those registers. In w2 that beat, or the fill buffer beat, is
+registered at the macro pair together with the macro controls. The FIFO entry of a write is freed once w1 has read its
+last beat, and a fill buffer once w2 has read its last beat.
 
 A hit read or a victim read of a way waits while a write beat of that way is in w1 or w2, so no read reaches the
 macro before a write picked ahead of it. Beats to one {set, beat} address of a way therefore keep pipeline order,

@@ -109,7 +109,6 @@ module ha_response
   // and the answer count then selects one bit.
   logic [LINE_BUFFERS-1:0] ready;
   requester_t [LINE_BUFFERS-1:0] current;
-  logic [LINE_BUFFERS-1:0][3:0] answer_stale;
   logic [LINE_BUFFERS-1:0] current_stale;
   requester_t [3:0] buffer_requesters;
 
@@ -118,11 +117,19 @@ module ha_response
       ready[buffer] = busy[buffer] && answered[buffer] && (first_beat[buffer] || beat_arriving[buffer]);
       buffer_requesters = requesters[buffer];
       current[buffer] = buffer_requesters[next_answer[buffer]];
-      for (int answer = 0; answer < 4; answer++) begin
-        answer_stale[buffer][answer] = buffer_requesters[answer].epoch != lane_epoch[buffer_requesters[answer].lane];
-      end
-      current_stale[buffer] = answer_stale[buffer][next_answer[buffer]];
     end
+  end
+
+  for (genvar buffer = 0; buffer < LINE_BUFFERS; buffer++) begin : g_stale
+    logic [3:0] answer_stale;
+
+    always_comb begin
+      for (int answer = 0; answer < 4; answer++) begin
+        answer_stale[answer] = requesters[buffer][answer].epoch != lane_epoch[requesters[buffer][answer].lane];
+      end
+    end
+
+    assign current_stale[buffer] = answer_stale[next_answer[buffer]];
   end
 
   // Run the frame engine
@@ -131,23 +138,28 @@ module ha_response
   logic [1:0] frame_beat;
   logic frame_last;
   logic [1:0] rotate;
-  logic [LINE_BUFFERS-1:0][LINE_BUFFERS-1:0] ahead;
   logic [LINE_BUFFERS-1:0] pick_onehot;
   logic [1:0] pick;
   logic start;
   logic skip;
 
   // Pick the first ready buffer in the rotation
-  // ahead[b] holds the buffers that come before b after rotate, so each
+  // ahead holds the buffers that come before this one after rotate, so each
   // buffer's pick bit is found in parallel.
-  always_comb begin
-    for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+  for (genvar buffer = 0; buffer < LINE_BUFFERS; buffer++) begin : g_pick
+    logic [LINE_BUFFERS-1:0] ahead;
+
+    always_comb begin
       for (int other = 0; other < LINE_BUFFERS; other++) begin
-        ahead[buffer][other] = (other + LINE_BUFFERS - int'(rotate)) % LINE_BUFFERS
-                               < (buffer + LINE_BUFFERS - int'(rotate)) % LINE_BUFFERS;
+        ahead[other] = (other + LINE_BUFFERS - int'(rotate)) % LINE_BUFFERS
+                       < (buffer + LINE_BUFFERS - int'(rotate)) % LINE_BUFFERS;
       end
-      pick_onehot[buffer] = ready[buffer] && (ready & ahead[buffer]) == '0;
     end
+
+    assign pick_onehot[buffer] = ready[buffer] && (ready & ahead) == '0;
+  end
+
+  always_comb begin
     pick = '0;
     for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
       if (pick_onehot[buffer]) begin

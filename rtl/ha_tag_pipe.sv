@@ -90,22 +90,6 @@ module ha_tag_pipe
   assign p1_set = p1.request.line.set;
   assign p3_set = p3.op.request.line.set;
 
-  // Compare the P1 set with the writes ahead one cycle early
-  // The operation in P2 reaches P3, and P3 the held write registers, on the
-  // edge that moves P0 into P1, so both compares take registered sets.
-  logic p3_set_match;
-  logic held_set_match;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p3_set_match <= 1'b1;
-      held_set_match <= 1'b1;
-    end else begin
-      p3_set_match <= p2.op.request.line.set == p0_set;
-      held_set_match <= p3_set == p0_set;
-    end
-  end
-
   // Hold the tag write for the empty slot
   // The arbiter grants nothing in the cycle after P3 decides a tag write, so
   // the macros are free for it on the next edge.
@@ -164,6 +148,8 @@ module ha_tag_pipe
   end
 
   // MSHR rows, valid flops and merge slots
+  logic p3_set_match;
+  logic held_set_match;
   mshr_row_t p1_row;
   logic [1:0] p1_mshr_valid;
 
@@ -225,6 +211,19 @@ module ha_tag_pipe
 
   stage2_t p2;
   stage2_t p2_next;
+
+  // Compare the P1 set with the writes ahead one cycle early
+  // The operation in P2 reaches P3, and P3 the held write registers, on the
+  // edge that moves P0 into P1, so both compares take registered sets.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p3_set_match <= 1'b1;
+      held_set_match <= 1'b1;
+    end else begin
+      p3_set_match <= p2.op.request.line.set == p0_set;
+      held_set_match <= p3_set == p0_set;
+    end
+  end
 
   // Slot freed by the operation in P3
   logic [REPLAY_ENTRIES-1:0] p3_release;

@@ -89,34 +89,37 @@ module ha_way_queue
   // selects one. The main job is written whenever P3 has one for this way,
   // and only its valid bit waits for push_main. The room check in P2 keeps
   // that slot inside the queue.
-  job_t [2:0][JOB_ENTRIES-1:0] entry_option;
-  logic [2:0][JOB_ENTRIES-1:0] valid_option;
-  logic [2:0][1:0] gap;
-  logic [2:0][2:0] kept;
+  for (genvar option = 0; option < 3; option++) begin : g_option
+    logic [JOB_ENTRIES-1:0] shift;
+    logic [2:0] kept;
+    job_t [JOB_ENTRIES-1:0] entries;
+    logic [JOB_ENTRIES-1:0] valids;
 
-  always_comb begin
-    for (int option = 0; option < 3; option++) begin
-      gap[option] = (option == 2) ? read_position : 2'd0;
-      kept[option] = (option == 0) ? count : count - 1'b1;
+    assign kept = (option == 0) ? count : count - 1'b1;
+
+    always_comb begin
       for (int position = 0; position < JOB_ENTRIES; position++) begin
-        if (option != 0 && 2'(position) >= gap[option] && position < JOB_ENTRIES - 1) begin
-          entry_option[option][position] = entry[position + 1];
-          valid_option[option][position] = entry_valid[position + 1];
+        shift[position] = (option == 1) || (option == 2 && position >= int'(read_position));
+      end
+      for (int position = 0; position < JOB_ENTRIES; position++) begin
+        if (shift[position] && position < JOB_ENTRIES - 1) begin
+          entries[position] = entry[position + 1];
+          valids[position] = entry_valid[position + 1];
         end else if (option != 0 && position == JOB_ENTRIES - 1) begin
-          entry_option[option][position] = entry[position];
-          valid_option[option][position] = 1'b0;
+          entries[position] = entry[position];
+          valids[position] = 1'b0;
         end else begin
-          entry_option[option][position] = entry[position];
-          valid_option[option][position] = entry_valid[position];
+          entries[position] = entry[position];
+          valids[position] = entry_valid[position];
         end
       end
       if (push_victim) begin
-        entry_option[option][kept[option][1:0]] = victim_job;
-        valid_option[option][kept[option][1:0]] = 1'b1;
+        entries[kept[1:0]] = victim_job;
+        valids[kept[1:0]] = 1'b1;
       end
       if (write_main) begin
-        entry_option[option][2'(kept[option] + 3'(push_victim))] = main_job;
-        valid_option[option][2'(kept[option] + 3'(push_victim))] = push_main;
+        entries[2'(kept + 3'(push_victim))] = main_job;
+        valids[2'(kept + 3'(push_victim))] = push_main;
       end
     end
   end
@@ -127,14 +130,14 @@ module ha_way_queue
       entry_valid <= '0;
       entry <= '0;
     end else if (read_take) begin
-      entry_valid <= valid_option[2];
-      entry <= entry_option[2];
+      entry_valid <= g_option[2].valids;
+      entry <= g_option[2].entries;
     end else if (head_advance && beat == 2'd3) begin
-      entry_valid <= valid_option[1];
-      entry <= entry_option[1];
+      entry_valid <= g_option[1].valids;
+      entry <= g_option[1].entries;
     end else begin
-      entry_valid <= valid_option[0];
-      entry <= entry_option[0];
+      entry_valid <= g_option[0].valids;
+      entry <= g_option[0].entries;
     end
   end
 
