@@ -11,6 +11,9 @@ module ha_data_array
   input  outcome_t                          p3,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [WAYS-1:0]                   read_ahead,
+  input  logic [WAYS-1:0]                   read_ways,
+  input  logic [WAYS-1:0]                   main_ways,
+  input  logic [WAYS-1:0]                   victim_ways,
   output logic [LANES-1:0]                  data_read,
   output logic [FIFO_INDEX_WIDTH-1:0]       data_index,
   output logic [1:0]                        data_beat,
@@ -58,6 +61,8 @@ module ha_data_array
   endfunction
 
   // Jobs arriving from P3
+  // The tag pipeline decodes the ways of the P3 jobs from registers of their
+  // own.
   job_t victim_job;
   logic [WAYS-1:0] p3_read;
 
@@ -66,10 +71,9 @@ module ha_data_array
     victim_job.kind = JOB_VICTIM;
     victim_job.set = p3.job.set;
     victim_job.target = {1'b0, p3.evict_buffer};
-    for (int way = 0; way < WAYS; way++) begin
-      p3_read[way] = p3.main_job && p3.job.kind == JOB_READ && p3.job_way == 2'(way);
-    end
   end
+
+  assign p3_read = read_ways;
 
   // Way queues
   logic [WAYS-1:0] head_valid;
@@ -88,10 +92,10 @@ module ha_data_array
     ha_way_queue u_queue (
       .clk          (clk),
       .rst_n        (rst_n),
-      .push_victim  (p3.victim_job && p3.job_way == 2'(way)),
+      .push_victim  (victim_ways[way]),
       .victim_job   (victim_job),
-      .write_main   (p3.main_job && p3.job_way == 2'(way)),
-      .push_main    (p3.main_job && p3.job_way == 2'(way) && !direct_start[way]),
+      .write_main   (main_ways[way]),
+      .push_main    (main_ways[way] && !direct_start[way]),
       .main_job     (p3.job),
       .head_valid   (head_valid[way]),
       .head_job     (head_job[way]),

@@ -76,7 +76,6 @@ module ha_response
   logic [LINE_BUFFERS-1:0][1:0] next_answer;
   requester_t [LINE_BUFFERS-1:0][3:0] requesters;
 
-  assign line_buffer_free = ~busy;
 
   // Register first beats that load on the next edge
   // The data array names each beat one cycle before it loads, so the frame
@@ -380,9 +379,49 @@ module ha_response
     hit_requesters[0] = p3.op.request.requester;
   end
 
+  // Find buffers that finish their last frame
+  logic [LINE_BUFFERS-1:0] buffer_done;
+  logic [LINE_BUFFERS-1:0] busy_next;
+
+  always_comb begin
+    busy_next = busy;
+    for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+      buffer_done[buffer] = (frame_done && frame_last && frame_buffer == 2'(buffer))
+                            || (skip && pick == 2'(buffer) && next_answer[buffer] == last_answer[buffer]);
+      if (buffer_done[buffer]) begin
+        busy_next[buffer] = 1'b0;
+      end
+
+      // Release a reservation that found no hit
+      if (p3.op.valid && !p3.op.request.write && p3.op.line_buffer == 2'(buffer)
+          && !p3.read_hit && !p3.fill_retire) begin
+        busy_next[buffer] = 1'b0;
+      end
+      if (reserve_line_buffer && reserve_id == 2'(buffer)) begin
+        busy_next[buffer] = 1'b1;
+      end
+    end
+  end
+
+  // Keep a copy of busy for the arbiter
+  // The copy has no other load, so it can sit by the arbiter, whose grant
+  // reads it early in the cycle. Synthesis would merge it without the keep.
+  (* keep *) logic [LINE_BUFFERS-1:0] busy_copy;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;
+      busy_copy <= '0;
+    end else begin
+      busy <= busy_next;
+      busy_copy <= busy_next;
+    end
+  end
+
+  assign line_buffer_free = ~busy_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       answered <= '0;
       first_beat <= '0;
       last_answer <= '0;
@@ -408,21 +447,10 @@ module ha_response
         end
 
         // Free the buffer after its last frame
-        if ((frame_done && frame_last && frame_buffer == 2'(buffer))
-            || (skip && pick == 2'(buffer) && next_answer[buffer] == last_answer[buffer])) begin
-          busy[buffer] <= 1'b0;
+        if (buffer_done[buffer]) begin
           answered[buffer] <= 1'b0;
           first_beat[buffer] <= 1'b0;
           next_answer[buffer] <= '0;
-        end
-
-        // Release a reservation that found no hit
-        if (p3.op.valid && !p3.op.request.write && p3.op.line_buffer == 2'(buffer)
-            && !p3.read_hit && !p3.fill_retire) begin
-          busy[buffer] <= 1'b0;
-        end
-        if (reserve_line_buffer && reserve_id == 2'(buffer)) begin
-          busy[buffer] <= 1'b1;
         end
       end
     end

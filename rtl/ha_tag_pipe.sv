@@ -18,6 +18,9 @@ module ha_tag_pipe
   input  logic [2:0]                        read_queue_free,
   output outcome_t                          p3,
   output logic [WAYS-1:0]                   read_ahead,
+  output logic [WAYS-1:0]                   read_ways,
+  output logic [WAYS-1:0]                   main_ways,
+  output logic [WAYS-1:0]                   victim_ways,
   output logic [2:0]                        fresh_ahead,
   output logic [LANES-1:0]                  fresh_lanes,
   output logic                              answers_valid,
@@ -616,6 +619,36 @@ module ha_tag_pipe
       p3 <= '0;
     end else begin
       p3 <= p3_next;
+    end
+  end
+
+  // Copy the beat job fields of P3 for the beat scheduler
+  // These registers load the same values as p3. They are kept apart, so the
+  // read start and the write pick do not wait for the fanout of p3.
+  (* keep *) logic main_copy;
+  (* keep *) logic victim_copy;
+  (* keep *) logic read_copy;
+  (* keep *) logic [1:0] way_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_copy <= 1'b0;
+      victim_copy <= 1'b0;
+      read_copy <= 1'b0;
+      way_copy <= '0;
+    end else begin
+      main_copy <= p3_next.main_job;
+      victim_copy <= p3_next.victim_job;
+      read_copy <= p3_next.job.kind == JOB_READ;
+      way_copy <= p3_next.job_way;
+    end
+  end
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      main_ways[way] = main_copy && way_copy == 2'(way);
+      victim_ways[way] = victim_copy && way_copy == 2'(way);
+      read_ways[way] = main_copy && read_copy && way_copy == 2'(way);
     end
   end
 

@@ -431,6 +431,9 @@ module pistoia_ha
 
   // Tag pipeline
   logic [WAYS-1:0] read_ahead;
+  logic [WAYS-1:0] read_ways;
+  logic [WAYS-1:0] main_ways;
+  logic [WAYS-1:0] victim_ways;
   logic [1:0] evict_busy;
   line_t [1:0] evict_line;
   logic [WAYS-1:0][2:0] job_free;
@@ -456,6 +459,9 @@ module pistoia_ha
     .read_queue_free     (read_queue_free),
     .p3                  (p3),
     .read_ahead          (read_ahead),
+    .read_ways           (read_ways),
+    .main_ways           (main_ways),
+    .victim_ways         (victim_ways),
     .fresh_ahead         (fresh_ahead),
     .fresh_lanes         (fresh_lanes),
     .answers_valid       (answers_valid),
@@ -494,6 +500,9 @@ module pistoia_ha
     .scan_en              (scan_en),
     .p3                   (p3),
     .read_ahead           (read_ahead),
+    .read_ways            (read_ways),
+    .main_ways            (main_ways),
+    .victim_ways          (victim_ways),
     .data_read            (data_read),
     .data_index           (data_index),
     .data_beat            (data_beat),
