@@ -14,14 +14,15 @@ module ha_data_array
   input  logic [WAYS-1:0]                   read_ways,
   input  logic [WAYS-1:0]                   main_ways,
   input  logic [WAYS-1:0]                   victim_ways,
+  input  job_t                              job_copy,
+  input  logic                              evict_buffer_copy,
   output logic [LANES-1:0]                  data_read,
   output logic [FIFO_INDEX_WIDTH-1:0]       data_index,
   output logic [1:0]                        data_beat,
   input  logic [LANES-1:0][BEAT_WIDTH-1:0]  lane_data,
   output logic [7:0]                        fill_write_select,
   input  logic [BEAT_WIDTH-1:0]             fill_write_data,
-  output logic                              fill_copy_buffer,
-  output logic [1:0]                        fill_copy_beat,
+  output logic [7:0]                        fill_copy_select,
   input  logic [BEAT_WIDTH-1:0]             fill_copy_data,
   output logic                              ahead_valid,
   output logic [1:0]                        ahead_line_buffer,
@@ -69,8 +70,8 @@ module ha_data_array
   always_comb begin
     victim_job = '0;
     victim_job.kind = JOB_VICTIM;
-    victim_job.set = p3.job.set;
-    victim_job.target = {1'b0, p3.evict_buffer};
+    victim_job.set = job_copy.set;
+    victim_job.target = {1'b0, evict_buffer_copy};
   end
 
   assign p3_read = read_ways;
@@ -96,7 +97,7 @@ module ha_data_array
       .victim_job   (victim_job),
       .write_main   (main_ways[way]),
       .push_main    (main_ways[way] && !direct_start[way]),
-      .main_job     (p3.job),
+      .main_job     (job_copy),
       .head_valid   (head_valid[way]),
       .head_job     (head_job[way]),
       .head_beat    (head_beat[way]),
@@ -183,12 +184,19 @@ module ha_data_array
         read_start_way = 2'(way);
       end
     end
-    read_start_job = read_valid[read_start_way] ? read_job[read_start_way] : p3.job;
+    read_start_job = read_valid[read_start_way] ? read_job[read_start_way] : job_copy;
+
+    // Take the first queued read that can start, which needs no P3 term
     read_take = '0;
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      if (read_queued_ok[way]) begin
+        read_take = '0;
+        read_take[way] = 1'b1;
+      end
+    end
     direct_start = '0;
-    if (read_start) begin
-      read_take[read_start_way] = read_valid[read_start_way];
-      direct_start[read_start_way] = !read_valid[read_start_way];
+    if (read_start && read_queued_ok == '0) begin
+      direct_start[read_start_way] = 1'b1;
     end
     copy_start = !burst_active && !read_start && copy_pending != '0;
     copy_start_buffer = !copy_pending[0];
@@ -465,7 +473,7 @@ module ha_data_array
   // Follow each read to its buffer
   logic [1:0] response_stage_valid;
   logic [1:0] response_stage_copy;
-  logic [1:0][1:0] response_stage_way;
+  logic [1:0] response_stage_way;
   logic [1:0][1:0] response_stage_target;
   logic [1:0] response_stage_fill_buffer;
   logic [1:0][1:0] response_stage_beat;
@@ -489,7 +497,7 @@ module ha_data_array
     end else begin
       response_stage_valid <= {response_stage_valid[0], response_issue};
       response_stage_copy <= {response_stage_copy[0], response_copy};
-      response_stage_way <= {response_stage_way[0], response_way};
+      response_stage_way <= response_way;
       response_stage_target <= {response_stage_target[0], response_target};
       response_stage_fill_buffer <= {response_stage_fill_buffer[0], response_fill_buffer};
       response_stage_beat <= {response_stage_beat[0], response_issue_beat};
@@ -497,6 +505,45 @@ module ha_data_array
       victim_stage_way <= {victim_stage_way[0], victim_way};
       victim_stage_buffer <= {victim_stage_buffer[0], head_job[victim_way].target[0]};
       victim_stage_beat <= {victim_stage_beat[0], head_beat[victim_way]};
+    end
+  end
+
+  // Decode the response bus sources one cycle ahead
+  // The one-hot registers select the macro output or fill buffer beat that
+  // the stage registers name, so no decode sits in front of the 128-bit
+  // selects. They reset to the source of stage values of zero.
+  logic [WAYS:0] response_source;
+  logic [7:0] copy_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_source <= '0;
+      response_source[0] <= 1'b1;
+      copy_select <= 8'd1;
+    end else begin
+      for (int way = 0; way < WAYS; way++) begin
+        response_source[way] <= !response_stage_copy[0] && response_stage_way == 2'(way);
+      end
+      response_source[WAYS] <= response_stage_copy[0];
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        for (int beat = 0; beat < 4; beat++) begin
+          copy_select[4 * buffer + beat] <= response_stage_fill_buffer[0] == 1'(buffer)
+                                            && response_stage_beat[0] == 2'(beat);
+        end
+      end
+    end
+  end
+
+  assign fill_copy_select = copy_select;
+
+  logic [BEAT_WIDTH-1:0] response_read;
+
+  always_comb begin
+    response_read = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (response_source[way]) begin
+        response_read = response_read | macro_read[way];
+      end
     end
   end
 
@@ -509,9 +556,7 @@ module ha_data_array
   assign response_valid = response_stage_valid[1];
   assign response_line_buffer = response_stage_target[1];
   assign response_beat = response_stage_beat[1];
-  assign fill_copy_buffer = response_stage_fill_buffer[1];
-  assign fill_copy_beat = response_stage_beat[1];
-  assign response_data = response_stage_copy[1] ? fill_copy_data : macro_read[response_stage_way[1]];
+  assign response_data = response_source[WAYS] ? fill_copy_data : response_read;
 
   always_comb begin
     fill_copy_done = '0;

@@ -23,8 +23,7 @@ module ha_fill_buffers
   output logic [1:0]                 freed,
   input  logic [7:0]                 write_select,
   output logic [BEAT_WIDTH-1:0]      write_data,
-  input  logic                       copy_buffer,
-  input  logic [1:0]                 copy_beat,
+  input  logic [7:0]                 copy_select,
   output logic [BEAT_WIDTH-1:0]      copy_data
 );
 
@@ -133,22 +132,22 @@ module ha_fill_buffers
   end
 
   // Read ports for the data array
-  // The write port select is one-hot, bit 4 * buffer + beat.
-  logic [3:0][BEAT_WIDTH-1:0] copy_line;
+  // Both selects are one-hot, bit 4 * buffer + beat.
   logic [7:0][BEAT_WIDTH-1:0] write_beats;
 
   assign write_beats = store;
 
   always_comb begin
     write_data = '0;
+    copy_data = '0;
     for (int position = 0; position < 8; position++) begin
       if (write_select[position]) begin
         write_data = write_data | write_beats[position];
       end
+      if (copy_select[position]) begin
+        copy_data = copy_data | write_beats[position];
+      end
     end
   end
-
-  assign copy_line = store[copy_buffer];
-  assign copy_data = copy_line[copy_beat];
 
 endmodule

@@ -21,6 +21,8 @@ module ha_tag_pipe
   output logic [WAYS-1:0]                   read_ways,
   output logic [WAYS-1:0]                   main_ways,
   output logic [WAYS-1:0]                   victim_ways,
+  output job_t                              job_copy,
+  output logic                              evict_buffer_copy,
   output logic [2:0]                        fresh_ahead,
   output logic [LANES-1:0]                  fresh_lanes,
   output logic                              answers_valid,
@@ -335,18 +337,44 @@ module ha_tag_pipe
   logic [1:0] p2_mshr_match;
 
   assign same_set = p2.same_set_ahead;
+
+  // Register the P3 bypass selects of P2
+  // Each select is the P1 same-set bit of the operation behind, ANDed with
+  // the P3 write it will meet, so P2 starts from one register a select.
+  logic state_bypass;
+  logic mshr_bypass;
+  logic [WAYS-1:0] tag_bypass;
+  logic [1:0] alloc_bypass;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_bypass <= 1'b0;
+      mshr_bypass <= 1'b0;
+      tag_bypass <= '0;
+      alloc_bypass <= '0;
+    end else begin
+      state_bypass <= p2_next.same_set_ahead && p3_next.state_write;
+      mshr_bypass <= p2_next.same_set_ahead && p3_next.mshr_write;
+      for (int way = 0; way < WAYS; way++) begin
+        tag_bypass[way] <= p2_next.same_set_ahead && p3_next.tag_write && p3_next.tag_way == 2'(way);
+      end
+      for (int entry = 0; entry < 2; entry++) begin
+        alloc_bypass[entry] <= p2_next.same_set_ahead && p3_next.read_alloc && p3_next.op.mshr_way == 1'(entry);
+      end
+    end
+  end
   assign p2_hit_raw = p2.hit_raw;
   assign p2_tags = p2.tags;
   assign p2_mshr_match = p2.mshr_match;
 
   always_comb begin
-    line_valid = (same_set && p3.state_write) ? p3.line_valid : p2.line_valid;
-    line_dirty = (same_set && p3.state_write) ? p3.line_dirty : p2.line_dirty;
-    lru = (same_set && p3.state_write) ? p3.lru : p2.lru;
-    mshr_valid = (same_set && p3.mshr_write) ? p3.mshr_valid : p2.mshr_valid;
-    mshr_row = (same_set && p3.mshr_write) ? p3.mshr_row : p2.mshr_row;
+    line_valid = state_bypass ? p3.line_valid : p2.line_valid;
+    line_dirty = state_bypass ? p3.line_dirty : p2.line_dirty;
+    lru = state_bypass ? p3.lru : p2.lru;
+    mshr_valid = mshr_bypass ? p3.mshr_valid : p2.mshr_valid;
+    mshr_row = mshr_bypass ? p3.mshr_row : p2.mshr_row;
     for (int way = 0; way < WAYS; way++) begin
-      if (same_set && p3_tag_ways[way]) begin
+      if (tag_bypass[way]) begin
         hit_raw[way] = p2.same_line_ahead;
         tags[way] = p3.tag_value;
       end else begin
@@ -355,7 +383,7 @@ module ha_tag_pipe
       end
     end
     for (int entry = 0; entry < 2; entry++) begin
-      if (same_set && p3.read_alloc && p3.op.mshr_way == 1'(entry)) begin
+      if (alloc_bypass[entry]) begin
         mshr_match[entry] = p2.same_line_ahead;
       end else begin
         mshr_match[entry] = p2_mshr_match[entry];
@@ -629,6 +657,8 @@ module ha_tag_pipe
   (* keep *) logic victim_copy;
   (* keep *) logic read_copy;
   (* keep *) logic [1:0] way_copy;
+  (* keep *) job_t job_held;
+  (* keep *) logic evict_buffer_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -636,13 +666,20 @@ module ha_tag_pipe
       victim_copy <= 1'b0;
       read_copy <= 1'b0;
       way_copy <= '0;
+      job_held <= '0;
+      evict_buffer_held <= 1'b0;
     end else begin
       main_copy <= p3_next.main_job;
       victim_copy <= p3_next.victim_job;
       read_copy <= p3_next.job.kind == JOB_READ;
       way_copy <= p3_next.job_way;
+      job_held <= p3_next.job;
+      evict_buffer_held <= p3_next.evict_buffer;
     end
   end
+
+  assign job_copy = job_held;
+  assign evict_buffer_copy = evict_buffer_held;
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin

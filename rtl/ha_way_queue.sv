@@ -82,14 +82,17 @@ module ha_way_queue
 
   assign free_count = 3'(JOB_ENTRIES) - count;
 
-  // Build the next entries for each removal
-  // Option 0 removes nothing, option 1 the finished head and option 2 the
-  // started read. The removal and the direct start of a read are decided
-  // late, so every option is built from early terms and the removal only
-  // selects one. The main job is written whenever P3 has one for this way,
-  // and only its valid bit waits for push_main. The room check in P2 keeps
-  // that slot inside the queue.
-  for (genvar option = 0; option < 3; option++) begin : g_option
+  // Build the next entries with and without a removal
+  // A started read is removed at its position and a finished head at 0.
+  // The finished head is known late, so both outcomes are built from early
+  // terms and the removal only selects one. The main job is written whenever
+  // P3 has one for this way, and only its valid bit waits for push_main. The
+  // room check in P2 keeps that slot inside the queue.
+  logic [1:0] gap;
+
+  assign gap = read_take ? read_position : 2'd0;
+
+  for (genvar option = 0; option < 2; option++) begin : g_option
     logic [JOB_ENTRIES-1:0] shift;
     logic [2:0] kept;
     job_t [JOB_ENTRIES-1:0] entries;
@@ -99,13 +102,13 @@ module ha_way_queue
 
     always_comb begin
       for (int position = 0; position < JOB_ENTRIES; position++) begin
-        shift[position] = (option == 1) || (option == 2 && position >= int'(read_position));
+        shift[position] = option == 1 && position >= int'(gap);
       end
       for (int position = 0; position < JOB_ENTRIES; position++) begin
         if (shift[position] && position < JOB_ENTRIES - 1) begin
           entries[position] = entry[position + 1];
           valids[position] = entry_valid[position + 1];
-        end else if (option != 0 && position == JOB_ENTRIES - 1) begin
+        end else if (shift[position]) begin
           entries[position] = entry[position];
           valids[position] = 1'b0;
         end else begin
@@ -124,15 +127,11 @@ module ha_way_queue
     end
   end
 
-  // Shift down over the removed entry and append the new jobs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
       entry <= '0;
-    end else if (read_take) begin
-      entry_valid <= g_option[2].valids;
-      entry <= g_option[2].entries;
-    end else if (head_advance && beat == 2'd3) begin
+    end else if (read_take || (head_advance && beat == 2'd3)) begin
       entry_valid <= g_option[1].valids;
       entry <= g_option[1].entries;
     end else begin

@@ -434,6 +434,8 @@ module pistoia_ha
   logic [WAYS-1:0] read_ways;
   logic [WAYS-1:0] main_ways;
   logic [WAYS-1:0] victim_ways;
+  job_t job_copy;
+  logic evict_buffer_copy;
   logic [1:0] evict_busy;
   line_t [1:0] evict_line;
   logic [WAYS-1:0][2:0] job_free;
@@ -462,6 +464,8 @@ module pistoia_ha
     .read_ways           (read_ways),
     .main_ways           (main_ways),
     .victim_ways         (victim_ways),
+    .job_copy            (job_copy),
+    .evict_buffer_copy   (evict_buffer_copy),
     .fresh_ahead         (fresh_ahead),
     .fresh_lanes         (fresh_lanes),
     .answers_valid       (answers_valid),
@@ -475,8 +479,7 @@ module pistoia_ha
   // Data array
   logic [7:0] fill_write_select;
   logic [BEAT_WIDTH-1:0] fill_write_data;
-  logic fill_copy_buffer;
-  logic [1:0] fill_copy_beat;
+  logic [7:0] fill_copy_select;
   logic [BEAT_WIDTH-1:0] fill_copy_data;
   logic response_ahead;
   logic [1:0] response_ahead_buffer;
@@ -503,14 +506,15 @@ module pistoia_ha
     .read_ways            (read_ways),
     .main_ways            (main_ways),
     .victim_ways          (victim_ways),
+    .job_copy             (job_copy),
+    .evict_buffer_copy    (evict_buffer_copy),
     .data_read            (data_read),
     .data_index           (data_index),
     .data_beat            (data_beat),
     .lane_data            (lane_data),
     .fill_write_select    (fill_write_select),
     .fill_write_data      (fill_write_data),
-    .fill_copy_buffer     (fill_copy_buffer),
-    .fill_copy_beat       (fill_copy_beat),
+    .fill_copy_select     (fill_copy_select),
     .fill_copy_data       (fill_copy_data),
     .ahead_valid          (response_ahead),
     .ahead_line_buffer    (response_ahead_buffer),
@@ -627,8 +631,7 @@ module pistoia_ha
     .freed          (fill_freed),
     .write_select   (fill_write_select),
     .write_data     (fill_write_data),
-    .copy_buffer    (fill_copy_buffer),
-    .copy_beat      (fill_copy_beat),
+    .copy_select    (fill_copy_select),
     .copy_data      (fill_copy_data)
   );
 
