@@ -17,8 +17,7 @@ module ha_data_array
   input  job_t                              job_copy,
   input  logic                              evict_buffer_copy,
   output logic [LANES-1:0]                  data_read,
-  output logic [FIFO_INDEX_WIDTH-1:0]       data_index,
-  output logic [1:0]                        data_beat,
+  output logic [LANES-1:0][4*FIFO_DEPTH-1:0] data_select,
   input  logic [LANES-1:0][BEAT_WIDTH-1:0]  lane_data,
   output logic [7:0]                        fill_write_select,
   input  logic [BEAT_WIDTH-1:0]             fill_write_data,
@@ -369,17 +368,37 @@ module ha_data_array
                                                            head_beat[1] == 2'd3, head_beat[0] == 2'd3}) != '0;
 
   // Send the w1 beat's select to its lane FIFO
-  // The select is taken from the w1 registers, so the write pick ends here
-  // and only registered bits cross the strip to the FIFOs.
+  // Each lane has its own one-hot register of the beat, bit 4 * entry + beat,
+  // loaded with w1, so only registered selects cross the strip and no decode
+  // sits in front of the FIFO's 128-bit select. Synthesis would merge the
+  // copies without the keep.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_select
+    (* keep *) logic [4*FIFO_DEPTH-1:0] lane_select;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_select <= '0;
+      end else begin
+        for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+          for (int beat = 0; beat < 4; beat++) begin
+            lane_select[4 * entry + beat] <= write_issue && head_job[write_way].kind == JOB_WRITE
+                                             && head_job[write_way].lane == 2'(lane)
+                                             && head_job[write_way].index == FIFO_INDEX_WIDTH'(entry)
+                                             && head_beat[write_way] == 2'(beat);
+          end
+        end
+      end
+    end
+
+    assign data_select[lane] = lane_select;
+  end
+
   always_comb begin
     data_read = '0;
     if (w1_valid && w1_job.kind == JOB_WRITE) begin
       data_read[w1_job.lane] = 1'b1;
     end
   end
-
-  assign data_index = w1_job.index;
-  assign data_beat = w1_beat;
 
   // Read the write beat from its lane or fill buffer
   // The selects are one-hot, so each bit drives one 128-bit AND-OR leg.

@@ -22,8 +22,7 @@ module ha_lane_fifo #(
   output logic [EPOCH_WIDTH-1:0] hdr_epoch,
   input  logic                   hdr_pop,
   input  logic                   data_read,
-  input  logic [INDEX_WIDTH-1:0] data_index,
-  input  logic [1:0]             data_beat,
+  input  logic [4*DEPTH-1:0]     data_select,
   output logic [127:0]           data_beat_out,
   input  logic                   done_valid,
   input  logic [INDEX_WIDTH-1:0] done_index,
@@ -31,7 +30,6 @@ module ha_lane_fifo #(
   output logic                   credit_pending,
   input  logic                   credit_take,
   output logic                   in_reset,
-  output logic [EPOCH_WIDTH-1:0] epoch,
   output logic [EPOCH_WIDTH-1:0] epoch_next
 );
 
@@ -184,19 +182,21 @@ module ha_lane_fifo #(
     end
   end
 
+  logic [EPOCH_WIDTH-1:0] epoch;
+
   assign hdr = 64'(head);
   assign hdr_epoch = epoch;
 
   // Select the data beat
-  // The data array registers the beat select in w1, one cycle after its
-  // write pick, and the beat is registered here at the end of w1.
+  // The data array registers the one-hot beat select in w1, one cycle after
+  // its write pick, and the beat is registered here at the end of w1.
   logic [127:0] entry_beat;
 
   always_comb begin
     entry_beat = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       for (int beat = 0; beat < 4; beat++) begin
-        if (data_index == INDEX_WIDTH'(entry) && data_beat == 2'(beat)) begin
+        if (data_select[4 * entry + beat]) begin
           entry_beat = entry_beat | storage[entry][64 + 128 * beat +: 128];
         end
       end

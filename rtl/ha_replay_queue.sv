@@ -13,7 +13,7 @@ module ha_replay_queue
   input  logic [2:0]                        release_slot,
   input  logic                              take,
   input  logic                              wake,
-  input  logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch,
+  input  logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch_next,
   output logic                              issue_valid,
   output logic [2:0]                        issue_slot,
   output request_t                          issue_request,
@@ -32,6 +32,17 @@ module ha_replay_queue
   logic [REPLAY_ENTRIES-1:0] ready;
   request_t [REPLAY_ENTRIES-1:0] request;
   logic [REPLAY_ENTRIES-1:0][REPLAY_ENTRIES-1:0] older;
+
+  // Keep a copy of the lane epochs
+  logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_epoch <= '0;
+    end else begin
+      lane_epoch <= lane_epoch_next;
+    end
+  end
 
   // Find stale entries of a reset lane
   logic [REPLAY_ENTRIES-1:0] stale;

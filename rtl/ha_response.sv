@@ -167,8 +167,14 @@ module ha_response
     end
   end
 
-  assign start = advance && !frame_active && (pick_onehot & ~current_stale) != '0;
-  assign skip = advance && !frame_active && (pick_onehot & current_stale) != '0;
+  // Start or skip the picked buffer's next answer
+  logic [LINE_BUFFERS-1:0] start_buffer;
+  logic [LINE_BUFFERS-1:0] skip_buffer;
+
+  assign start_buffer = (advance && !frame_active) ? pick_onehot & ~current_stale : '0;
+  assign skip_buffer = (advance && !frame_active) ? pick_onehot & current_stale : '0;
+  assign start = start_buffer != '0;
+  assign skip = skip_buffer != '0;
 
   // Write completions
   // The queue is a ring, so a push never depends on the pop, which is
@@ -299,7 +305,7 @@ module ha_response
         if (frame_active) begin
           select_next[4 * buffer + index] = frame_buffer == 2'(buffer) && frame_beat + 1'b1 == 2'(index);
         end else begin
-          select_next[4 * buffer + index] = start && pick == 2'(buffer) && index == 0;
+          select_next[4 * buffer + index] = start_buffer[buffer] && index == 0;
         end
       end
     end
@@ -387,7 +393,7 @@ module ha_response
     busy_next = busy;
     for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
       buffer_done[buffer] = (frame_done && frame_last && frame_buffer == 2'(buffer))
-                            || (skip && pick == 2'(buffer) && next_answer[buffer] == last_answer[buffer]);
+                            || (skip_buffer[buffer] && next_answer[buffer] == last_answer[buffer]);
       if (buffer_done[buffer]) begin
         busy_next[buffer] = 1'b0;
       end
@@ -432,7 +438,7 @@ module ha_response
         if (beat_arriving[buffer]) begin
           first_beat[buffer] <= 1'b1;
         end
-        if ((start || skip) && pick == 2'(buffer)) begin
+        if (start_buffer[buffer] || skip_buffer[buffer]) begin
           next_answer[buffer] <= next_answer[buffer] + 1'b1;
         end
         if (p3.read_hit && p3.op.line_buffer == 2'(buffer)) begin

@@ -6,7 +6,7 @@ module ha_tag_pipe
   input  logic                              clk,
   input  logic                              rst_n,
   input  op_t                               grant,
-  input  logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch,
+  input  logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch_next,
   input  logic [3:0]                        way_mask,
   output line_t                             query_line,
   output logic                              query_replayed,
@@ -72,6 +72,17 @@ module ha_tag_pipe
     end
     return result;
   endfunction
+
+  // Keep a copy of the lane epochs
+  logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_epoch <= '0;
+    end else begin
+      lane_epoch <= lane_epoch_next;
+    end
+  end
 
   // Register the grant in P0
   op_t p0;

@@ -201,8 +201,7 @@ module pistoia_ha
   logic [LANES-1:0][EPOCH_WIDTH-1:0] hdr_epoch;
   logic [LANES-1:0] hdr_pop;
   logic [LANES-1:0] data_read;
-  logic [FIFO_INDEX_WIDTH-1:0] data_index;
-  logic [1:0] data_beat;
+  logic [LANES-1:0][4*FIFO_DEPTH-1:0] data_select;
   logic [LANES-1:0][BEAT_WIDTH-1:0] lane_data;
   logic [LANES-1:0] done_valid;
   logic [LANES-1:0][FIFO_INDEX_WIDTH-1:0] done_index;
@@ -210,7 +209,6 @@ module pistoia_ha
   logic [LANES-1:0] credit_pending;
   logic [LANES-1:0] credit_take;
   logic [LANES-1:0] lane_in_reset;
-  logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch;
   logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch_next;
   logic [LANES-1:0] drain_busy;
   logic [LANES-1:0] data_done;
@@ -261,8 +259,7 @@ module pistoia_ha
       .hdr_epoch      (hdr_epoch[lane]),
       .hdr_pop        (hdr_pop[lane]),
       .data_read      (data_read[lane]),
-      .data_index     (data_index),
-      .data_beat      (data_beat),
+      .data_select    (data_select[lane]),
       .data_beat_out  (lane_data[lane]),
       .done_valid     (done_valid[lane]),
       .done_index     (done_index[lane]),
@@ -270,7 +267,6 @@ module pistoia_ha
       .credit_pending (credit_pending[lane]),
       .credit_take    (credit_take[lane]),
       .in_reset       (lane_in_reset[lane]),
-      .epoch          (lane_epoch[lane]),
       .epoch_next     (lane_epoch_next[lane])
     );
 
@@ -407,26 +403,26 @@ module pistoia_ha
                 || fill_freed != '0;
 
   ha_replay_queue u_replay_queue (
-    .clk            (core_clk),
-    .rst_n          (replay_queue_rst_n),
-    .push_valid     (p3.replay && !p3.op.replayed),
-    .push_request   (p3.op.request),
-    .requeue_valid  (p3.replay && p3.op.replayed),
-    .requeue_slot   (p3.op.slot),
-    .release_valid  (p3.op.valid && p3.op.replayed && !p3.replay),
-    .release_slot   (p3.op.slot),
-    .take           (replay_take),
-    .wake           (wake),
-    .lane_epoch     (lane_epoch),
-    .issue_valid    (replay_valid),
-    .issue_slot     (replay_slot),
-    .issue_request  (replay_request),
-    .free_next      (replay_free_next),
-    .removed        (replay_removed),
-    .query_line     (query_line),
-    .query_replayed (query_replayed),
-    .query_slot     (query_slot),
-    .query_match    (query_match)
+    .clk             (core_clk),
+    .rst_n           (replay_queue_rst_n),
+    .push_valid      (p3.replay && !p3.op.replayed),
+    .push_request    (p3.op.request),
+    .requeue_valid   (p3.replay && p3.op.replayed),
+    .requeue_slot    (p3.op.slot),
+    .release_valid   (p3.op.valid && p3.op.replayed && !p3.replay),
+    .release_slot    (p3.op.slot),
+    .take            (replay_take),
+    .wake            (wake),
+    .lane_epoch_next (lane_epoch_next),
+    .issue_valid     (replay_valid),
+    .issue_slot      (replay_slot),
+    .issue_request   (replay_request),
+    .free_next       (replay_free_next),
+    .removed         (replay_removed),
+    .query_line      (query_line),
+    .query_replayed  (query_replayed),
+    .query_slot      (query_slot),
+    .query_match     (query_match)
   );
 
   // Tag pipeline
@@ -449,7 +445,7 @@ module pistoia_ha
     .clk                 (core_clk),
     .rst_n               (tag_pipe_rst_n),
     .grant               (grant),
-    .lane_epoch          (lane_epoch),
+    .lane_epoch_next     (lane_epoch_next),
     .way_mask            (way_mask),
     .query_line          (query_line),
     .query_replayed      (query_replayed),
@@ -509,8 +505,7 @@ module pistoia_ha
     .job_copy             (job_copy),
     .evict_buffer_copy    (evict_buffer_copy),
     .data_read            (data_read),
-    .data_index           (data_index),
-    .data_beat            (data_beat),
+    .data_select          (data_select),
     .lane_data            (lane_data),
     .fill_write_select    (fill_write_select),
     .fill_write_data      (fill_write_data),
