@@ -51,6 +51,17 @@ module ha_arbiter
     end
   end
 
+  // Hide the heads popped in the last cycle
+  logic [LANES-1:0] popped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      popped <= '0;
+    end else begin
+      popped <= hdr_pop;
+    end
+  end
+
   // Classify each lane's header
   logic [LANES-1:0] lane_read;
   logic [LANES-1:0] lane_write;
@@ -62,7 +73,7 @@ module ha_arbiter
     assign lane_header[lane] = hdr[lane][41:0];
     assign lane_read[lane] = hdr[lane][41:40] == 2'b01;
     assign lane_write[lane] = hdr[lane][41:40] == 2'b10;
-    assign lane_eligible[lane] = hdr_valid[lane] && lane_enable[lane] && room
+    assign lane_eligible[lane] = hdr_valid[lane] && !popped[lane] && lane_enable[lane] && room
                                  && (lane_write[lane] ? completion_available
                                                       : !lane_read[lane] || line_buffer_available);
   end

@@ -16,6 +16,7 @@ module ha_data_array
   input  logic [WAYS-1:0]                   victim_ways,
   input  job_t                              job_copy,
   input  logic                              evict_buffer_copy,
+  input  logic [SET_WIDTH-1:0]              set_copy,
   output logic [LANES-1:0]                  data_read,
   output logic [LANES-1:0][4*FIFO_DEPTH-1:0] data_select,
   input  logic [LANES-1:0][BEAT_WIDTH-1:0]  lane_data,
@@ -97,6 +98,7 @@ module ha_data_array
       .write_main   (main_ways[way]),
       .push_main    (main_ways[way] && !direct_start[way]),
       .main_job     (job_copy),
+      .main_set     (set_copy),
       .head_valid   (head_valid[way]),
       .head_job     (head_job[way]),
       .head_beat    (head_beat[way]),
@@ -370,10 +372,9 @@ module ha_data_array
   // Send the w1 beat's select to its lane FIFO
   // Each lane has its own one-hot register of the beat, bit 4 * entry + beat,
   // loaded with w1, so only registered selects cross the strip and no decode
-  // sits in front of the FIFO's 128-bit select. Synthesis would merge the
-  // copies without the keep.
+  // sits in front of the FIFO's 128-bit select.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_select
-    (* keep *) logic [4*FIFO_DEPTH-1:0] lane_select;
+    logic [4*FIFO_DEPTH-1:0] lane_select;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

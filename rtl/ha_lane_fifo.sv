@@ -166,8 +166,9 @@ module ha_lane_fifo #(
   end
 
   // Register the header valid flag
-  // It is the next cycle's head valid flag outside reset and not popped, so
-  // the arbiter reads one register of its own.
+  // It is the next cycle's head valid flag outside reset, so the arbiter
+  // reads one register of its own. The arbiter hides a head that it popped
+  // in the last cycle itself, which keeps its grant off this path.
   logic in_reset_next;
   logic head_valid_next;
 
@@ -178,7 +179,7 @@ module ha_lane_fifo #(
     if (!rst_n) begin
       hdr_valid <= 1'b0;
     end else begin
-      hdr_valid <= !in_reset && !in_reset_next && head_valid_next && !hdr_pop;
+      hdr_valid <= !in_reset && !in_reset_next && head_valid_next;
     end
   end
 

@@ -36,6 +36,7 @@ module ha_replay_queue
   // Keep a copy of the lane epochs
   logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_epoch <= '0;

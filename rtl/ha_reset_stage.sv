@@ -9,9 +9,11 @@ module ha_reset_stage (
 
   // Register the reset next to its unit
   // Each unit gets a copy of its own, so that no reset net crosses the strip
-  // in one cycle. The copies must not be merged by synthesis.
-  (* keep *) logic stage_n;
+  // in one cycle. The copies must not be merged by synthesis, which the keep
+  // on the process prevents, where a keep on the signal alone does not.
+  logic stage_n;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     stage_n <= rst_n;
   end

@@ -95,6 +95,7 @@ module ha_response
   // Keep a copy of the lane epochs next to the frame engine
   logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_epoch <= '0;
@@ -411,9 +412,11 @@ module ha_response
 
   // Keep a copy of busy for the arbiter
   // The copy has no other load, so it can sit by the arbiter, whose grant
-  // reads it early in the cycle. Synthesis would merge it without the keep.
-  (* keep *) logic [LINE_BUFFERS-1:0] busy_copy;
+  // reads it early in the cycle. Synthesis would merge the two without the
+  // keep on their process.
+  logic [LINE_BUFFERS-1:0] busy_copy;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;

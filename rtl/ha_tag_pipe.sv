@@ -23,6 +23,7 @@ module ha_tag_pipe
   output logic [WAYS-1:0]                   victim_ways,
   output job_t                              job_copy,
   output logic                              evict_buffer_copy,
+  output logic [SET_WIDTH-1:0]              set_copy,
   output logic [2:0]                        fresh_ahead,
   output logic [LANES-1:0]                  fresh_lanes,
   output logic                              answers_valid,
@@ -76,6 +77,7 @@ module ha_tag_pipe
   // Keep a copy of the lane epochs
   logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_epoch <= '0;
@@ -653,6 +655,8 @@ module ha_tag_pipe
     p3_next.mshr_row = mshr_row_next;
   end
 
+  // Keep p3 apart from the copies below
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p3 <= '0;
@@ -662,15 +666,18 @@ module ha_tag_pipe
   end
 
   // Copy the beat job fields of P3 for the beat scheduler
-  // These registers load the same values as p3. They are kept apart, so the
-  // read start and the write pick do not wait for the fanout of p3.
-  (* keep *) logic main_copy;
-  (* keep *) logic victim_copy;
-  (* keep *) logic read_copy;
-  (* keep *) logic [1:0] way_copy;
-  (* keep *) job_t job_held;
-  (* keep *) logic evict_buffer_held;
+  // These registers load the same values as p3. The keep on both processes
+  // holds them apart, so the read start and the write pick do not wait for
+  // the fanout of p3.
+  logic main_copy;
+  logic victim_copy;
+  logic read_copy;
+  logic [1:0] way_copy;
+  job_t job_held;
+  logic evict_buffer_held;
+  logic [SET_WIDTH-1:0] set_held;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_copy <= 1'b0;
@@ -679,6 +686,7 @@ module ha_tag_pipe
       way_copy <= '0;
       job_held <= '0;
       evict_buffer_held <= 1'b0;
+      set_held <= '0;
     end else begin
       main_copy <= p3_next.main_job;
       victim_copy <= p3_next.victim_job;
@@ -686,11 +694,13 @@ module ha_tag_pipe
       way_copy <= p3_next.job_way;
       job_held <= p3_next.job;
       evict_buffer_held <= p3_next.evict_buffer;
+      set_held <= p3_next.job.set;
     end
   end
 
   assign job_copy = job_held;
   assign evict_buffer_copy = evict_buffer_held;
+  assign set_copy = set_held;
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin

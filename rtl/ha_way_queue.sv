@@ -10,6 +10,7 @@ module ha_way_queue
   input  logic       write_main,
   input  logic       push_main,
   input  job_t       main_job,
+  input  logic [SET_WIDTH-1:0] main_set,
   output logic       head_valid,
   output job_t       head_job,
   output logic [1:0] head_beat,
@@ -61,10 +62,12 @@ module ha_way_queue
   assign read_job = entry[read_position];
 
   // Tell whether a new job has no older job of its set
+  // main_set is the set of main_job from a register of its own, which keeps
+  // the compares off the fanout of the job register.
   always_comb begin
     main_clear = 1'b1;
     for (int position = 0; position < JOB_ENTRIES; position++) begin
-      if (entry_valid[position] && entry[position].set == main_job.set) begin
+      if (entry_valid[position] && entry[position].set == main_set) begin
         main_clear = 1'b0;
       end
     end

@@ -432,6 +432,7 @@ module pistoia_ha
   logic [WAYS-1:0] victim_ways;
   job_t job_copy;
   logic evict_buffer_copy;
+  logic [SET_WIDTH-1:0] set_copy;
   logic [1:0] evict_busy;
   line_t [1:0] evict_line;
   logic [WAYS-1:0][2:0] job_free;
@@ -462,6 +463,7 @@ module pistoia_ha
     .victim_ways         (victim_ways),
     .job_copy            (job_copy),
     .evict_buffer_copy   (evict_buffer_copy),
+    .set_copy            (set_copy),
     .fresh_ahead         (fresh_ahead),
     .fresh_lanes         (fresh_lanes),
     .answers_valid       (answers_valid),
@@ -504,6 +506,7 @@ module pistoia_ha
     .victim_ways          (victim_ways),
     .job_copy             (job_copy),
     .evict_buffer_copy    (evict_buffer_copy),
+    .set_copy             (set_copy),
     .data_read            (data_read),
     .data_select          (data_select),
     .lane_data            (lane_data),
