@@ -207,16 +207,20 @@ module ha_response
   assign completion_available = completion_held < 3'(COMPLETION_ENTRIES);
 
   // Keep count of reserved and queued completions
+  // The reservation and the pop both arrive late, so the three counts they
+  // can choose are formed first.
   logic [2:0] completion_held_kept;
   logic [2:0] completion_count_kept;
 
-  assign completion_held_kept = completion_held + 3'(reserve_completion) - 3'(completion_release);
+  assign completion_held_kept = completion_held - 3'(completion_release);
   assign completion_count_kept = completion_count + 3'(completion_push);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       completion_held <= '0;
-    end else if (completion_pop) begin
+    end else if (reserve_completion && !completion_pop) begin
+      completion_held <= completion_held_kept + 1'b1;
+    end else if (completion_pop && !reserve_completion) begin
       completion_held <= completion_held_kept - 1'b1;
     end else begin
       completion_held <= completion_held_kept;

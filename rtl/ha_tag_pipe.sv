@@ -354,20 +354,26 @@ module ha_tag_pipe
   // Register the P3 bypass selects of P2
   // Each select is the P1 same-set bit of the operation behind, ANDed with
   // the P3 write it will meet, so P2 starts from one register a select.
+  // The MSHR row select has a copy for the valid bits, data ways and counts,
+  // which the decision reads, apart from the one for the 52 tag bits.
   logic state_bypass;
   logic mshr_bypass;
+  logic mshr_state_bypass;
   logic [WAYS-1:0] tag_bypass;
   logic [1:0] alloc_bypass;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_bypass <= 1'b0;
       mshr_bypass <= 1'b0;
+      mshr_state_bypass <= 1'b0;
       tag_bypass <= '0;
       alloc_bypass <= '0;
     end else begin
       state_bypass <= p2_next.same_set_ahead && p3_next.state_write;
       mshr_bypass <= p2_next.same_set_ahead && p3_next.mshr_write;
+      mshr_state_bypass <= p2_next.same_set_ahead && p3_next.mshr_write;
       for (int way = 0; way < WAYS; way++) begin
         tag_bypass[way] <= p2_next.same_set_ahead && p3_next.tag_write && p3_next.tag_way == 2'(way);
       end
@@ -384,8 +390,13 @@ module ha_tag_pipe
     line_valid = state_bypass ? p3.line_valid : p2.line_valid;
     line_dirty = state_bypass ? p3.line_dirty : p2.line_dirty;
     lru = state_bypass ? p3.lru : p2.lru;
-    mshr_valid = mshr_bypass ? p3.mshr_valid : p2.mshr_valid;
-    mshr_row = mshr_bypass ? p3.mshr_row : p2.mshr_row;
+    mshr_valid = mshr_state_bypass ? p3.mshr_valid : p2.mshr_valid;
+    mshr_row[0].tag = mshr_bypass ? p3.mshr_row[0].tag : p2.mshr_row[0].tag;
+    mshr_row[1].tag = mshr_bypass ? p3.mshr_row[1].tag : p2.mshr_row[1].tag;
+    mshr_row[0].data_way = mshr_state_bypass ? p3.mshr_row[0].data_way : p2.mshr_row[0].data_way;
+    mshr_row[1].data_way = mshr_state_bypass ? p3.mshr_row[1].data_way : p2.mshr_row[1].data_way;
+    mshr_row[0].count = mshr_state_bypass ? p3.mshr_row[0].count : p2.mshr_row[0].count;
+    mshr_row[1].count = mshr_state_bypass ? p3.mshr_row[1].count : p2.mshr_row[1].count;
     for (int way = 0; way < WAYS; way++) begin
       if (tag_bypass[way]) begin
         hit_raw[way] = p2.same_line_ahead;
