@@ -372,22 +372,50 @@ module ha_data_array
   // Send the w1 beat's select to its lane FIFO
   // Each lane has its own one-hot register of the beat, bit 4 * entry + beat,
   // loaded with w1, so only registered selects cross the strip and no decode
-  // sits in front of the FIFO's 128-bit select.
+  // sits in front of the FIFO's 128-bit select. The select of every way's
+  // head beat is decoded from registers, and the write pick only chooses
+  // among them.
+  localparam int SELECT_WIDTH = 4 * FIFO_DEPTH;
+
+  logic [WAYS-1:0] write_ways;
+  logic [WAYS*LANES*SELECT_WIDTH-1:0] head_select;
+
+  always_comb begin
+    write_ways = '0;
+    if (write_issue) begin
+      write_ways[write_way] = 1'b1;
+    end
+    for (int way = 0; way < WAYS; way++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+          for (int beat = 0; beat < 4; beat++) begin
+            head_select[(way * LANES + lane) * SELECT_WIDTH + 4 * entry + beat] =
+                head_job[way].kind == JOB_WRITE && head_job[way].lane == 2'(lane)
+                && head_job[way].index == FIFO_INDEX_WIDTH'(entry) && head_beat[way] == 2'(beat);
+          end
+        end
+      end
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_select
-    logic [4*FIFO_DEPTH-1:0] lane_select;
+    logic [SELECT_WIDTH-1:0] select_next;
+    logic [SELECT_WIDTH-1:0] lane_select;
+
+    always_comb begin
+      select_next = '0;
+      for (int way = 0; way < WAYS; way++) begin
+        if (write_ways[way]) begin
+          select_next = select_next | head_select[(way * LANES + lane) * SELECT_WIDTH +: SELECT_WIDTH];
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         lane_select <= '0;
       end else begin
-        for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
-          for (int beat = 0; beat < 4; beat++) begin
-            lane_select[4 * entry + beat] <= write_issue && head_job[write_way].kind == JOB_WRITE
-                                             && head_job[write_way].lane == 2'(lane)
-                                             && head_job[write_way].index == FIFO_INDEX_WIDTH'(entry)
-                                             && head_beat[write_way] == 2'(beat);
-          end
-        end
+        lane_select <= select_next;
       end
     end
 

@@ -102,19 +102,29 @@ module ha_regs #(
   end
 
   // Write the configuration
+  // The core reads its own copies of the lane enables and the way mask, so
+  // their registers can sit by the arbiter and the tag pipeline, away from
+  // the read-back registers. The keep holds the copies apart.
   logic clear_request;
+  logic [3:0] lane_enable_value;
+  logic [3:0] way_mask_value;
 
+  (* keep *)
   always_ff @(posedge half_clk) begin
     if (!half_rst_n) begin
+      lane_enable_value <= 4'hF;
       lane_enable <= 4'hF;
+      way_mask_value <= 4'hF;
       way_mask <= 4'hF;
       clear_request <= 1'b0;
     end else begin
       clear_request <= write_fire && write_word == COUNTER_CLEAR && write_data[0];
       if (write_fire && write_word == LANE_ENABLE) begin
+        lane_enable_value <= write_data[3:0];
         lane_enable <= write_data[3:0];
       end
       if (write_fire && write_word == WAY_MASK) begin
+        way_mask_value <= write_data[3:0];
         way_mask <= write_data[3:0];
       end
     end
@@ -168,8 +178,8 @@ module ha_regs #(
   always_comb begin
     case (read_word)
       ID: read_value = 32'h4841_0001;
-      LANE_ENABLE: read_value = {28'd0, lane_enable};
-      WAY_MASK: read_value = {28'd0, way_mask};
+      LANE_ENABLE: read_value = {28'd0, lane_enable_value};
+      WAY_MASK: read_value = {28'd0, way_mask_value};
       STATUS: read_value = {28'd0, lane_in_reset};
       HIT_COUNT: read_value = hit_count;
       MERGE_COUNT: read_value = merge_count;

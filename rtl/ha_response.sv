@@ -106,30 +106,38 @@ module ha_response
 
   // Find buffers ready to frame
   // Every recorded answer is checked against its lane's epoch in parallel,
-  // and the answer count then selects one bit.
+  // and a one-hot copy of the answer count, 4 bits a buffer, selects the
+  // current answer and its check.
   logic [LINE_BUFFERS-1:0] ready;
   requester_t [LINE_BUFFERS-1:0] current;
   logic [LINE_BUFFERS-1:0] current_stale;
-  requester_t [3:0] buffer_requesters;
+  logic [4*LINE_BUFFERS-1:0] answer_select;
 
   always_comb begin
     for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
       ready[buffer] = busy[buffer] && answered[buffer] && (first_beat[buffer] || beat_arriving[buffer]);
-      buffer_requesters = requesters[buffer];
-      current[buffer] = buffer_requesters[next_answer[buffer]];
     end
   end
 
   for (genvar buffer = 0; buffer < LINE_BUFFERS; buffer++) begin : g_stale
     logic [3:0] answer_stale;
+    logic [3:0] selected;
+    requester_t answer;
+
+    assign selected = answer_select[4 * buffer +: 4];
 
     always_comb begin
-      for (int answer = 0; answer < 4; answer++) begin
-        answer_stale[answer] = requesters[buffer][answer].epoch != lane_epoch[requesters[buffer][answer].lane];
+      answer = '0;
+      for (int index = 0; index < 4; index++) begin
+        answer_stale[index] = requesters[buffer][index].epoch != lane_epoch[requesters[buffer][index].lane];
+        if (selected[index]) begin
+          answer = answer | requesters[buffer][index];
+        end
       end
     end
 
-    assign current_stale[buffer] = answer_stale[next_answer[buffer]];
+    assign current[buffer] = answer;
+    assign current_stale[buffer] = (answer_stale & selected) != '0;
   end
 
   // Run the frame engine
@@ -432,6 +440,17 @@ module ha_response
   end
 
   assign line_buffer_free = ~busy_copy;
+
+  // Follow next_answer one-hot
+  for (genvar buffer = 0; buffer < LINE_BUFFERS; buffer++) begin : g_answer
+    always_ff @(posedge clk) begin
+      if (!rst_n || buffer_done[buffer]) begin
+        answer_select[4 * buffer +: 4] <= 4'b0001;
+      end else if (start_buffer[buffer] || skip_buffer[buffer]) begin
+        answer_select[4 * buffer +: 4] <= {answer_select[4 * buffer +: 3], answer_select[4 * buffer + 3]};
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -130,10 +130,32 @@ module ha_tag_pipe
     end
   end
 
+  // Outcome of P2, registered as p3
+  outcome_t p3_next;
+
+  // Copy the line state written by P3 for the bypasses
+  // The line state flops take p3's copy as write data for all 64 sets, so
+  // the bypasses read a register of their own, held apart by the keep.
+  logic [3:0] p3_line_valid;
+  logic [3:0] p3_line_dirty;
+  logic [2:0] p3_lru;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p3_line_valid <= '0;
+      p3_line_dirty <= '0;
+      p3_lru <= '0;
+    end else begin
+      p3_line_valid <= p3_next.line_valid;
+      p3_line_dirty <= p3_next.line_dirty;
+      p3_lru <= p3_next.lru;
+    end
+  end
+
   // Decode the ways of the tag writes ahead
   logic [WAYS-1:0] p3_tag_ways;
   logic [WAYS-1:0] held_tag_ways;
-  outcome_t p3_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -284,9 +306,9 @@ module ha_tag_pipe
     p2_next.hit_raw = p1_hit_raw;
 
     // Take the set state with the P3 update
-    p2_next.line_valid = p3_state_in_p1 ? p3.line_valid : state_valid;
-    p2_next.line_dirty = p3_state_in_p1 ? p3.line_dirty : state_dirty;
-    p2_next.lru = p3_state_in_p1 ? p3.lru : state_lru;
+    p2_next.line_valid = p3_state_in_p1 ? p3_line_valid : state_valid;
+    p2_next.line_dirty = p3_state_in_p1 ? p3_line_dirty : state_dirty;
+    p2_next.lru = p3_state_in_p1 ? p3_lru : state_lru;
     p2_next.mshr_valid = p1_mshr_valid;
     p2_next.mshr_row = p1_row;
     for (int entry = 0; entry < 2; entry++) begin
@@ -387,9 +409,9 @@ module ha_tag_pipe
   assign p2_mshr_match = p2.mshr_match;
 
   always_comb begin
-    line_valid = state_bypass ? p3.line_valid : p2.line_valid;
-    line_dirty = state_bypass ? p3.line_dirty : p2.line_dirty;
-    lru = state_bypass ? p3.lru : p2.lru;
+    line_valid = state_bypass ? p3_line_valid : p2.line_valid;
+    line_dirty = state_bypass ? p3_line_dirty : p2.line_dirty;
+    lru = state_bypass ? p3_lru : p2.lru;
     mshr_valid = mshr_state_bypass ? p3.mshr_valid : p2.mshr_valid;
     mshr_row[0].tag = mshr_bypass ? p3.mshr_row[0].tag : p2.mshr_row[0].tag;
     mshr_row[1].tag = mshr_bypass ? p3.mshr_row[1].tag : p2.mshr_row[1].tag;
