@@ -24,6 +24,7 @@ module ha_tag_pipe
   output job_t                              job_copy,
   output logic                              evict_buffer_copy,
   output logic [SET_WIDTH-1:0]              set_copy,
+  output logic                              tag_write_copy,
   output logic [2:0]                        fresh_ahead,
   output logic [LANES-1:0]                  fresh_lanes,
   output logic                              answers_valid,
@@ -698,7 +699,8 @@ module ha_tag_pipe
     end
   end
 
-  // Copy the beat job fields of P3 for the beat scheduler
+  // Copy the beat job fields of P3 for the beat scheduler, and its tag write
+  // for the arbiter
   // These registers load the same values as p3. The keep on both processes
   // holds them apart, so the read start and the write pick do not wait for
   // the fanout of p3.
@@ -709,6 +711,7 @@ module ha_tag_pipe
   job_t job_held;
   logic evict_buffer_held;
   logic [SET_WIDTH-1:0] set_held;
+  logic tag_write_held;
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -720,6 +723,7 @@ module ha_tag_pipe
       job_held <= '0;
       evict_buffer_held <= 1'b0;
       set_held <= '0;
+      tag_write_held <= 1'b0;
     end else begin
       main_copy <= p3_next.main_job;
       victim_copy <= p3_next.victim_job;
@@ -728,12 +732,14 @@ module ha_tag_pipe
       job_held <= p3_next.job;
       evict_buffer_held <= p3_next.evict_buffer;
       set_held <= p3_next.job.set;
+      tag_write_held <= p3_next.tag_write;
     end
   end
 
   assign job_copy = job_held;
   assign evict_buffer_copy = evict_buffer_held;
   assign set_copy = set_held;
+  assign tag_write_copy = tag_write_held;
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin

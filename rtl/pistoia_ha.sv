@@ -330,6 +330,7 @@ module pistoia_ha
   logic [3:0] replay_free_next;
   logic [2:0] fresh_ahead;
   logic [LANES-1:0] fresh_lanes;
+  logic tag_write_copy;
   logic [LINE_BUFFERS-1:0] line_buffer_free;
   logic completion_available;
   op_t grant;
@@ -371,7 +372,7 @@ module pistoia_ha
     .hdr_pop              (hdr_pop),
     .line_buffer_free     (line_buffer_free),
     .completion_available (completion_available),
-    .tag_write_pending    (p3.tag_write),
+    .tag_write_pending    (tag_write_copy),
     .grant                (grant),
     .reserve_line_buffer  (reserve_line_buffer),
     .reserve_id           (reserve_id),
@@ -464,6 +465,7 @@ module pistoia_ha
     .job_copy            (job_copy),
     .evict_buffer_copy   (evict_buffer_copy),
     .set_copy            (set_copy),
+    .tag_write_copy      (tag_write_copy),
     .fresh_ahead         (fresh_ahead),
     .fresh_lanes         (fresh_lanes),
     .answers_valid       (answers_valid),
