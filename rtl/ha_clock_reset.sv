@@ -12,6 +12,7 @@ module ha_clock_reset (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic       half_clk,
   output logic       half_phase,
+  output logic       half_phase_next,
   output logic       core_rst_n,
   output logic       half_rst_n,
   output logic [3:0] rx_rst_n,
@@ -62,12 +63,13 @@ module ha_clock_reset (
   end
 
   // Mark the cycle that ends on a rising half_clk edge
+  // The next phase is given out too, so that the response unit keeps copies
+  // of its own. The keep holds this register apart from them.
+  assign half_phase_next = core_release || !half_phase;
+
+  (* keep *)
   always_ff @(posedge core_clk) begin
-    if (core_release) begin
-      half_phase <= 1'b1;
-    end else begin
-      half_phase <= !half_phase;
-    end
+    half_phase <= half_phase_next;
   end
 
   // Select core_clk for scan

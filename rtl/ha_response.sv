@@ -6,7 +6,7 @@ module ha_response
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              scan_en,
-  input  logic                              half_phase,
+  input  logic                              half_phase_next,
   input  logic                              reserve_line_buffer,
   input  logic [1:0]                        reserve_id,
   output logic [LINE_BUFFERS-1:0]           line_buffer_free,
@@ -42,7 +42,18 @@ module ha_response
   // core cycle later. The falling half of each lane is copied into its own
   // register on that rising edge, so neither output flop samples a register
   // that changes on its own edge.
+  // The half_clk phase comes from two copies of the divider's phase
+  // register, one for the frame engine and one for the falling-half
+  // registers, so neither waits for the fanout of the other.
   logic advance;
+  logic half_phase;
+  logic fall_phase;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    half_phase <= half_phase_next;
+    fall_phase <= half_phase_next;
+  end
 
   assign advance = !half_phase;
 
@@ -369,7 +380,7 @@ module ha_response
     if (!rst_n) begin
       fall_data <= '0;
       fall_frame <= '0;
-    end else if (half_phase) begin
+    end else if (fall_phase) begin
       for (int lane = 0; lane < LANES; lane++) begin
         fall_data[lane] <= beat[32 * lane + 16 +: 16];
         fall_frame[lane] <= frame_bits[4 * lane + 2 +: 2];

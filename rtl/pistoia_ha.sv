@@ -83,6 +83,7 @@ module pistoia_ha
   // Clocks and resets
   logic half_clk;
   logic half_phase;
+  logic half_phase_next;
   logic core_rst_n;
   logic half_rst_n;
   logic [LANES-1:0] rx_rst_n;
@@ -93,19 +94,20 @@ module pistoia_ha
   assign rx_fclk = {rx3_fclk, rx2_fclk, rx1_fclk, rx0_fclk};
 
   ha_clock_reset u_clock_reset (
-    .core_clk     (core_clk),
-    .rst_n        (rst_n),
-    .rx_fclk      (rx_fclk),
-    .rx_rst_n_pin ({rx3_rst_n, rx2_rst_n, rx1_rst_n, rx0_rst_n}),
-    .test_mode    (test_mode),
-    .scan_en      (scan_en),
-    .half_clk     (half_clk),
-    .half_phase   (half_phase),
-    .core_rst_n   (core_rst_n),
-    .half_rst_n   (half_rst_n),
-    .rx_rst_n     (rx_rst_n),
-    .rx_ptr_rst_n (rx_ptr_rst_n),
-    .lane_reset   (lane_reset)
+    .core_clk        (core_clk),
+    .rst_n           (rst_n),
+    .rx_fclk         (rx_fclk),
+    .rx_rst_n_pin    ({rx3_rst_n, rx2_rst_n, rx1_rst_n, rx0_rst_n}),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .half_clk        (half_clk),
+    .half_phase      (half_phase),
+    .half_phase_next (half_phase_next),
+    .core_rst_n      (core_rst_n),
+    .half_rst_n      (half_rst_n),
+    .rx_rst_n        (rx_rst_n),
+    .rx_ptr_rst_n    (rx_ptr_rst_n),
+    .lane_reset      (lane_reset)
   );
 
   // Local copies of the core reset, one for each unit
@@ -643,7 +645,7 @@ module pistoia_ha
     .clk                  (core_clk),
     .rst_n                (response_rst_n),
     .scan_en              (scan_en),
-    .half_phase           (half_phase),
+    .half_phase_next      (half_phase_next),
     .reserve_line_buffer  (reserve_line_buffer),
     .reserve_id           (reserve_id),
     .line_buffer_free     (line_buffer_free),
