@@ -40,7 +40,7 @@ clocks are ideal.
      - 76,287
      - 2026-12-20-reset-fanout.rst
    * - 86c5b30d5e24
-     - FIFO depth 6, local resets, grant-path edits in progress (after commit 071d14e)
+     - FIFO depth 6, local resets, the grant-path change (c7b7f6a, the same RTL as 15be711)
      - detailed placement
      - -408.8
      - -195
@@ -49,6 +49,76 @@ clocks are ideal.
      - not run
      - 74,411
      - none
+   * - 39bb5d06339f
+     - frame engine arrival registered, completion ring, held wake (491117a)
+     - detailed placement
+     - -392.9
+     - -57.0
+     - not run
+     - not run
+     - not run
+     - not kept
+     - 2026-12-20-rtl-long-paths.rst
+   * - b401f524223f
+     - P1 and P2 bypasses, host payload gate, FIFO select from w1, way queue options (77f4d20)
+     - detailed placement
+     - -432.1
+     - -243.9
+     - not run
+     - not run
+     - not run
+     - not kept
+     - 2026-12-20-rtl-long-paths.rst
+   * - 3ef9c78950b0
+     - P2 bypass selects, P3 job copy, response sources one-hot (023e2d8)
+     - detailed placement
+     - -267.5
+     - -100.0
+     - not run
+     - not run
+     - not run
+     - not kept
+     - 2026-12-20-rtl-long-paths.rst
+   * - dc3188cae6cb
+     - register copies kept apart in synthesis, local resets in the netlist (9537e17)
+     - detailed placement
+     - -253.7
+     - -34.2
+     - not run
+     - not run
+     - not run
+     - not kept
+     - 2026-12-20-rtl-long-paths.rst
+   * - 1196b637f30d
+     - line state, lane enable and way mask copies, one-hot selects and answer counts (21c660c)
+     - detailed placement
+     - -252.8
+     - -65.5
+     - not run
+     - not run
+     - not run
+     - 74,081
+     - 2026-12-20-rtl-long-paths.rst
+   * - f77e4be335ec
+     - arbiter copy of the P3 tag write (cecc02d)
+     - detailed placement
+     - -231.8
+     - -48.6
+     - not run
+     - not run
+     - not run
+     - not kept
+     - 2026-12-20-rtl-long-paths.rst
+   * - 6d0cc75d2d3f
+     - response copies of the half_clk phase (cd4d471)
+     - detailed placement
+     - -452.8
+     - -128.4
+     - not run
+     - not run
+     - not run
+     - 73,873
+     - 2026-12-20-rtl-long-paths.rst
    * - netlist of 07:38
      - before the local resets and the grant-path change
      - detailed route, first iteration, stopped
