@@ -11,15 +11,22 @@ module ha_data_array
   input  outcome_t                          p3,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [WAYS-1:0]                   read_ahead,
+  input  logic [WAYS-1:0]                   read_ways,
+  input  logic [WAYS-1:0]                   main_ways,
+  input  logic [WAYS-1:0]                   victim_ways,
+  input  job_t                              job_copy,
+  input  logic                              evict_buffer_copy,
+  input  logic [SET_WIDTH-1:0]              set_copy,
   output logic [LANES-1:0]                  data_read,
-  output logic [FIFO_INDEX_WIDTH-1:0]       data_index,
-  output logic [1:0]                        data_beat,
+  output logic [LANES-1:0][4*FIFO_DEPTH-1:0] data_select,
   input  logic [LANES-1:0][BEAT_WIDTH-1:0]  lane_data,
   output logic [7:0]                        fill_write_select,
   input  logic [BEAT_WIDTH-1:0]             fill_write_data,
-  output logic                              fill_copy_buffer,
-  output logic [1:0]                        fill_copy_beat,
+  output logic [7:0]                        fill_copy_select,
   input  logic [BEAT_WIDTH-1:0]             fill_copy_data,
+  output logic                              ahead_valid,
+  output logic [1:0]                        ahead_line_buffer,
+  output logic [1:0]                        ahead_beat,
   output logic                              response_valid,
   output logic [1:0]                        response_line_buffer,
   output logic [1:0]                        response_beat,
@@ -55,18 +62,19 @@ module ha_data_array
   endfunction
 
   // Jobs arriving from P3
+  // The tag pipeline decodes the ways of the P3 jobs from registers of their
+  // own.
   job_t victim_job;
   logic [WAYS-1:0] p3_read;
 
   always_comb begin
     victim_job = '0;
     victim_job.kind = JOB_VICTIM;
-    victim_job.set = p3.job.set;
-    victim_job.target = {1'b0, p3.evict_buffer};
-    for (int way = 0; way < WAYS; way++) begin
-      p3_read[way] = p3.main_job && p3.job.kind == JOB_READ && p3.job_way == 2'(way);
-    end
+    victim_job.set = job_copy.set;
+    victim_job.target = {1'b0, evict_buffer_copy};
   end
+
+  assign p3_read = read_ways;
 
   // Way queues
   logic [WAYS-1:0] head_valid;
@@ -85,10 +93,12 @@ module ha_data_array
     ha_way_queue u_queue (
       .clk          (clk),
       .rst_n        (rst_n),
-      .push_victim  (p3.victim_job && p3.job_way == 2'(way)),
+      .push_victim  (victim_ways[way]),
       .victim_job   (victim_job),
-      .push_main    (p3.main_job && p3.job_way == 2'(way) && !direct_start[way]),
-      .main_job     (p3.job),
+      .write_main   (main_ways[way]),
+      .push_main    (main_ways[way] && !direct_start[way]),
+      .main_job     (job_copy),
+      .main_set     (set_copy),
       .head_valid   (head_valid[way]),
       .head_job     (head_job[way]),
       .head_beat    (head_beat[way]),
@@ -175,12 +185,19 @@ module ha_data_array
         read_start_way = 2'(way);
       end
     end
-    read_start_job = read_valid[read_start_way] ? read_job[read_start_way] : p3.job;
+    read_start_job = read_valid[read_start_way] ? read_job[read_start_way] : job_copy;
+
+    // Take the first queued read that can start, which needs no P3 term
     read_take = '0;
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      if (read_queued_ok[way]) begin
+        read_take = '0;
+        read_take[way] = 1'b1;
+      end
+    end
     direct_start = '0;
-    if (read_start) begin
-      read_take[read_start_way] = read_valid[read_start_way];
-      direct_start[read_start_way] = !read_valid[read_start_way];
+    if (read_start && read_queued_ok == '0) begin
+      direct_start[read_start_way] = 1'b1;
     end
     copy_start = !burst_active && !read_start && copy_pending != '0;
     copy_start_buffer = !copy_pending[0];
@@ -352,16 +369,65 @@ module ha_data_array
   assign job_removed = read_take != '0 || (head_advance & {head_beat[3] == 2'd3, head_beat[2] == 2'd3,
                                                            head_beat[1] == 2'd3, head_beat[0] == 2'd3}) != '0;
 
-  // Send the picked beat's select to its lane FIFO
+  // Send the w1 beat's select to its lane FIFO
+  // Each lane has its own one-hot register of the beat, bit 4 * entry + beat,
+  // loaded with w1, so only registered selects cross the strip and no decode
+  // sits in front of the FIFO's 128-bit select. The select of every way's
+  // head beat is decoded from registers, and the write pick only chooses
+  // among them.
+  localparam int SELECT_WIDTH = 4 * FIFO_DEPTH;
+
+  logic [WAYS-1:0] write_ways;
+  logic [WAYS*LANES*SELECT_WIDTH-1:0] head_select;
+
   always_comb begin
-    data_read = '0;
-    if (write_issue && head_job[write_way].kind == JOB_WRITE) begin
-      data_read[head_job[write_way].lane] = 1'b1;
+    write_ways = '0;
+    if (write_issue) begin
+      write_ways[write_way] = 1'b1;
+    end
+    for (int way = 0; way < WAYS; way++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+          for (int beat = 0; beat < 4; beat++) begin
+            head_select[(way * LANES + lane) * SELECT_WIDTH + 4 * entry + beat] =
+                head_job[way].kind == JOB_WRITE && head_job[way].lane == 2'(lane)
+                && head_job[way].index == FIFO_INDEX_WIDTH'(entry) && head_beat[way] == 2'(beat);
+          end
+        end
+      end
     end
   end
 
-  assign data_index = head_job[write_way].index;
-  assign data_beat = head_beat[write_way];
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_select
+    logic [SELECT_WIDTH-1:0] select_next;
+    logic [SELECT_WIDTH-1:0] lane_select;
+
+    always_comb begin
+      select_next = '0;
+      for (int way = 0; way < WAYS; way++) begin
+        if (write_ways[way]) begin
+          select_next = select_next | head_select[(way * LANES + lane) * SELECT_WIDTH +: SELECT_WIDTH];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_select <= '0;
+      end else begin
+        lane_select <= select_next;
+      end
+    end
+
+    assign data_select[lane] = lane_select;
+  end
+
+  always_comb begin
+    data_read = '0;
+    if (w1_valid && w1_job.kind == JOB_WRITE) begin
+      data_read[w1_job.lane] = 1'b1;
+    end
+  end
 
   // Read the write beat from its lane or fill buffer
   // The selects are one-hot, so each bit drives one 128-bit AND-OR leg.
@@ -455,7 +521,7 @@ module ha_data_array
   // Follow each read to its buffer
   logic [1:0] response_stage_valid;
   logic [1:0] response_stage_copy;
-  logic [1:0][1:0] response_stage_way;
+  logic [1:0] response_stage_way;
   logic [1:0][1:0] response_stage_target;
   logic [1:0] response_stage_fill_buffer;
   logic [1:0][1:0] response_stage_beat;
@@ -479,7 +545,7 @@ module ha_data_array
     end else begin
       response_stage_valid <= {response_stage_valid[0], response_issue};
       response_stage_copy <= {response_stage_copy[0], response_copy};
-      response_stage_way <= {response_stage_way[0], response_way};
+      response_stage_way <= response_way;
       response_stage_target <= {response_stage_target[0], response_target};
       response_stage_fill_buffer <= {response_stage_fill_buffer[0], response_fill_buffer};
       response_stage_beat <= {response_stage_beat[0], response_issue_beat};
@@ -490,13 +556,55 @@ module ha_data_array
     end
   end
 
+  // Decode the response bus sources one cycle ahead
+  // The one-hot registers select the macro output or fill buffer beat that
+  // the stage registers name, so no decode sits in front of the 128-bit
+  // selects. They reset to the source of stage values of zero.
+  logic [WAYS:0] response_source;
+  logic [7:0] copy_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_source <= '0;
+      response_source[0] <= 1'b1;
+      copy_select <= 8'd1;
+    end else begin
+      for (int way = 0; way < WAYS; way++) begin
+        response_source[way] <= !response_stage_copy[0] && response_stage_way == 2'(way);
+      end
+      response_source[WAYS] <= response_stage_copy[0];
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        for (int beat = 0; beat < 4; beat++) begin
+          copy_select[4 * buffer + beat] <= response_stage_fill_buffer[0] == 1'(buffer)
+                                            && response_stage_beat[0] == 2'(beat);
+        end
+      end
+    end
+  end
+
+  assign fill_copy_select = copy_select;
+
+  logic [BEAT_WIDTH-1:0] response_read;
+
+  always_comb begin
+    response_read = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (response_source[way]) begin
+        response_read = response_read | macro_read[way];
+      end
+    end
+  end
+
+  // Name the response bus beat one cycle ahead
+  assign ahead_valid = response_stage_valid[0];
+  assign ahead_line_buffer = response_stage_target[0];
+  assign ahead_beat = response_stage_beat[0];
+
   // Drive the response bus
   assign response_valid = response_stage_valid[1];
   assign response_line_buffer = response_stage_target[1];
   assign response_beat = response_stage_beat[1];
-  assign fill_copy_buffer = response_stage_fill_buffer[1];
-  assign fill_copy_beat = response_stage_beat[1];
-  assign response_data = response_stage_copy[1] ? fill_copy_data : macro_read[response_stage_way[1]];
+  assign response_data = response_source[WAYS] ? fill_copy_data : response_read;
 
   always_comb begin
     fill_copy_done = '0;

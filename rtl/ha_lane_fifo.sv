@@ -22,8 +22,7 @@ module ha_lane_fifo #(
   output logic [EPOCH_WIDTH-1:0] hdr_epoch,
   input  logic                   hdr_pop,
   input  logic                   data_read,
-  input  logic [INDEX_WIDTH-1:0] data_index,
-  input  logic [1:0]             data_beat,
+  input  logic [4*DEPTH-1:0]     data_select,
   output logic [127:0]           data_beat_out,
   input  logic                   done_valid,
   input  logic [INDEX_WIDTH-1:0] done_index,
@@ -31,7 +30,7 @@ module ha_lane_fifo #(
   output logic                   credit_pending,
   input  logic                   credit_take,
   output logic                   in_reset,
-  output logic [EPOCH_WIDTH-1:0] epoch
+  output logic [EPOCH_WIDTH-1:0] epoch_next
 );
 
   localparam int CODE_WIDTH = $clog2(2 * DEPTH);
@@ -167,8 +166,9 @@ module ha_lane_fifo #(
   end
 
   // Register the header valid flag
-  // It is the next cycle's head valid flag outside reset and not popped, so
-  // the arbiter reads one register of its own.
+  // It is the next cycle's head valid flag outside reset, so the arbiter
+  // reads one register of its own. The arbiter hides a head that it popped
+  // in the last cycle itself, which keeps its grant off this path.
   logic in_reset_next;
   logic head_valid_next;
 
@@ -179,43 +179,25 @@ module ha_lane_fifo #(
     if (!rst_n) begin
       hdr_valid <= 1'b0;
     end else begin
-      hdr_valid <= !in_reset && !in_reset_next && head_valid_next && !hdr_pop;
+      hdr_valid <= !in_reset && !in_reset_next && head_valid_next;
     end
   end
+
+  logic [EPOCH_WIDTH-1:0] epoch;
 
   assign hdr = 64'(head);
   assign hdr_epoch = epoch;
 
-  // Register the beat select next to the storage
-  // Each lane keeps its own copy, so the select of the write data fans out
-  // only inside the lane.
-  logic select_valid;
-  logic [INDEX_WIDTH-1:0] select_index;
-  logic [1:0] select_beat;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      select_valid <= 1'b0;
-    end else begin
-      select_valid <= data_read;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (data_read) begin
-      select_index <= data_index;
-      select_beat <= data_beat;
-    end
-  end
-
   // Select the data beat
+  // The data array registers the one-hot beat select in w1, one cycle after
+  // its write pick, and the beat is registered here at the end of w1.
   logic [127:0] entry_beat;
 
   always_comb begin
     entry_beat = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       for (int beat = 0; beat < 4; beat++) begin
-        if (select_index == INDEX_WIDTH'(entry) && select_beat == 2'(beat)) begin
+        if (data_select[4 * entry + beat]) begin
           entry_beat = entry_beat | storage[entry][64 + 128 * beat +: 128];
         end
       end
@@ -227,7 +209,7 @@ module ha_lane_fifo #(
 
   ha_clock_gate u_beat_clock_gate (
     .clk       (clk),
-    .enable    (select_valid),
+    .enable    (data_read),
     .scan_en   (scan_en),
     .gated_clk (beat_clk)
   );
@@ -295,7 +277,11 @@ module ha_lane_fifo #(
   end
 
   // Start a new epoch at each lane reset
+  // The next epoch is given out too, so that a unit far from the lane can
+  // keep a register of its own that follows epoch exactly.
   logic lane_reset_seen;
+
+  assign epoch_next = epoch + EPOCH_WIDTH'(lane_reset && !lane_reset_seen);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -303,9 +289,7 @@ module ha_lane_fifo #(
       epoch <= '0;
     end else begin
       lane_reset_seen <= lane_reset;
-      if (lane_reset && !lane_reset_seen) begin
-        epoch <= epoch + 1'b1;
-      end
+      epoch <= epoch_next;
     end
   end
 

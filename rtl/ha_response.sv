@@ -6,7 +6,7 @@ module ha_response
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              scan_en,
-  input  logic                              half_phase,
+  input  logic                              half_phase_next,
   input  logic                              reserve_line_buffer,
   input  logic [1:0]                        reserve_id,
   output logic [LINE_BUFFERS-1:0]           line_buffer_free,
@@ -19,13 +19,16 @@ module ha_response
   input  logic [1:0]                        answers_line_buffer,
   input  logic [1:0]                        answers_count,
   input  requester_t [3:0]                  answers,
+  input  logic                              ahead_valid,
+  input  logic [1:0]                        ahead_line_buffer,
+  input  logic [1:0]                        ahead_beat,
   input  logic                              load_valid,
   input  logic [1:0]                        load_line_buffer,
   input  logic [1:0]                        load_beat,
   input  logic [BEAT_WIDTH-1:0]             load_data,
   input  logic                              reserve_completion,
   output logic                              completion_available,
-  input  logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch,
+  input  logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch_next,
   input  logic [LANES-1:0]                  credit_pending,
   output logic [LANES-1:0]                  credit_take,
   output logic [LANES-1:0]                  answer_done,
@@ -39,7 +42,18 @@ module ha_response
   // core cycle later. The falling half of each lane is copied into its own
   // register on that rising edge, so neither output flop samples a register
   // that changes on its own edge.
+  // The half_clk phase comes from two copies of the divider's phase
+  // register, one for the frame engine and one for the falling-half
+  // registers, so neither waits for the fanout of the other.
   logic advance;
+  logic half_phase;
+  logic fall_phase;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    half_phase <= half_phase_next;
+    fall_phase <= half_phase_next;
+  end
 
   assign advance = !half_phase;
 
@@ -73,23 +87,68 @@ module ha_response
   logic [LINE_BUFFERS-1:0][1:0] next_answer;
   requester_t [LINE_BUFFERS-1:0][3:0] requesters;
 
-  assign line_buffer_free = ~busy;
+
+  // Register first beats that load on the next edge
+  // The data array names each beat one cycle before it loads, so the frame
+  // engine reads a register of its own instead of the response bus.
+  logic [LINE_BUFFERS-1:0] beat_arriving;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_arriving <= '0;
+    end else begin
+      for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+        beat_arriving[buffer] <= ahead_valid && ahead_line_buffer == 2'(buffer) && ahead_beat == 2'd0;
+      end
+    end
+  end
+
+  // Keep a copy of the lane epochs next to the frame engine
+  logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_epoch <= '0;
+    end else begin
+      lane_epoch <= lane_epoch_next;
+    end
+  end
 
   // Find buffers ready to frame
-  logic [LINE_BUFFERS-1:0] beat_arriving;
+  // Every recorded answer is checked against its lane's epoch in parallel,
+  // and a one-hot copy of the answer count, 4 bits a buffer, selects the
+  // current answer and its check.
   logic [LINE_BUFFERS-1:0] ready;
   requester_t [LINE_BUFFERS-1:0] current;
   logic [LINE_BUFFERS-1:0] current_stale;
-  requester_t [3:0] buffer_requesters;
+  logic [4*LINE_BUFFERS-1:0] answer_select;
 
   always_comb begin
     for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
-      beat_arriving[buffer] = load_valid && load_line_buffer == 2'(buffer) && load_beat == 2'd0;
       ready[buffer] = busy[buffer] && answered[buffer] && (first_beat[buffer] || beat_arriving[buffer]);
-      buffer_requesters = requesters[buffer];
-      current[buffer] = buffer_requesters[next_answer[buffer]];
-      current_stale[buffer] = current[buffer].epoch != lane_epoch[current[buffer].lane];
     end
+  end
+
+  for (genvar buffer = 0; buffer < LINE_BUFFERS; buffer++) begin : g_stale
+    logic [3:0] answer_stale;
+    logic [3:0] selected;
+    requester_t answer;
+
+    assign selected = answer_select[4 * buffer +: 4];
+
+    always_comb begin
+      answer = '0;
+      for (int index = 0; index < 4; index++) begin
+        answer_stale[index] = requesters[buffer][index].epoch != lane_epoch[requesters[buffer][index].lane];
+        if (selected[index]) begin
+          answer = answer | requesters[buffer][index];
+        end
+      end
+    end
+
+    assign current[buffer] = answer;
+    assign current_stale[buffer] = (answer_stale & selected) != '0;
   end
 
   // Run the frame engine
@@ -98,63 +157,116 @@ module ha_response
   logic [1:0] frame_beat;
   logic frame_last;
   logic [1:0] rotate;
-  logic pick_found;
+  logic [LINE_BUFFERS-1:0] pick_onehot;
   logic [1:0] pick;
   logic start;
   logic skip;
 
+  // Pick the first ready buffer in the rotation
+  // ahead holds the buffers that come before this one after rotate, so each
+  // buffer's pick bit is found in parallel.
+  for (genvar buffer = 0; buffer < LINE_BUFFERS; buffer++) begin : g_pick
+    logic [LINE_BUFFERS-1:0] ahead;
+
+    always_comb begin
+      for (int other = 0; other < LINE_BUFFERS; other++) begin
+        ahead[other] = (other + LINE_BUFFERS - int'(rotate)) % LINE_BUFFERS
+                       < (buffer + LINE_BUFFERS - int'(rotate)) % LINE_BUFFERS;
+      end
+    end
+
+    assign pick_onehot[buffer] = ready[buffer] && (ready & ahead) == '0;
+  end
+
   always_comb begin
-    pick_found = 1'b0;
     pick = '0;
-    for (int offset = LINE_BUFFERS - 1; offset >= 0; offset--) begin
-      if (ready[(int'(rotate) + offset) % LINE_BUFFERS]) begin
-        pick_found = 1'b1;
-        pick = 2'((int'(rotate) + offset) % LINE_BUFFERS);
+    for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+      if (pick_onehot[buffer]) begin
+        pick = pick | 2'(buffer);
       end
     end
   end
 
-  assign start = advance && !frame_active && pick_found && !current_stale[pick];
-  assign skip = advance && !frame_active && pick_found && current_stale[pick];
+  // Start or skip the picked buffer's next answer
+  logic [LINE_BUFFERS-1:0] start_buffer;
+  logic [LINE_BUFFERS-1:0] skip_buffer;
+
+  assign start_buffer = (advance && !frame_active) ? pick_onehot & ~current_stale : '0;
+  assign skip_buffer = (advance && !frame_active) ? pick_onehot & current_stale : '0;
+  assign start = start_buffer != '0;
+  assign skip = skip_buffer != '0;
 
   // Write completions
+  // The queue is a ring, so a push never depends on the pop, which is
+  // decided late by the frame engine.
   requester_t [COMPLETION_ENTRIES-1:0] completion;
+  logic [1:0] completion_head;
+  logic [1:0] completion_tail;
   logic [2:0] completion_count;
   logic [2:0] completion_held;
+  requester_t completion_first;
   logic completion_push;
   logic completion_release;
   logic completion_pop;
   logic completion_stale;
 
+  always_comb begin
+    completion_first = '0;
+    for (int entry = 0; entry < COMPLETION_ENTRIES; entry++) begin
+      if (completion_head == 2'(entry)) begin
+        completion_first = completion[entry];
+      end
+    end
+  end
+
   assign completion_push = p3.write_hit || p3.write_alloc;
   assign completion_release = p3.op.valid && !p3.op.fill && p3.op.request.write && !completion_push;
   assign completion_pop = advance && !start && completion_count != '0;
-  assign completion_stale = completion[0].epoch != lane_epoch[completion[0].lane];
+  assign completion_stale = completion_first.epoch != lane_epoch[completion_first.lane];
   assign completion_available = completion_held < 3'(COMPLETION_ENTRIES);
 
   // Keep count of reserved and queued completions
+  // The reservation and the pop both arrive late, so the three counts they
+  // can choose are formed first.
+  logic [2:0] completion_held_kept;
+  logic [2:0] completion_count_kept;
+
+  assign completion_held_kept = completion_held - 3'(completion_release);
+  assign completion_count_kept = completion_count + 3'(completion_push);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       completion_held <= '0;
+    end else if (reserve_completion && !completion_pop) begin
+      completion_held <= completion_held_kept + 1'b1;
+    end else if (completion_pop && !reserve_completion) begin
+      completion_held <= completion_held_kept - 1'b1;
     end else begin
-      completion_held <= completion_held + 3'(reserve_completion) - 3'(completion_release) - 3'(completion_pop);
+      completion_held <= completion_held_kept;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       completion <= '0;
+      completion_head <= '0;
+      completion_tail <= '0;
       completion_count <= '0;
     end else begin
-      for (int entry = 0; entry < COMPLETION_ENTRIES; entry++) begin
-        if (completion_pop && entry < COMPLETION_ENTRIES - 1) begin
-          completion[entry] <= completion[entry + 1];
-        end
-      end
       if (completion_push) begin
-        completion[2'(completion_count - 3'(completion_pop))] <= p3.op.request.requester;
+        for (int entry = 0; entry < COMPLETION_ENTRIES; entry++) begin
+          if (completion_tail == 2'(entry)) begin
+            completion[entry] <= p3.op.request.requester;
+          end
+        end
+        completion_tail <= completion_tail + 1'b1;
       end
-      completion_count <= completion_count + 3'(completion_push) - 3'(completion_pop);
+      if (completion_pop) begin
+        completion_head <= completion_head + 1'b1;
+        completion_count <= completion_count_kept - 1'b1;
+      end else begin
+        completion_count <= completion_count_kept;
+      end
     end
   end
 
@@ -166,7 +278,7 @@ module ha_response
       answer_done[current[pick].lane] = 1'b1;
     end
     if (completion_pop) begin
-      completion_done[completion[0].lane] = 1'b1;
+      completion_done[completion_first.lane] = 1'b1;
     end
   end
 
@@ -200,8 +312,8 @@ module ha_response
       end
       if (!start && completion_count != '0 && !completion_stale) begin
         frame_bits[1] <= 1'b1;
-        frame_bits[3:2] <= completion[0].lane;
-        frame_bits[11:4] <= completion[0].tag;
+        frame_bits[3:2] <= completion_first.lane;
+        frame_bits[11:4] <= completion_first.tag;
       end
     end
   end
@@ -217,7 +329,7 @@ module ha_response
         if (frame_active) begin
           select_next[4 * buffer + index] = frame_buffer == 2'(buffer) && frame_beat + 1'b1 == 2'(index);
         end else begin
-          select_next[4 * buffer + index] = start && pick == 2'(buffer) && index == 0;
+          select_next[4 * buffer + index] = start_buffer[buffer] && index == 0;
         end
       end
     end
@@ -268,7 +380,7 @@ module ha_response
     if (!rst_n) begin
       fall_data <= '0;
       fall_frame <= '0;
-    end else if (half_phase) begin
+    end else if (fall_phase) begin
       for (int lane = 0; lane < LANES; lane++) begin
         fall_data[lane] <= beat[32 * lane + 16 +: 16];
         fall_frame[lane] <= frame_bits[4 * lane + 2 +: 2];
@@ -297,9 +409,62 @@ module ha_response
     hit_requesters[0] = p3.op.request.requester;
   end
 
+  // Find buffers that finish their last frame
+  logic [LINE_BUFFERS-1:0] buffer_done;
+  logic [LINE_BUFFERS-1:0] busy_next;
+
+  always_comb begin
+    busy_next = busy;
+    for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+      buffer_done[buffer] = (frame_done && frame_last && frame_buffer == 2'(buffer))
+                            || (skip_buffer[buffer] && next_answer[buffer] == last_answer[buffer]);
+      if (buffer_done[buffer]) begin
+        busy_next[buffer] = 1'b0;
+      end
+
+      // Release a reservation that found no hit
+      if (p3.op.valid && !p3.op.request.write && p3.op.line_buffer == 2'(buffer)
+          && !p3.read_hit && !p3.fill_retire) begin
+        busy_next[buffer] = 1'b0;
+      end
+      if (reserve_line_buffer && reserve_id == 2'(buffer)) begin
+        busy_next[buffer] = 1'b1;
+      end
+    end
+  end
+
+  // Keep a copy of busy for the arbiter
+  // The copy has no other load, so it can sit by the arbiter, whose grant
+  // reads it early in the cycle. Synthesis would merge the two without the
+  // keep on their process.
+  logic [LINE_BUFFERS-1:0] busy_copy;
+
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;
+      busy_copy <= '0;
+    end else begin
+      busy <= busy_next;
+      busy_copy <= busy_next;
+    end
+  end
+
+  assign line_buffer_free = ~busy_copy;
+
+  // Follow next_answer one-hot
+  for (genvar buffer = 0; buffer < LINE_BUFFERS; buffer++) begin : g_answer
+    always_ff @(posedge clk) begin
+      if (!rst_n || buffer_done[buffer]) begin
+        answer_select[4 * buffer +: 4] <= 4'b0001;
+      end else if (start_buffer[buffer] || skip_buffer[buffer]) begin
+        answer_select[4 * buffer +: 4] <= {answer_select[4 * buffer +: 3], answer_select[4 * buffer + 3]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       answered <= '0;
       first_beat <= '0;
       last_answer <= '0;
@@ -310,7 +475,7 @@ module ha_response
         if (beat_arriving[buffer]) begin
           first_beat[buffer] <= 1'b1;
         end
-        if ((start || skip) && pick == 2'(buffer)) begin
+        if (start_buffer[buffer] || skip_buffer[buffer]) begin
           next_answer[buffer] <= next_answer[buffer] + 1'b1;
         end
         if (p3.read_hit && p3.op.line_buffer == 2'(buffer)) begin
@@ -325,21 +490,10 @@ module ha_response
         end
 
         // Free the buffer after its last frame
-        if ((frame_done && frame_last && frame_buffer == 2'(buffer))
-            || (skip && pick == 2'(buffer) && next_answer[buffer] == last_answer[buffer])) begin
-          busy[buffer] <= 1'b0;
+        if (buffer_done[buffer]) begin
           answered[buffer] <= 1'b0;
           first_beat[buffer] <= 1'b0;
           next_answer[buffer] <= '0;
-        end
-
-        // Release a reservation that found no hit
-        if (p3.op.valid && !p3.op.request.write && p3.op.line_buffer == 2'(buffer)
-            && !p3.read_hit && !p3.fill_retire) begin
-          busy[buffer] <= 1'b0;
-        end
-        if (reserve_line_buffer && reserve_id == 2'(buffer)) begin
-          busy[buffer] <= 1'b1;
         end
       end
     end

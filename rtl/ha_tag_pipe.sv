@@ -6,7 +6,7 @@ module ha_tag_pipe
   input  logic                              clk,
   input  logic                              rst_n,
   input  op_t                               grant,
-  input  logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch,
+  input  logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch_next,
   input  logic [3:0]                        way_mask,
   output line_t                             query_line,
   output logic                              query_replayed,
@@ -18,7 +18,15 @@ module ha_tag_pipe
   input  logic [2:0]                        read_queue_free,
   output outcome_t                          p3,
   output logic [WAYS-1:0]                   read_ahead,
+  output logic [WAYS-1:0]                   read_ways,
+  output logic [WAYS-1:0]                   main_ways,
+  output logic [WAYS-1:0]                   victim_ways,
+  output job_t                              job_copy,
+  output logic                              evict_buffer_copy,
+  output logic [SET_WIDTH-1:0]              set_copy,
+  output logic                              tag_write_copy,
   output logic [2:0]                        fresh_ahead,
+  output logic [LANES-1:0]                  fresh_lanes,
   output logic                              answers_valid,
   output logic [1:0]                        answers_line_buffer,
   output logic [1:0]                        answers_count,
@@ -67,6 +75,18 @@ module ha_tag_pipe
     return result;
   endfunction
 
+  // Keep a copy of the lane epochs
+  logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_epoch <= '0;
+    end else begin
+      lane_epoch <= lane_epoch_next;
+    end
+  end
+
   // Register the grant in P0
   op_t p0;
   op_t p1;
@@ -111,6 +131,45 @@ module ha_tag_pipe
     end
   end
 
+  // Outcome of P2, registered as p3
+  outcome_t p3_next;
+
+  // Copy the line state written by P3 for the bypasses
+  // The line state flops take p3's copy as write data for all 64 sets, so
+  // the bypasses read a register of their own, held apart by the keep.
+  logic [3:0] p3_line_valid;
+  logic [3:0] p3_line_dirty;
+  logic [2:0] p3_lru;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p3_line_valid <= '0;
+      p3_line_dirty <= '0;
+      p3_lru <= '0;
+    end else begin
+      p3_line_valid <= p3_next.line_valid;
+      p3_line_dirty <= p3_next.line_dirty;
+      p3_lru <= p3_next.lru;
+    end
+  end
+
+  // Decode the ways of the tag writes ahead
+  logic [WAYS-1:0] p3_tag_ways;
+  logic [WAYS-1:0] held_tag_ways;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p3_tag_ways <= '0;
+      held_tag_ways <= '0;
+    end else begin
+      for (int way = 0; way < WAYS; way++) begin
+        p3_tag_ways[way] <= p3_next.tag_write && p3_next.tag_way == 2'(way);
+      end
+      held_tag_ways <= p3_tag_ways;
+    end
+  end
+
   // Read the tag macros
   logic [WAYS-1:0][27:0] tag_read;
 
@@ -130,6 +189,8 @@ module ha_tag_pipe
   end
 
   // MSHR rows, valid flops and merge slots
+  logic p3_set_match;
+  logic held_set_match;
   mshr_row_t p1_row;
   logic [1:0] p1_mshr_valid;
 
@@ -139,6 +200,8 @@ module ha_tag_pipe
     .p0_valid            (p0.valid),
     .p0_set              (p0_set),
     .p1_set              (p1_set),
+    .p3_set_match        (p3_set_match),
+    .held_set_match      (held_set_match),
     .p1_row              (p1_row),
     .p1_valid            (p1_mshr_valid),
     .p3                  (p3),
@@ -190,6 +253,19 @@ module ha_tag_pipe
   stage2_t p2;
   stage2_t p2_next;
 
+  // Compare the P1 set with the writes ahead one cycle early
+  // The operation in P2 reaches P3, and P3 the held write registers, on the
+  // edge that moves P0 into P1, so both compares take registered sets.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p3_set_match <= 1'b1;
+      held_set_match <= 1'b1;
+    end else begin
+      p3_set_match <= p2.op.request.line.set == p0_set;
+      held_set_match <= p3_set == p0_set;
+    end
+  end
+
   // Slot freed by the operation in P3
   logic [REPLAY_ENTRIES-1:0] p3_release;
 
@@ -207,7 +283,7 @@ module ha_tag_pipe
   logic [WAYS-1:0] p1_hit_raw;
   logic [1:0] p1_mshr_match;
 
-  assign p3_state_in_p1 = p3.state_write && p3_set == p1_set;
+  assign p3_state_in_p1 = p3.state_write && p3_set_match;
   assign p1_tag = p1.request.line.tag;
   assign query_line = p1.request.line;
   assign query_replayed = p1.replayed;
@@ -218,9 +294,9 @@ module ha_tag_pipe
 
     // Bypass tag writes not yet in the macros
     for (int way = 0; way < WAYS; way++) begin
-      if (p3.tag_write && p3_set == p1_set && p3.tag_way == 2'(way)) begin
+      if (p3_set_match && p3_tag_ways[way]) begin
         p1_tags[way] = p3.tag_value;
-      end else if (tag_write_valid && tag_write_set == p1_set && tag_write_way == 2'(way)) begin
+      end else if (held_set_match && held_tag_ways[way]) begin
         p1_tags[way] = tag_write_value;
       end else begin
         p1_tags[way] = TAG_WIDTH'(tag_read[way]);
@@ -231,9 +307,9 @@ module ha_tag_pipe
     p2_next.hit_raw = p1_hit_raw;
 
     // Take the set state with the P3 update
-    p2_next.line_valid = p3_state_in_p1 ? p3.line_valid : state_valid;
-    p2_next.line_dirty = p3_state_in_p1 ? p3.line_dirty : state_dirty;
-    p2_next.lru = p3_state_in_p1 ? p3.lru : state_lru;
+    p2_next.line_valid = p3_state_in_p1 ? p3_line_valid : state_valid;
+    p2_next.line_dirty = p3_state_in_p1 ? p3_line_dirty : state_dirty;
+    p2_next.lru = p3_state_in_p1 ? p3_lru : state_lru;
     p2_next.mshr_valid = p1_mshr_valid;
     p2_next.mshr_row = p1_row;
     for (int entry = 0; entry < 2; entry++) begin
@@ -297,18 +373,55 @@ module ha_tag_pipe
   logic [1:0] p2_mshr_match;
 
   assign same_set = p2.same_set_ahead;
+
+  // Register the P3 bypass selects of P2
+  // Each select is the P1 same-set bit of the operation behind, ANDed with
+  // the P3 write it will meet, so P2 starts from one register a select.
+  // The MSHR row select has a copy for the valid bits, data ways and counts,
+  // which the decision reads, apart from the one for the 52 tag bits.
+  logic state_bypass;
+  logic mshr_bypass;
+  logic mshr_state_bypass;
+  logic [WAYS-1:0] tag_bypass;
+  logic [1:0] alloc_bypass;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_bypass <= 1'b0;
+      mshr_bypass <= 1'b0;
+      mshr_state_bypass <= 1'b0;
+      tag_bypass <= '0;
+      alloc_bypass <= '0;
+    end else begin
+      state_bypass <= p2_next.same_set_ahead && p3_next.state_write;
+      mshr_bypass <= p2_next.same_set_ahead && p3_next.mshr_write;
+      mshr_state_bypass <= p2_next.same_set_ahead && p3_next.mshr_write;
+      for (int way = 0; way < WAYS; way++) begin
+        tag_bypass[way] <= p2_next.same_set_ahead && p3_next.tag_write && p3_next.tag_way == 2'(way);
+      end
+      for (int entry = 0; entry < 2; entry++) begin
+        alloc_bypass[entry] <= p2_next.same_set_ahead && p3_next.read_alloc && p3_next.op.mshr_way == 1'(entry);
+      end
+    end
+  end
   assign p2_hit_raw = p2.hit_raw;
   assign p2_tags = p2.tags;
   assign p2_mshr_match = p2.mshr_match;
 
   always_comb begin
-    line_valid = (same_set && p3.state_write) ? p3.line_valid : p2.line_valid;
-    line_dirty = (same_set && p3.state_write) ? p3.line_dirty : p2.line_dirty;
-    lru = (same_set && p3.state_write) ? p3.lru : p2.lru;
-    mshr_valid = (same_set && p3.mshr_write) ? p3.mshr_valid : p2.mshr_valid;
-    mshr_row = (same_set && p3.mshr_write) ? p3.mshr_row : p2.mshr_row;
+    line_valid = state_bypass ? p3_line_valid : p2.line_valid;
+    line_dirty = state_bypass ? p3_line_dirty : p2.line_dirty;
+    lru = state_bypass ? p3_lru : p2.lru;
+    mshr_valid = mshr_state_bypass ? p3.mshr_valid : p2.mshr_valid;
+    mshr_row[0].tag = mshr_bypass ? p3.mshr_row[0].tag : p2.mshr_row[0].tag;
+    mshr_row[1].tag = mshr_bypass ? p3.mshr_row[1].tag : p2.mshr_row[1].tag;
+    mshr_row[0].data_way = mshr_state_bypass ? p3.mshr_row[0].data_way : p2.mshr_row[0].data_way;
+    mshr_row[1].data_way = mshr_state_bypass ? p3.mshr_row[1].data_way : p2.mshr_row[1].data_way;
+    mshr_row[0].count = mshr_state_bypass ? p3.mshr_row[0].count : p2.mshr_row[0].count;
+    mshr_row[1].count = mshr_state_bypass ? p3.mshr_row[1].count : p2.mshr_row[1].count;
     for (int way = 0; way < WAYS; way++) begin
-      if (same_set && p3.tag_write && p3.tag_way == 2'(way)) begin
+      if (tag_bypass[way]) begin
         hit_raw[way] = p2.same_line_ahead;
         tags[way] = p3.tag_value;
       end else begin
@@ -317,7 +430,7 @@ module ha_tag_pipe
       end
     end
     for (int entry = 0; entry < 2; entry++) begin
-      if (same_set && p3.read_alloc && p3.op.mshr_way == 1'(entry)) begin
+      if (alloc_bypass[entry]) begin
         mshr_match[entry] = p2.same_line_ahead;
       end else begin
         mshr_match[entry] = p2_mshr_match[entry];
@@ -416,7 +529,6 @@ module ha_tag_pipe
   logic [1:0] fill_way;
   mshr_entry_t merge_entry;
   mshr_entry_t alloc_entry;
-  outcome_t p3_next;
   logic [3:0] valid_next;
   logic [3:0] dirty_next;
   logic [1:0] mshr_valid_next;
@@ -440,14 +552,29 @@ module ha_tag_pipe
     alloc_entry.data_way = victim_way;
   end
 
+  // Build the MSHR row and valid bits to write
+  // Only a fill, a merge and an allocation write the row, and the row is read
+  // only where mshr_write is set. The row is therefore chosen by the kind of
+  // operation and by in_flight alone, which keeps the decision off its 64 bits.
+  always_comb begin
+    mshr_valid_next = mshr_valid;
+    mshr_row_next = mshr_row;
+    if (p2.op.fill) begin
+      mshr_valid_next[p2.op.mshr_way] = 1'b0;
+    end else if (in_flight) begin
+      mshr_row_next[flight_entry] = merge_entry;
+    end else begin
+      mshr_valid_next[free_entry] = 1'b1;
+      mshr_row_next[free_entry] = alloc_entry;
+    end
+  end
+
   always_comb begin
     p3_next = '0;
     p3_next.op = p2.op;
     valid_next = line_valid;
     dirty_next = line_dirty;
     p3_next.lru = lru;
-    mshr_valid_next = mshr_valid;
-    mshr_row_next = mshr_row;
     p3_next.job.set = request.line.set;
     p3_next.job.target = p2.op.line_buffer;
     p3_next.job.lane = request.requester.lane;
@@ -466,7 +593,6 @@ module ha_tag_pipe
         dirty_next[fill_way] = 1'b0;
         p3_next.lru = lru_touch(lru, fill_way);
         p3_next.mshr_write = 1'b1;
-        mshr_valid_next[p2.op.mshr_way] = 1'b0;
         p3_next.answer_count = mshr_row[p2.op.mshr_way].count;
         p3_next.tag_write = 1'b1;
         p3_next.tag_way = fill_way;
@@ -501,7 +627,6 @@ module ha_tag_pipe
             p3_next.merge = 1'b1;
             p3_next.op.mshr_way = flight_entry;
             p3_next.mshr_write = 1'b1;
-            mshr_row_next[flight_entry] = merge_entry;
             p3_next.merge_slot = flight_count + 1'b1;
           end else begin
             p3_next.replay = 1'b1;
@@ -511,8 +636,6 @@ module ha_tag_pipe
           p3_next.read_alloc = 1'b1;
           p3_next.op.mshr_way = free_entry;
           p3_next.mshr_write = 1'b1;
-          mshr_valid_next[free_entry] = 1'b1;
-          mshr_row_next[free_entry] = alloc_entry;
           p3_next.merge_slot = '0;
           p3_next.state_write = 1'b1;
           valid_next[victim_way] = 1'b0;
@@ -566,11 +689,71 @@ module ha_tag_pipe
     p3_next.mshr_row = mshr_row_next;
   end
 
+  // Keep p3 apart from the copies below
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p3 <= '0;
     end else begin
       p3 <= p3_next;
+    end
+  end
+
+  // Copy the beat job fields of P3 for the beat scheduler, and its tag write
+  // for the arbiter
+  // These registers load the same values as p3. The keep on both processes
+  // holds them apart, so the read start and the write pick do not wait for
+  // the fanout of p3.
+  logic main_copy;
+  logic victim_copy;
+  logic read_copy;
+  logic [1:0] way_copy;
+  job_t job_held;
+  logic evict_buffer_held;
+  logic [SET_WIDTH-1:0] set_held;
+  logic tag_write_held;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_copy <= 1'b0;
+      victim_copy <= 1'b0;
+      read_copy <= 1'b0;
+      way_copy <= '0;
+      job_held <= '0;
+      evict_buffer_held <= 1'b0;
+      set_held <= '0;
+      tag_write_held <= 1'b0;
+    end else begin
+      main_copy <= p3_next.main_job;
+      victim_copy <= p3_next.victim_job;
+      read_copy <= p3_next.job.kind == JOB_READ;
+      way_copy <= p3_next.job_way;
+      job_held <= p3_next.job;
+      evict_buffer_held <= p3_next.evict_buffer;
+      set_held <= p3_next.job.set;
+      tag_write_held <= p3_next.tag_write;
+    end
+  end
+
+  assign job_copy = job_held;
+  assign evict_buffer_copy = evict_buffer_held;
+  assign set_copy = set_held;
+  assign tag_write_copy = tag_write_held;
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      main_ways[way] = main_copy && way_copy == 2'(way);
+      victim_ways[way] = victim_copy && way_copy == 2'(way);
+      read_ways[way] = main_copy && read_copy && way_copy == 2'(way);
+    end
+  end
+
+  // Name the lane of a fresh request in P0
+  always_comb begin
+    fresh_lanes = '0;
+    if (p0.valid && !p0.fill && !p0.replayed) begin
+      fresh_lanes[p0.request.requester.lane] = 1'b1;
     end
   end
 

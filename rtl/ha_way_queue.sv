@@ -7,8 +7,10 @@ module ha_way_queue
   input  logic       rst_n,
   input  logic       push_victim,
   input  job_t       victim_job,
+  input  logic       write_main,
   input  logic       push_main,
   input  job_t       main_job,
+  input  logic [SET_WIDTH-1:0] main_set,
   output logic       head_valid,
   output job_t       head_job,
   output logic [1:0] head_beat,
@@ -60,23 +62,19 @@ module ha_way_queue
   assign read_job = entry[read_position];
 
   // Tell whether a new job has no older job of its set
+  // main_set is the set of main_job from a register of its own, which keeps
+  // the compares off the fanout of the job register.
   always_comb begin
     main_clear = 1'b1;
     for (int position = 0; position < JOB_ENTRIES; position++) begin
-      if (entry_valid[position] && entry[position].set == main_job.set) begin
+      if (entry_valid[position] && entry[position].set == main_set) begin
         main_clear = 1'b0;
       end
     end
   end
 
-  // Remove a finished head or a started read
-  logic remove;
-  logic [1:0] remove_position;
+  // Count the jobs
   logic [2:0] count;
-  logic [2:0] kept;
-
-  assign remove = read_take || (head_advance && beat == 2'd3);
-  assign remove_position = read_take ? read_position : 2'd0;
 
   always_comb begin
     count = '0;
@@ -85,33 +83,50 @@ module ha_way_queue
     end
   end
 
-  assign kept = count - 3'(remove);
   assign free_count = 3'(JOB_ENTRIES) - count;
 
-  // Shift down over the removed entry and append the new jobs
-  job_t [JOB_ENTRIES-1:0] entry_next;
-  logic [JOB_ENTRIES-1:0] valid_next;
+  // Build the next entries with and without a removal
+  // A started read is removed at its position and a finished head at 0.
+  // The finished head is known late, so both outcomes are built from early
+  // terms and the removal only selects one. The main job is written whenever
+  // P3 has one for this way, and only its valid bit waits for push_main. The
+  // room check in P2 keeps that slot inside the queue.
+  logic [1:0] gap;
 
-  always_comb begin
-    for (int position = 0; position < JOB_ENTRIES; position++) begin
-      if (remove && 2'(position) >= remove_position && position < JOB_ENTRIES - 1) begin
-        entry_next[position] = entry[position + 1];
-        valid_next[position] = entry_valid[position + 1];
-      end else if (remove && position == JOB_ENTRIES - 1) begin
-        entry_next[position] = entry[position];
-        valid_next[position] = 1'b0;
-      end else begin
-        entry_next[position] = entry[position];
-        valid_next[position] = entry_valid[position];
+  assign gap = read_take ? read_position : 2'd0;
+
+  for (genvar option = 0; option < 2; option++) begin : g_option
+    logic [JOB_ENTRIES-1:0] shift;
+    logic [2:0] kept;
+    job_t [JOB_ENTRIES-1:0] entries;
+    logic [JOB_ENTRIES-1:0] valids;
+
+    assign kept = (option == 0) ? count : count - 1'b1;
+
+    always_comb begin
+      for (int position = 0; position < JOB_ENTRIES; position++) begin
+        shift[position] = option == 1 && position >= int'(gap);
       end
-    end
-    if (push_victim) begin
-      entry_next[kept[1:0]] = victim_job;
-      valid_next[kept[1:0]] = 1'b1;
-    end
-    if (push_main) begin
-      entry_next[2'(kept + 3'(push_victim))] = main_job;
-      valid_next[2'(kept + 3'(push_victim))] = 1'b1;
+      for (int position = 0; position < JOB_ENTRIES; position++) begin
+        if (shift[position] && position < JOB_ENTRIES - 1) begin
+          entries[position] = entry[position + 1];
+          valids[position] = entry_valid[position + 1];
+        end else if (shift[position]) begin
+          entries[position] = entry[position];
+          valids[position] = 1'b0;
+        end else begin
+          entries[position] = entry[position];
+          valids[position] = entry_valid[position];
+        end
+      end
+      if (push_victim) begin
+        entries[kept[1:0]] = victim_job;
+        valids[kept[1:0]] = 1'b1;
+      end
+      if (write_main) begin
+        entries[2'(kept + 3'(push_victim))] = main_job;
+        valids[2'(kept + 3'(push_victim))] = push_main;
+      end
     end
   end
 
@@ -119,9 +134,12 @@ module ha_way_queue
     if (!rst_n) begin
       entry_valid <= '0;
       entry <= '0;
+    end else if (read_take || (head_advance && beat == 2'd3)) begin
+      entry_valid <= g_option[1].valids;
+      entry <= g_option[1].entries;
     end else begin
-      entry_valid <= valid_next;
-      entry <= entry_next;
+      entry_valid <= g_option[0].valids;
+      entry <= g_option[0].entries;
     end
   end
 

@@ -83,6 +83,7 @@ module pistoia_ha
   // Clocks and resets
   logic half_clk;
   logic half_phase;
+  logic half_phase_next;
   logic core_rst_n;
   logic half_rst_n;
   logic [LANES-1:0] rx_rst_n;
@@ -93,19 +94,20 @@ module pistoia_ha
   assign rx_fclk = {rx3_fclk, rx2_fclk, rx1_fclk, rx0_fclk};
 
   ha_clock_reset u_clock_reset (
-    .core_clk     (core_clk),
-    .rst_n        (rst_n),
-    .rx_fclk      (rx_fclk),
-    .rx_rst_n_pin ({rx3_rst_n, rx2_rst_n, rx1_rst_n, rx0_rst_n}),
-    .test_mode    (test_mode),
-    .scan_en      (scan_en),
-    .half_clk     (half_clk),
-    .half_phase   (half_phase),
-    .core_rst_n   (core_rst_n),
-    .half_rst_n   (half_rst_n),
-    .rx_rst_n     (rx_rst_n),
-    .rx_ptr_rst_n (rx_ptr_rst_n),
-    .lane_reset   (lane_reset)
+    .core_clk        (core_clk),
+    .rst_n           (rst_n),
+    .rx_fclk         (rx_fclk),
+    .rx_rst_n_pin    ({rx3_rst_n, rx2_rst_n, rx1_rst_n, rx0_rst_n}),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .half_clk        (half_clk),
+    .half_phase      (half_phase),
+    .half_phase_next (half_phase_next),
+    .core_rst_n      (core_rst_n),
+    .half_rst_n      (half_rst_n),
+    .rx_rst_n        (rx_rst_n),
+    .rx_ptr_rst_n    (rx_ptr_rst_n),
+    .lane_reset      (lane_reset)
   );
 
   // Local copies of the core reset, one for each unit
@@ -201,8 +203,7 @@ module pistoia_ha
   logic [LANES-1:0][EPOCH_WIDTH-1:0] hdr_epoch;
   logic [LANES-1:0] hdr_pop;
   logic [LANES-1:0] data_read;
-  logic [FIFO_INDEX_WIDTH-1:0] data_index;
-  logic [1:0] data_beat;
+  logic [LANES-1:0][4*FIFO_DEPTH-1:0] data_select;
   logic [LANES-1:0][BEAT_WIDTH-1:0] lane_data;
   logic [LANES-1:0] done_valid;
   logic [LANES-1:0][FIFO_INDEX_WIDTH-1:0] done_index;
@@ -210,7 +211,7 @@ module pistoia_ha
   logic [LANES-1:0] credit_pending;
   logic [LANES-1:0] credit_take;
   logic [LANES-1:0] lane_in_reset;
-  logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch;
+  logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch_next;
   logic [LANES-1:0] drain_busy;
   logic [LANES-1:0] data_done;
   logic [FIFO_INDEX_WIDTH-1:0] data_done_index;
@@ -260,8 +261,7 @@ module pistoia_ha
       .hdr_epoch      (hdr_epoch[lane]),
       .hdr_pop        (hdr_pop[lane]),
       .data_read      (data_read[lane]),
-      .data_index     (data_index),
-      .data_beat      (data_beat),
+      .data_select    (data_select[lane]),
       .data_beat_out  (lane_data[lane]),
       .done_valid     (done_valid[lane]),
       .done_index     (done_index[lane]),
@@ -269,7 +269,7 @@ module pistoia_ha
       .credit_pending (credit_pending[lane]),
       .credit_take    (credit_take[lane]),
       .in_reset       (lane_in_reset[lane]),
-      .epoch          (lane_epoch[lane])
+      .epoch_next     (lane_epoch_next[lane])
     );
 
     // Finish a write's entry after its data copy
@@ -331,6 +331,8 @@ module pistoia_ha
   logic replay_take;
   logic [3:0] replay_free_next;
   logic [2:0] fresh_ahead;
+  logic [LANES-1:0] fresh_lanes;
+  logic tag_write_copy;
   logic [LINE_BUFFERS-1:0] line_buffer_free;
   logic completion_available;
   op_t grant;
@@ -363,6 +365,7 @@ module pistoia_ha
     .replay_take          (replay_take),
     .replay_free_next     (replay_free_next),
     .fresh_ahead          (fresh_ahead),
+    .fresh_lanes          (fresh_lanes),
     .hdr_valid            (hdr_valid),
     .hdr                  (hdr),
     .hdr_index            (hdr_index),
@@ -371,7 +374,7 @@ module pistoia_ha
     .hdr_pop              (hdr_pop),
     .line_buffer_free     (line_buffer_free),
     .completion_available (completion_available),
-    .tag_write_pending    (p3.tag_write),
+    .tag_write_pending    (tag_write_copy),
     .grant                (grant),
     .reserve_line_buffer  (reserve_line_buffer),
     .reserve_id           (reserve_id),
@@ -403,30 +406,36 @@ module pistoia_ha
                 || fill_freed != '0;
 
   ha_replay_queue u_replay_queue (
-    .clk            (core_clk),
-    .rst_n          (replay_queue_rst_n),
-    .push_valid     (p3.replay && !p3.op.replayed),
-    .push_request   (p3.op.request),
-    .requeue_valid  (p3.replay && p3.op.replayed),
-    .requeue_slot   (p3.op.slot),
-    .release_valid  (p3.op.valid && p3.op.replayed && !p3.replay),
-    .release_slot   (p3.op.slot),
-    .take           (replay_take),
-    .wake           (wake),
-    .lane_epoch     (lane_epoch),
-    .issue_valid    (replay_valid),
-    .issue_slot     (replay_slot),
-    .issue_request  (replay_request),
-    .free_next      (replay_free_next),
-    .removed        (replay_removed),
-    .query_line     (query_line),
-    .query_replayed (query_replayed),
-    .query_slot     (query_slot),
-    .query_match    (query_match)
+    .clk             (core_clk),
+    .rst_n           (replay_queue_rst_n),
+    .push_valid      (p3.replay && !p3.op.replayed),
+    .push_request    (p3.op.request),
+    .requeue_valid   (p3.replay && p3.op.replayed),
+    .requeue_slot    (p3.op.slot),
+    .release_valid   (p3.op.valid && p3.op.replayed && !p3.replay),
+    .release_slot    (p3.op.slot),
+    .take            (replay_take),
+    .wake            (wake),
+    .lane_epoch_next (lane_epoch_next),
+    .issue_valid     (replay_valid),
+    .issue_slot      (replay_slot),
+    .issue_request   (replay_request),
+    .free_next       (replay_free_next),
+    .removed         (replay_removed),
+    .query_line      (query_line),
+    .query_replayed  (query_replayed),
+    .query_slot      (query_slot),
+    .query_match     (query_match)
   );
 
   // Tag pipeline
   logic [WAYS-1:0] read_ahead;
+  logic [WAYS-1:0] read_ways;
+  logic [WAYS-1:0] main_ways;
+  logic [WAYS-1:0] victim_ways;
+  job_t job_copy;
+  logic evict_buffer_copy;
+  logic [SET_WIDTH-1:0] set_copy;
   logic [1:0] evict_busy;
   line_t [1:0] evict_line;
   logic [WAYS-1:0][2:0] job_free;
@@ -440,7 +449,7 @@ module pistoia_ha
     .clk                 (core_clk),
     .rst_n               (tag_pipe_rst_n),
     .grant               (grant),
-    .lane_epoch          (lane_epoch),
+    .lane_epoch_next     (lane_epoch_next),
     .way_mask            (way_mask),
     .query_line          (query_line),
     .query_replayed      (query_replayed),
@@ -452,7 +461,15 @@ module pistoia_ha
     .read_queue_free     (read_queue_free),
     .p3                  (p3),
     .read_ahead          (read_ahead),
+    .read_ways           (read_ways),
+    .main_ways           (main_ways),
+    .victim_ways         (victim_ways),
+    .job_copy            (job_copy),
+    .evict_buffer_copy   (evict_buffer_copy),
+    .set_copy            (set_copy),
+    .tag_write_copy      (tag_write_copy),
     .fresh_ahead         (fresh_ahead),
+    .fresh_lanes         (fresh_lanes),
     .answers_valid       (answers_valid),
     .answers_line_buffer (answers_line_buffer),
     .answers_count       (answers_count),
@@ -464,9 +481,11 @@ module pistoia_ha
   // Data array
   logic [7:0] fill_write_select;
   logic [BEAT_WIDTH-1:0] fill_write_data;
-  logic fill_copy_buffer;
-  logic [1:0] fill_copy_beat;
+  logic [7:0] fill_copy_select;
   logic [BEAT_WIDTH-1:0] fill_copy_data;
+  logic response_ahead;
+  logic [1:0] response_ahead_buffer;
+  logic [1:0] response_ahead_beat;
   logic response_load;
   logic [1:0] response_load_buffer;
   logic [1:0] response_load_beat;
@@ -486,15 +505,22 @@ module pistoia_ha
     .scan_en              (scan_en),
     .p3                   (p3),
     .read_ahead           (read_ahead),
+    .read_ways            (read_ways),
+    .main_ways            (main_ways),
+    .victim_ways          (victim_ways),
+    .job_copy             (job_copy),
+    .evict_buffer_copy    (evict_buffer_copy),
+    .set_copy             (set_copy),
     .data_read            (data_read),
-    .data_index           (data_index),
-    .data_beat            (data_beat),
+    .data_select          (data_select),
     .lane_data            (lane_data),
     .fill_write_select    (fill_write_select),
     .fill_write_data      (fill_write_data),
-    .fill_copy_buffer     (fill_copy_buffer),
-    .fill_copy_beat       (fill_copy_beat),
+    .fill_copy_select     (fill_copy_select),
     .fill_copy_data       (fill_copy_data),
+    .ahead_valid          (response_ahead),
+    .ahead_line_buffer    (response_ahead_buffer),
+    .ahead_beat           (response_ahead_beat),
     .response_valid       (response_load),
     .response_line_buffer (response_load_buffer),
     .response_beat        (response_load_beat),
@@ -556,6 +582,7 @@ module pistoia_ha
     .clk               (core_clk),
     .rst_n             (host_port_rst_n),
     .port_rst_n        (core_rst_n),
+    .scan_en           (scan_en),
     .host_req_valid    (host_req_valid),
     .host_req_ready    (host_req_ready),
     .host_req_write    (host_req_write),
@@ -606,8 +633,7 @@ module pistoia_ha
     .freed          (fill_freed),
     .write_select   (fill_write_select),
     .write_data     (fill_write_data),
-    .copy_buffer    (fill_copy_buffer),
-    .copy_beat      (fill_copy_beat),
+    .copy_select    (fill_copy_select),
     .copy_data      (fill_copy_data)
   );
 
@@ -619,7 +645,7 @@ module pistoia_ha
     .clk                  (core_clk),
     .rst_n                (response_rst_n),
     .scan_en              (scan_en),
-    .half_phase           (half_phase),
+    .half_phase_next      (half_phase_next),
     .reserve_line_buffer  (reserve_line_buffer),
     .reserve_id           (reserve_id),
     .line_buffer_free     (line_buffer_free),
@@ -629,13 +655,16 @@ module pistoia_ha
     .answers_line_buffer  (answers_line_buffer),
     .answers_count        (answers_count),
     .answers              (answers),
+    .ahead_valid          (response_ahead),
+    .ahead_line_buffer    (response_ahead_buffer),
+    .ahead_beat           (response_ahead_beat),
     .load_valid           (response_load),
     .load_line_buffer     (response_load_buffer),
     .load_beat            (response_load_beat),
     .load_data            (response_load_data),
     .reserve_completion   (reserve_completion),
     .completion_available (completion_available),
-    .lane_epoch           (lane_epoch),
+    .lane_epoch_next      (lane_epoch_next),
     .credit_pending       (credit_pending),
     .credit_take          (credit_take),
     .answer_done          (answer_done),
