@@ -69,7 +69,7 @@ $(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan.key
 
 # Global and detailed placement at the core period
 $(BUILD)/place.key: $(RESULTS)/2_floorplan.odb FORCE
-	$(call key,$< flow/setup.tcl flow/place.tcl flow/lanes.tcl flow/stitch.tcl flow/report_place.tcl constraints/func.sdc,Design Synthesis Macros Layers Placement)
+	$(call key,$< flow/setup.tcl flow/place.tcl flow/lanes.tcl flow/stitch.tcl flow/report_place.tcl constraints/func.sdc,Design Synthesis Macros Layers Placement Repair)
 
 $(RESULTS)/3_place.odb: $(BUILD)/place.key
 	$(TIME) openroad -exit -no_init -threads $(NUM_CORES) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || (tail -20 $(LOGS)/3_place.log; exit 1)
@@ -79,7 +79,7 @@ $(RESULTS)/3_place.odb: $(BUILD)/place.key
 
 # Clock trees, then setup and hold repair at both corners
 $(BUILD)/cts.key: $(RESULTS)/3_place.odb FORCE
-	$(call key,$< flow/setup.tcl flow/clock.tcl flow/restitch.tcl flow/report_clock.tcl flow/hold.tcl constraints/func.sdc,Design Synthesis Macros Layers Clock)
+	$(call key,$< flow/setup.tcl flow/clock.tcl flow/restitch.tcl flow/report_clock.tcl flow/hold.tcl constraints/func.sdc,Design Synthesis Macros Layers Repair Clock)
 
 $(RESULTS)/4_cts.odb: $(BUILD)/cts.key
 	$(TIME) openroad -exit -no_init -threads $(NUM_CORES) flow/clock.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
@@ -89,7 +89,7 @@ $(RESULTS)/4_cts.odb: $(BUILD)/cts.key
 
 # Global and detailed routing
 $(BUILD)/route.key: $(RESULTS)/4_cts.odb FORCE
-	$(call key,$< flow/setup.tcl flow/route.tcl constraints/func.sdc,Design Synthesis Macros Layers Routing)
+	$(call key,$< flow/setup.tcl flow/route.tcl constraints/func.sdc,Design Synthesis Macros Layers Repair Routing)
 
 $(RESULTS)/5_route.odb: $(BUILD)/route.key
 	$(TIME) openroad -exit -no_init -threads $(NUM_CORES) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)

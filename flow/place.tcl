@@ -64,6 +64,13 @@ repair_design
 
 # Legalize
 detailed_placement
+
+# Repair the worst setup paths with functional case analysis
+# Without it, placed slack judges the netlist's first cell sizes, and a register
+# left to drive a long net moved the worst path by 200 ps between placements.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0 -repair_tns $setup_repair_tns -max_passes $setup_repair_passes -skip_last_gasp
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

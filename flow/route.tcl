@@ -19,10 +19,11 @@ estimate_parasitics -global_routing
 report_tns -digits 1
 report_wns -digits 1
 
-# Repair setup on the global routes
-# Placement estimates miss the detours around the macros, so paths that
-# crossed the gap between the data pairs lose slack here.
+# Repair slew, load and setup on the global routes
+# Placement estimates miss the detours around the macros. Nets that cross
+# the gap between the data pairs came out up to 46 fF, with 600 ps edges.
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0 -repair_tns $setup_repair_tns -max_passes $setup_repair_passes -skip_last_gasp
 detailed_placement
 check_placement -verbose

@@ -49,12 +49,14 @@ set lane_margin 2.0
 set scan_chains 16
 set scan_band 5.0
 
+# Repair
+set setup_repair_passes 3
+set setup_repair_tns 0
+
 # Clock
 set clock_vt SLVT
 set clock_cluster_size 20
 set clock_cluster_diameter 40
-set setup_repair_passes 3
-set setup_repair_tns 0
 set hold_margin 5
 set hold_buffer_pct 30
 
