@@ -89,11 +89,13 @@ $(RESULTS)/4_cts.odb: $(BUILD)/cts.key
 
 # Global and detailed routing
 $(BUILD)/route.key: $(RESULTS)/4_cts.odb FORCE
-	$(call key,$< flow/setup.tcl flow/route.tcl constraints/func.sdc,Design Synthesis Macros Layers Repair Routing)
+	$(call key,$< flow/setup.tcl flow/route.tcl flow/droute.tcl constraints/func.sdc,Design Synthesis Macros Layers Repair Routing)
 
 $(RESULTS)/5_route.odb: $(BUILD)/route.key
 	$(TIME) openroad -exit -no_init -threads $(NUM_CORES) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
-	@grep -E "^(tns|wns|worst slack)|Total wire length|violations|overflow" $(LOGS)/5_route.log | tail -12
+	@grep -E "^(tns|wns)|Total wirelength|overflow" $(LOGS)/5_route.log | tail -8
+	$(TIME) openroad -exit -no_init -threads $(NUM_CORES) flow/droute.tcl > $(LOGS)/5_droute.log 2>&1 || (tail -20 $(LOGS)/5_droute.log; exit 1)
+	@grep -E "Number of violations|Total wire length" $(LOGS)/5_droute.log | tail -4
 
 # Fill and the final database
 $(BUILD)/final.key: $(RESULTS)/5_route.odb FORCE
@@ -143,16 +145,16 @@ $(VIEWS)/pistoia_ha_%.sdc: $(RESULTS)/6_final.odb flow/views.tcl constraints/%.s
 
 # Scan shift simulation of the final netlist
 scan: $(RESULTS)/6_final.odb
-	$(MAKE) -C tests/scan check
+	$(MAKE) -C tests/scan check FLOW=$(abspath $(BUILD))
 
 # Full sign-off on the routed block, then the project's own checks
 # Sign-off and the project's own checks, all run even when one fails
 signoff: gds views
 	@status=0; \
-	signoff run signoff/pistoia_ha.toml --out build/signoff/full || status=1; \
-	$(MAKE) -C tests/scan check || status=1; \
+	signoff run signoff/pistoia_ha.toml -D flow=$(BUILD) --out build/signoff/full || status=1; \
+	$(MAKE) -C tests/scan check FLOW=$(abspath $(BUILD)) || status=1; \
 	$(MAKE) lane-sheet || status=1; \
-	$(MAKE) clock-check || status=1; \
+	$(MAKE) clock-check CLOCK_DB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) util-check || status=1; \
 	$(MAKE) xstate || status=1; \
 	exit $$status
@@ -162,12 +164,13 @@ congestion: $(RESULTS)/3_place.odb
 	$(TIME) openroad -exit -no_init -threads $(NUM_CORES) flow/congestion.tcl > $(LOGS)/3_congestion.log 2>&1 || (tail -20 $(LOGS)/3_congestion.log; exit 1)
 	@grep -E "Total|overflow" $(LOGS)/3_congestion.log | tail -12
 
-image: $(RESULTS)/3_place.odb
-	klayout -zz -r flow/image.py -rd def_file=$(RESULTS)/3_place.def -rd png_file=$(BUILD)/reports/3_place.png
+IMAGE_STAGE ?= 3_place
+image: $(RESULTS)/$(IMAGE_STAGE).odb
+	klayout -zz -r flow/image.py -rd def_file=$(RESULTS)/$(IMAGE_STAGE).def -rd png_file=$(BUILD)/reports/$(IMAGE_STAGE).png
 
 # Constraints and taps on the placed database
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/pistoia_ha.toml --early $< --out $(BUILD)/early
+	signoff run signoff/pistoia_ha.toml -D flow=$(BUILD) --early $< --out $(BUILD)/early
 
 # Floorplan and scan targets on the placed database
 check-floorplan: $(RESULTS)/3_place.odb

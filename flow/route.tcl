@@ -36,13 +36,3 @@ report_wns -digits 1
 # Check antennas on the global routes
 check_antennas -report_file $build/reports/5_antenna_global.txt
 write_db $build/results/5_1_grt.odb
-
-# Route in detail
-detailed_route \
-    -output_drc $build/reports/5_route_drc.rpt \
-    -droute_end_iter $route_iterations \
-    -verbose 1
-
-# Check antennas on the final wires
-check_antennas -report_file $build/reports/5_antenna.txt
-write_db $build/results/5_route.odb

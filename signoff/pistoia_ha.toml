@@ -3,10 +3,14 @@ include = "signoff/pistoia_ha.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's build folder, as make's BUILD
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "$flow/results/1_synth.v"
+odb = "$flow/results/6_final.odb"
+gds = "$flow/results/6_final.gds"
 
 [[mode]]
 name = "func"

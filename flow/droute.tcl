@@ -1,0 +1,19 @@
+# Pistoia-HA detailed routing
+# A session of its own, so that a run can start again from the global routes.
+source flow/setup.tcl
+read_db $build/results/5_1_grt.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# Route in detail on the global routes' layers
+# The iterations are capped, and markers left at the cap stand in the report.
+detailed_route \
+    -bottom_routing_layer $route_bottom \
+    -top_routing_layer [lindex $signal_layers 1] \
+    -output_drc $build/reports/5_route_drc.rpt \
+    -droute_end_iter $route_iterations \
+    -verbose 1
+
+# Check antennas on the final wires
+check_antennas -report_file $build/reports/5_antenna.txt
+write_db $build/results/5_route.odb
