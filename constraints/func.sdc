@@ -27,8 +27,12 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 
 # tx_fclk0 to tx_fclk3, forwarded from half_clk with each transmit lane
+# Each forwarded clock is named by the half_clk edges that make it, so that its
+# rising edge takes its latency through the rising-edge flop of its DDR cell and
+# its falling edge through the falling-edge flop. With -divide_by 1 the timer
+# took either edge through either flop, since the cell's XOR is not unate.
 for {set lane 0} {$lane < 4} {incr lane} {
-    create_generated_clock -name tx_fclk$lane -source $half_clk_pin -divide_by 1 [get_ports tx${lane}_fclk]
+    create_generated_clock -name tx_fclk$lane -source $half_clk_pin -edges {1 2 3} [get_ports tx${lane}_fclk]
     set_clock_uncertainty -setup 70.6 [get_clocks tx_fclk$lane]
     set_clock_uncertainty -hold 8 [get_clocks tx_fclk$lane]
 }
