@@ -38,7 +38,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 
 # axil_aclk, half_clk forwarded to the configuration hub
-create_generated_clock -name axil_aclk -source $half_clk_pin -divide_by 1 [get_ports axil_aclk]
+# It leaves through a DDR cell like the transmit clocks, so it is named by its
+# half_clk edges too.
+create_generated_clock -name axil_aclk -source $half_clk_pin -edges {1 2 3} [get_ports axil_aclk]
 set_clock_uncertainty -setup 70.6 [get_clocks axil_aclk]
 set_clock_uncertainty -hold 8 [get_clocks axil_aclk]
 
