@@ -293,6 +293,9 @@ global_connect
 
 # Order the scan chains by clock leaf
 source flow/restitch.tcl
+
+# Make the transmit lanes' DDR cells alike
+source flow/tx_lanes.tcl
 write_db $build/results/4_1_tree.odb
 
 # Read the constraints again with the tree built

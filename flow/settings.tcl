@@ -63,4 +63,5 @@ set hold_buffer_pct 30
 # Routing
 set route_bottom M2
 set route_adjustment 0.25
-set route_iterations 16
+set route_iterations 4
+set route_threads 12

@@ -206,11 +206,10 @@ puts "tx lanes: $buffered scan outputs buffered"
 
 # Keep repair from sizing one side of a pin
 # Repair would speed up the data cells alone, which moves the early side of the window.
+# The flops stay free, since no scan flop may be chosen by repair anyway, and a
+# held flop stops repair from buffering the scan hop into it (RSZ-3006).
 foreach entry $tx_gates {
     [lindex $entry 1] setDoNotTouch 1
     [lindex $entry 2] setDoNotTouch 1
-}
-foreach entry $tx_flops {
-    [lindex $entry 0] setDoNotTouch 1
 }
 detailed_placement

@@ -75,10 +75,39 @@ built beside the routing run of the third version.
 Transmit window
 ---------------
 
-The lane sheet still misses at the slow corner, with 143.8 to 156.1 ps late and -120.9 to -132.2 ps early against
-the 120 ps window (all pass at the fast corner), and sign-off's timing will see the same. The forwarded clock leaves
-through an XOR of a rising-edge and a falling-edge flop, and the timer takes the latency of the tx_fclk falling edge
-through the rising-edge flop, whose QN can also fall. A data pin launched by the falling edge is thus compared with a
-clock edge launched by the rising edge, about 83 ps earlier at the DDR flops, because the AO22 clock mux is slower
-falling (106 ps) than rising (67 ps). The data's own falling-edge flop also drives 7.5 fF against 2.3 fF on the
-clock's. A `set_sense -type clock -positive` on the tx_fclk ports changed nothing. This stays open.
+The lane sheet missed at the slow corner, with 143.8 to 156.1 ps late and -120.9 to -132.2 ps early against the
+120 ps window (all passed at the fast corner), and setup slack at the tx pins was -94.4 to -106.7 ps. The forwarded
+clock leaves through an XOR of a rising-edge and a falling-edge flop. With tx_fclkN declared as -divide_by 1 of
+half_clk, the timer took the latency of the falling edge through the rising-edge flop, whose QN can also fall, so a
+data pin launched by the falling edge was compared with a clock edge launched about 83 ps earlier at the DDR flops
+(the AO22 clock mux is slower falling, 106 ps, than rising, 67 ps). A `set_sense -type clock -positive` on the ports
+changed nothing. Declared as `-edges {1 2 3}` of half_clk instead, which is the same waveform, each edge takes its
+latency only from the matching half_clk edge, through its own flop. axil_aclk leaves through the same cell and is
+declared the same way.
+
+The rest came from the cells. A DDR flop at the end of its leaf's run of a scan chain drove a scan input up to
+27 um away (7.5 fF against 2.3 fF on the clock's flop), some flops sat 12 to 14 um from their XOR, and synthesis put
+the rising-edge flop on either XOR input. flow/tx_lanes.tcl makes the 19 pins of each lane alike: SLVT flops of
+drive 2, XOR2x2 and BUFx2 outputs, the rising-edge flop on the same XOR input, the cells within 4 um, and a buffer
+beside each DDR flop for its scan output. It holds the XORs and output buffers against repair.
+
+.. list-table:: Worst transmit setup slack at SS over the four lanes, tree database of run 86c5b30d5e24
+   :header-rows: 1
+
+   * - Change
+     - Setup slack (ps)
+     - Lane sheet at SS, late and early (ps)
+   * - None
+     - -106.7
+     - 156.1, -132.2
+   * - Clocks by edges
+     - -43.5
+     - 145.3, -103.9
+   * - Clocks by edges and tx_lanes.tcl
+     - +14.8
+     - 100.1, -94.9
+
+These figures were taken with tx_lanes.tcl applied to the finished tree database. In the clock stage it runs after
+the chains are restitched, and a first run there stopped in repair_design (RSZ-3006) because it also held the DDR
+flops, whose scan inputs repair must be free to buffer. The flops are no longer held. The routing run of this
+session was built before tx_lanes.tcl joined the clock stage.
