@@ -14,16 +14,6 @@ set tx_buffer_size 2
 set tx_scan_buffer BUFx2_ASAP7_75t_R
 set tx_gap_max [expr {round(4.0 * $dbu)}]
 
-# Return the driver of a net, or NULL
-proc tx_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
 # Tell whether a net reaches scan inputs alone, through buffers
 proc tx_scan_only {net} {
     foreach iterm [$net getITerms] {
@@ -40,8 +30,8 @@ proc tx_scan_only {net} {
 set tx_gates {}
 foreach bterm [$block getBTerms] {
     if {![regexp {^tx[0-3]_(data|frame|fclk)} [$bterm getName]]} continue
-    set output_buffer [[tx_driver [$bterm getNet]] getInst]
-    set join [[tx_driver [[$output_buffer findITerm A] getNet]] getInst]
+    set output_buffer [[driver_of [$bterm getNet]] getInst]
+    set join [[driver_of [[$output_buffer findITerm A] getNet]] getInst]
     if {![string match XOR2* [[$join getMaster] getName]]} {
         error "tx lanes: [$bterm getName] is driven through [[$join getMaster] getName], not an XOR"
     }
@@ -59,7 +49,7 @@ set tx_flops {}
 foreach entry $tx_gates {
     lassign $entry port output_buffer join
     foreach input {A B} {
-        set driver [tx_driver [[$join findITerm $input] getNet]]
+        set driver [driver_of [[$join findITerm $input] getNet]]
         while {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
             set buffer [$driver getInst]
             set upstream [[$buffer findITerm A] getNet]
@@ -73,7 +63,7 @@ foreach entry $tx_gates {
             odb::dbInst_destroy $buffer
             odb::dbNet_destroy $output
             incr unbuffered
-            set driver [tx_driver $upstream]
+            set driver [driver_of $upstream]
         }
         set flop [$driver getInst]
         if {![regexp {^SDF[HL]x} [[$flop getMaster] getName]]} {
@@ -91,7 +81,7 @@ puts "tx lanes: $unbuffered buffers removed between DDR flops and XORs"
 set swapped 0
 foreach entry $tx_gates {
     lassign $entry port output_buffer join
-    set rise_input($port) [expr {[string match *rise_state* [[[tx_driver [[$join findITerm A] getNet]] getInst] getName]] ? "A" : "B"}]
+    set rise_input($port) [expr {[string match *rise_state* [[[driver_of [[$join findITerm A] getNet]] getInst] getName]] ? "A" : "B"}]
 }
 foreach entry $tx_gates {
     lassign $entry port output_buffer join
