@@ -16,7 +16,7 @@ module ha_data_array
   input  logic [WAYS-1:0]                   victim_ways,
   input  job_t                              job_copy,
   input  logic                              evict_buffer_copy,
-  input  logic [SET_WIDTH-1:0]              set_copy,
+  input  logic [SET_WIDTH-1:0]              set_ahead,
   output logic [LANES-1:0]                  data_read,
   output logic [LANES-1:0][4*FIFO_DEPTH-1:0] data_select,
   input  logic [LANES-1:0][BEAT_WIDTH-1:0]  lane_data,
@@ -77,10 +77,12 @@ module ha_data_array
   assign p3_read = read_ways;
 
   // Way queues
-  logic [WAYS-1:0] head_valid;
+  logic [WAYS-1:0] head_write;
+  logic [WAYS-1:0] head_victim;
   job_t [WAYS-1:0] head_job;
   logic [WAYS-1:0][1:0] head_beat;
   logic [WAYS-1:0] head_advance;
+  logic [WAYS-1:0] head_finish;
   logic [WAYS-1:0] read_valid;
   job_t [WAYS-1:0] read_job;
   logic [WAYS-1:0] read_take;
@@ -98,11 +100,13 @@ module ha_data_array
       .write_main   (main_ways[way]),
       .push_main    (main_ways[way] && !direct_start[way]),
       .main_job     (job_copy),
-      .main_set     (set_copy),
-      .head_valid   (head_valid[way]),
+      .set_ahead    (set_ahead),
+      .head_write   (head_write[way]),
+      .head_victim  (head_victim[way]),
       .head_job     (head_job[way]),
       .head_beat    (head_beat[way]),
       .head_advance (head_advance[way]),
+      .head_finish  (head_finish[way]),
       .read_valid   (read_valid[way]),
       .read_job     (read_job[way]),
       .read_take    (read_take[way]),
@@ -143,13 +147,11 @@ module ha_data_array
   logic [1:0] w2_beat;
   logic [LANES:0] w2_source;
   logic [7:0] w2_fill_select;
+  logic [WAYS-1:0] w1_ways;
+  logic [WAYS-1:0] w2_ways;
   logic [WAYS-1:0] write_in_flight;
 
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      write_in_flight[way] = (w1_valid && w1_way == 2'(way)) || (w2_valid && w2_way == 2'(way));
-    end
-  end
+  assign write_in_flight = w1_ways | w2_ways;
 
   // Pending fill copies
   logic [1:0] copy_pending;
@@ -221,9 +223,22 @@ module ha_data_array
     response_issue_beat = burst_active ? burst_beat : 2'd0;
     response_target = burst_active ? burst_line_buffer : (read_start ? read_start_job.target : copy_line_buffer[copy_start_buffer]);
     response_fill_buffer = burst_active ? burst_fill_buffer : copy_start_buffer;
-    read_busy_now = '0;
-    if (response_issue && !response_copy) begin
-      read_busy_now[response_way] = 1'b1;
+  end
+
+  // Name the way whose macro a read holds this cycle
+  // A read that starts is the first of the candidates, so its way is found
+  // from the candidates without the encoded way.
+  logic [WAYS-1:0] read_start_ways;
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      read_start_ways[way] = read_candidates[way];
+      for (int lower = 0; lower < way; lower++) begin
+        if (read_candidates[lower]) begin
+          read_start_ways[way] = 1'b0;
+        end
+      end
+      read_busy_now[way] = read_start_ways[way] || (burst_active && !burst_copy && burst_way == 2'(way));
     end
   end
 
@@ -267,19 +282,47 @@ module ha_data_array
   end
 
   // Pick a victim read beat
+  // The pick is made for each way that a read could hold this cycle, and for
+  // none, and the read start only selects among them. The macro cycle taken
+  // by the read start is then the last term of the pick.
   logic [1:0] victim_pointer;
-  logic [WAYS-1:0] victim_candidates;
   logic victim_issue;
   logic [1:0] victim_way;
+  logic [WAYS-1:0] victim_picks;
+  logic [WAYS:0] read_busy_case;
+  logic [WAYS:0] victim_issue_case;
+  logic [WAYS:0][1:0] victim_way_case;
+  logic [WAYS:0][WAYS-1:0] victim_picks_case;
+
+  assign read_busy_case = {read_busy_now == '0, read_busy_now};
+
+  for (genvar busy = 0; busy <= WAYS; busy++) begin : g_victim_case
+    logic [WAYS-1:0] candidates;
+    logic [WAYS-1:0] held;
+
+    assign held = (busy < WAYS) ? WAYS'(1) << busy : '0;
+
+    always_comb begin
+      candidates = head_victim & ~write_in_flight & ~held;
+      victim_issue_case[busy] = candidates != '0;
+      victim_way_case[busy] = rotate_pick(candidates, read_blocked, victim_pointer);
+      for (int way = 0; way < WAYS; way++) begin
+        victim_picks_case[busy][way] = candidates != '0 && victim_way_case[busy] == 2'(way);
+      end
+    end
+  end
 
   always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      victim_candidates[way] = head_valid[way] && head_job[way].kind == JOB_VICTIM
-                               && !read_busy_now[way]
-                               && !write_in_flight[way];
+    victim_issue = 1'b0;
+    victim_way = '0;
+    victim_picks = '0;
+    for (int busy = 0; busy <= WAYS; busy++) begin
+      if (read_busy_case[busy]) begin
+        victim_issue = victim_issue | victim_issue_case[busy];
+        victim_way = victim_way | victim_way_case[busy];
+        victim_picks = victim_picks | victim_picks_case[busy];
+      end
     end
-    victim_issue = victim_candidates != '0;
-    victim_way = rotate_pick(victim_candidates, read_blocked, victim_pointer);
   end
 
   // Find ways whose hit reads may start within two cycles
@@ -305,23 +348,24 @@ module ha_data_array
   logic [WAYS-1:0] write_candidates;
   logic write_issue;
   logic [1:0] write_way;
+  logic [WAYS-1:0] write_ways;
+  logic [WAYS-1:0] head_last;
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      write_candidates[way] = head_valid[way]
-                              && (head_job[way].kind == JOB_WRITE || head_job[way].kind == JOB_FILL)
+      write_candidates[way] = head_write[way]
                               && !read_busy_later[way]
                               && !read_waiting[way];
+      head_last[way] = head_beat[way] == 2'd3;
     end
     write_issue = write_candidates != '0;
     write_way = rotate_pick(write_candidates, read_blocked, write_pointer);
-    head_advance = '0;
-    if (victim_issue) begin
-      head_advance[victim_way] = 1'b1;
-    end
+    write_ways = '0;
     if (write_issue) begin
-      head_advance[write_way] = 1'b1;
+      write_ways[write_way] = 1'b1;
     end
+    head_advance = victim_picks | write_ways;
+    head_finish = head_advance & head_last;
   end
 
   always_ff @(posedge clk) begin
@@ -330,10 +374,12 @@ module ha_data_array
       write_pointer <= '0;
       w1_valid <= 1'b0;
       w1_way <= '0;
+      w1_ways <= '0;
       w1_job <= '0;
       w1_beat <= '0;
       w2_valid <= 1'b0;
       w2_way <= '0;
+      w2_ways <= '0;
       w2_job <= '0;
       w2_beat <= '0;
       w2_source <= '0;
@@ -347,10 +393,12 @@ module ha_data_array
       end
       w1_valid <= write_issue;
       w1_way <= write_way;
+      w1_ways <= write_ways;
       w1_job <= head_job[write_way];
       w1_beat <= head_beat[write_way];
       w2_valid <= w1_valid;
       w2_way <= w1_way;
+      w2_ways <= w1_ways;
       w2_job <= w1_job;
       w2_beat <= w1_beat;
       w2_source[LANES] <= w1_valid && w1_job.kind == JOB_FILL;
@@ -366,8 +414,16 @@ module ha_data_array
     end
   end
 
-  assign job_removed = read_take != '0 || (head_advance & {head_beat[3] == 2'd3, head_beat[2] == 2'd3,
-                                                           head_beat[1] == 2'd3, head_beat[0] == 2'd3}) != '0;
+  // Register the removal of a job for the replay queue's wake
+  // The replay queue applies its wake one cycle late, so this register takes
+  // the place of its own for this term and keeps the late removal local.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_removed <= 1'b0;
+    end else begin
+      job_removed <= read_take != '0 || head_finish != '0;
+    end
+  end
 
   // Send the w1 beat's select to its lane FIFO
   // Each lane has its own one-hot register of the beat, bit 4 * entry + beat,
@@ -377,14 +433,9 @@ module ha_data_array
   // among them.
   localparam int SELECT_WIDTH = 4 * FIFO_DEPTH;
 
-  logic [WAYS-1:0] write_ways;
   logic [WAYS*LANES*SELECT_WIDTH-1:0] head_select;
 
   always_comb begin
-    write_ways = '0;
-    if (write_issue) begin
-      write_ways[write_way] = 1'b1;
-    end
     for (int way = 0; way < WAYS; way++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         for (int entry = 0; entry < FIFO_DEPTH; entry++) begin

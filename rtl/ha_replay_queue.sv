@@ -13,6 +13,7 @@ module ha_replay_queue
   input  logic [2:0]                        release_slot,
   input  logic                              take,
   input  logic                              wake,
+  input  logic                              wake_held_job,
   input  logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch_next,
   output logic                              issue_valid,
   output logic [2:0]                        issue_slot,
@@ -91,14 +92,15 @@ module ha_replay_queue
   end
 
   // Apply the wake one cycle late
-  // The wake arrives late from the beat scheduler, so it is registered and
-  // ORed into the ready bits where they are read. Entries taken in the wake's
-  // cycle are left out, which gives the same ready bits as an immediate wake.
+  // The wake arrives late, so it is registered and ORed into the ready bits
+  // where they are read. Entries taken in the wake's cycle are left out,
+  // which gives the same ready bits as an immediate wake. The removal of a
+  // beat job comes already registered from the beat scheduler.
   logic wake_held;
   logic [REPLAY_ENTRIES-1:0] taken_held;
   logic [REPLAY_ENTRIES-1:0] ready_now;
 
-  assign ready_now = ready | (wake_held ? ~taken_held : '0);
+  assign ready_now = ready | ((wake_held || wake_held_job) ? ~taken_held : '0);
 
   // Update the entries
   // The next state leaves out the take, which arrives late from the arbiter
@@ -232,12 +234,27 @@ module ha_replay_queue
   end
 
   // Count free slots after this edge
+  // The count starts from the registered slots and adds the push, release
+  // and removal of this cycle, instead of counting valid_next, whose push
+  // decode fans out to every entry. A push or release on the slot that a
+  // push takes, and a removal of a released slot, change nothing.
+  logic [3:0] free_now;
+  logic push_takes;
+  logic release_frees;
+  logic remove_frees;
+
   always_comb begin
-    free_next = '0;
+    free_now = '0;
     for (int entry = 0; entry < REPLAY_ENTRIES; entry++) begin
-      free_next = free_next + 4'(!valid_next[entry]);
+      free_now = free_now + 4'(!entry_valid[entry]);
     end
   end
+
+  assign push_takes = push_valid && !entry_valid[push_slot];
+  assign release_frees = release_valid && entry_valid[release_slot] && !(push_valid && push_slot == release_slot);
+  assign remove_frees = remove_valid && !(push_valid && push_slot == remove_slot)
+                        && !(release_valid && release_slot == remove_slot);
+  assign free_next = free_now - 4'(push_takes) + 4'(release_frees) + 4'(remove_frees);
 
   // Match the P1 line against older entries
   logic [REPLAY_ENTRIES-1:0] query_older;

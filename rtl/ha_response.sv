@@ -282,6 +282,26 @@ module ha_response
     end
   end
 
+  // Form the framing of the next beat
+  // The started answer is taken by the one-hot start bits, so the frame bits
+  // do not wait for the encoded pick.
+  requester_t start_requester;
+  logic completion_send;
+  logic [1:0] completion_lane;
+  logic [7:0] completion_tag;
+
+  always_comb begin
+    start_requester = '0;
+    for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+      if (start_buffer[buffer]) begin
+        start_requester = start_requester | current[buffer];
+      end
+    end
+    completion_send = !start && completion_count != '0 && !completion_stale;
+    completion_lane = completion_send ? completion_first.lane : '0;
+    completion_tag = completion_send ? completion_first.tag : '0;
+  end
+
   // Select the beat for the transmit lanes
   logic [15:0] frame_bits;
 
@@ -305,16 +325,11 @@ module ha_response
         frame_beat <= '0;
         frame_last <= next_answer[pick] == last_answer[pick];
         rotate <= (pick == 2'(LINE_BUFFERS - 1)) ? 2'd0 : pick + 1'b1;
-        frame_bits[0] <= 1'b1;
-        frame_bits[1] <= 1'b1;
-        frame_bits[3:2] <= current[pick].lane;
-        frame_bits[11:4] <= current[pick].tag;
       end
-      if (!start && completion_count != '0 && !completion_stale) begin
-        frame_bits[1] <= 1'b1;
-        frame_bits[3:2] <= completion_first.lane;
-        frame_bits[11:4] <= completion_first.tag;
-      end
+      frame_bits[0] <= start;
+      frame_bits[1] <= start || completion_send;
+      frame_bits[3:2] <= start_requester.lane | completion_lane;
+      frame_bits[11:4] <= start_requester.tag | completion_tag;
     end
   end
 

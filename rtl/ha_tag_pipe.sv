@@ -23,7 +23,7 @@ module ha_tag_pipe
   output logic [WAYS-1:0]                   victim_ways,
   output job_t                              job_copy,
   output logic                              evict_buffer_copy,
-  output logic [SET_WIDTH-1:0]              set_copy,
+  output logic [SET_WIDTH-1:0]              set_ahead,
   output logic                              tag_write_copy,
   output logic [2:0]                        fresh_ahead,
   output logic [LANES-1:0]                  fresh_lanes,
@@ -704,48 +704,47 @@ module ha_tag_pipe
   // These registers load the same values as p3. The keep on both processes
   // holds them apart, so the read start and the write pick do not wait for
   // the fanout of p3.
-  logic main_copy;
-  logic victim_copy;
-  logic read_copy;
-  logic [1:0] way_copy;
   job_t job_held;
   logic evict_buffer_held;
-  logic [SET_WIDTH-1:0] set_held;
   logic tag_write_held;
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      main_copy <= 1'b0;
-      victim_copy <= 1'b0;
-      read_copy <= 1'b0;
-      way_copy <= '0;
+      main_ways <= '0;
+      victim_ways <= '0;
+      read_ways <= '0;
       job_held <= '0;
       evict_buffer_held <= 1'b0;
-      set_held <= '0;
       tag_write_held <= 1'b0;
     end else begin
-      main_copy <= p3_next.main_job;
-      victim_copy <= p3_next.victim_job;
-      read_copy <= p3_next.job.kind == JOB_READ;
-      way_copy <= p3_next.job_way;
+      for (int way = 0; way < WAYS; way++) begin
+        main_ways[way] <= p3_next.main_job && p3_next.job_way == 2'(way);
+        victim_ways[way] <= p3_next.victim_job && p3_next.job_way == 2'(way);
+        read_ways[way] <= p3_next.main_job && p3_next.job.kind == JOB_READ && p3_next.job_way == 2'(way);
+      end
       job_held <= p3_next.job;
       evict_buffer_held <= p3_next.evict_buffer;
-      set_held <= p3_next.job.set;
       tag_write_held <= p3_next.tag_write;
     end
   end
 
   assign job_copy = job_held;
   assign evict_buffer_copy = evict_buffer_held;
-  assign set_copy = set_held;
   assign tag_write_copy = tag_write_held;
 
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      main_ways[way] = main_copy && way_copy == 2'(way);
-      victim_ways[way] = victim_copy && way_copy == 2'(way);
-      read_ways[way] = main_copy && read_copy && way_copy == 2'(way);
+  // Copy the set of the operation that P2 takes
+  // The way queues compare it with their next entries, so each knows a cycle
+  // ahead whether the job P3 hands it finds a job of its set. The copy loads
+  // only with a valid operation in P1, which keeps it apart from p2 in
+  // synthesis. A P3 job always comes from a valid operation, so it holds
+  // the set of every such job.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_ahead <= '0;
+    end else if (p1.valid) begin
+      set_ahead <= p1_set;
     end
   end
 

@@ -10,11 +10,13 @@ module ha_way_queue
   input  logic       write_main,
   input  logic       push_main,
   input  job_t       main_job,
-  input  logic [SET_WIDTH-1:0] main_set,
-  output logic       head_valid,
+  input  logic [SET_WIDTH-1:0] set_ahead,
+  output logic       head_write,
+  output logic       head_victim,
   output job_t       head_job,
   output logic [1:0] head_beat,
   input  logic       head_advance,
+  input  logic       head_finish,
   output logic       read_valid,
   output job_t       read_job,
   input  logic       read_take,
@@ -25,31 +27,21 @@ module ha_way_queue
 );
 
   // Entries stay in arrival order from 0
+  // The read state, the head kind and the set compare of the next P3 job are
+  // registers built from the next entries, so the scheduler starts from
+  // flops and not from the set compares.
   logic [JOB_ENTRIES-1:0] entry_valid;
   job_t [JOB_ENTRIES-1:0] entry;
   logic [1:0] beat;
+  logic [JOB_ENTRIES-1:0] read_ready;
 
-  assign head_valid = entry_valid[0];
   assign head_job = entry[0];
   assign head_beat = beat;
 
   // Find the oldest read with no older job of its set
-  logic [JOB_ENTRIES-1:0] read_ready;
   logic [1:0] read_position;
 
   always_comb begin
-    read_blocked = 1'b0;
-    for (int position = 0; position < JOB_ENTRIES; position++) begin
-      read_ready[position] = entry_valid[position] && entry[position].kind == JOB_READ;
-      for (int older = 0; older < position; older++) begin
-        if (entry_valid[older] && entry[older].set == entry[position].set) begin
-          read_ready[position] = 1'b0;
-        end
-      end
-      if (entry_valid[position] && entry[position].kind == JOB_READ && !read_ready[position]) begin
-        read_blocked = 1'b1;
-      end
-    end
     read_valid = read_ready != '0;
     read_position = '0;
     for (int position = JOB_ENTRIES - 1; position >= 0; position--) begin
@@ -60,18 +52,6 @@ module ha_way_queue
   end
 
   assign read_job = entry[read_position];
-
-  // Tell whether a new job has no older job of its set
-  // main_set is the set of main_job from a register of its own, which keeps
-  // the compares off the fanout of the job register.
-  always_comb begin
-    main_clear = 1'b1;
-    for (int position = 0; position < JOB_ENTRIES; position++) begin
-      if (entry_valid[position] && entry[position].set == main_set) begin
-        main_clear = 1'b0;
-      end
-    end
-  end
 
   // Count the jobs
   logic [2:0] count;
@@ -100,6 +80,11 @@ module ha_way_queue
     logic [2:0] kept;
     job_t [JOB_ENTRIES-1:0] entries;
     logic [JOB_ENTRIES-1:0] valids;
+    logic [JOB_ENTRIES-1:0] ready;
+    logic blocked;
+    logic clear;
+    logic write;
+    logic victim;
 
     assign kept = (option == 0) ? count : count - 1'b1;
 
@@ -128,18 +113,63 @@ module ha_way_queue
         valids[2'(kept + 3'(push_victim))] = push_main;
       end
     end
+
+    // Find the reads of the next entries that have no older job of their set
+    always_comb begin
+      blocked = 1'b0;
+      for (int position = 0; position < JOB_ENTRIES; position++) begin
+        ready[position] = valids[position] && entries[position].kind == JOB_READ;
+        for (int older = 0; older < position; older++) begin
+          if (valids[older] && entries[older].set == entries[position].set) begin
+            ready[position] = 1'b0;
+          end
+        end
+        if (valids[position] && entries[position].kind == JOB_READ && !ready[position]) begin
+          blocked = 1'b1;
+        end
+      end
+    end
+
+    // Tell whether the next P3 job will find no job of its set
+    always_comb begin
+      clear = 1'b1;
+      for (int position = 0; position < JOB_ENTRIES; position++) begin
+        if (valids[position] && entries[position].set == set_ahead) begin
+          clear = 1'b0;
+        end
+      end
+    end
+
+    // Name the kind of the next head
+    assign write = valids[0] && (entries[0].kind == JOB_WRITE || entries[0].kind == JOB_FILL);
+    assign victim = valids[0] && entries[0].kind == JOB_VICTIM;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
       entry <= '0;
-    end else if (read_take || (head_advance && beat == 2'd3)) begin
+      read_ready <= '0;
+      read_blocked <= 1'b0;
+      main_clear <= 1'b1;
+      head_write <= 1'b0;
+      head_victim <= 1'b0;
+    end else if (read_take || head_finish) begin
       entry_valid <= g_option[1].valids;
       entry <= g_option[1].entries;
+      read_ready <= g_option[1].ready;
+      read_blocked <= g_option[1].blocked;
+      main_clear <= g_option[1].clear;
+      head_write <= g_option[1].write;
+      head_victim <= g_option[1].victim;
     end else begin
       entry_valid <= g_option[0].valids;
       entry <= g_option[0].entries;
+      read_ready <= g_option[0].ready;
+      read_blocked <= g_option[0].blocked;
+      main_clear <= g_option[0].clear;
+      head_write <= g_option[0].write;
+      head_victim <= g_option[0].victim;
     end
   end
 

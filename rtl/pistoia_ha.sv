@@ -398,9 +398,9 @@ module pistoia_ha
   logic [1:0] fill_freed;
 
   // Wake waiting entries whenever a resource or a line is released
+  // The data array registers its job removal itself.
   assign wake = p3.fill_retire
                 || (p3.op.valid && p3.op.replayed && !p3.replay)
-                || job_removed
                 || evict_freed
                 || read_queue_pop
                 || fill_freed != '0;
@@ -416,6 +416,7 @@ module pistoia_ha
     .release_slot    (p3.op.slot),
     .take            (replay_take),
     .wake            (wake),
+    .wake_held_job   (job_removed),
     .lane_epoch_next (lane_epoch_next),
     .issue_valid     (replay_valid),
     .issue_slot      (replay_slot),
@@ -435,7 +436,7 @@ module pistoia_ha
   logic [WAYS-1:0] victim_ways;
   job_t job_copy;
   logic evict_buffer_copy;
-  logic [SET_WIDTH-1:0] set_copy;
+  logic [SET_WIDTH-1:0] set_ahead;
   logic [1:0] evict_busy;
   line_t [1:0] evict_line;
   logic [WAYS-1:0][2:0] job_free;
@@ -466,7 +467,7 @@ module pistoia_ha
     .victim_ways         (victim_ways),
     .job_copy            (job_copy),
     .evict_buffer_copy   (evict_buffer_copy),
-    .set_copy            (set_copy),
+    .set_ahead           (set_ahead),
     .tag_write_copy      (tag_write_copy),
     .fresh_ahead         (fresh_ahead),
     .fresh_lanes         (fresh_lanes),
@@ -510,7 +511,7 @@ module pistoia_ha
     .victim_ways          (victim_ways),
     .job_copy             (job_copy),
     .evict_buffer_copy    (evict_buffer_copy),
-    .set_copy             (set_copy),
+    .set_ahead            (set_ahead),
     .data_read            (data_read),
     .data_select          (data_select),
     .lane_data            (lane_data),
