@@ -147,6 +147,7 @@ module ha_data_array
   logic [1:0] w2_beat;
   logic [LANES:0] w2_source;
   logic [7:0] w2_fill_select;
+  logic [WAYS-1:0] write_ways;
   logic [WAYS-1:0] w1_ways;
   logic [WAYS-1:0] w2_ways;
   logic [WAYS-1:0] write_in_flight;
@@ -172,11 +173,15 @@ module ha_data_array
   logic copy_start;
   logic copy_start_buffer;
 
+  // The ways open to a read start and the way of a running read burst are
+  // registered from their next values, so the read start does not wait for
+  // the fanout of burst_active.
+  logic [WAYS-1:0] start_open;
+  logic [WAYS-1:0] burst_reads;
+
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      read_start_ok[way] = !burst_active
-                           && (read_valid[way] || (p3_read[way] && main_clear[way]))
-                           && !write_in_flight[way];
+      read_start_ok[way] = start_open[way] && (read_valid[way] || (p3_read[way] && main_clear[way]));
     end
     read_queued_ok = read_start_ok & read_valid;
     read_candidates = (read_queued_ok != '0) ? read_queued_ok : read_start_ok;
@@ -238,7 +243,7 @@ module ha_data_array
           read_start_ways[way] = 1'b0;
         end
       end
-      read_busy_now[way] = read_start_ways[way] || (burst_active && !burst_copy && burst_way == 2'(way));
+      read_busy_now[way] = read_start_ways[way] || burst_reads[way];
     end
   end
 
@@ -262,6 +267,30 @@ module ha_data_array
       burst_line_buffer <= response_target;
       burst_fill_buffer <= copy_start_buffer;
       burst_beat <= 2'd1;
+    end
+  end
+
+  // Register the open ways and the burst's read way for the next cycle
+  logic burst_active_next;
+  logic [WAYS-1:0] burst_reads_next;
+
+  always_comb begin
+    if (burst_active) begin
+      burst_active_next = burst_beat != 2'd3;
+      burst_reads_next = (burst_beat != 2'd3) ? burst_reads : '0;
+    end else begin
+      burst_active_next = read_start || copy_start;
+      burst_reads_next = read_start_ways;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_open <= '1;
+      burst_reads <= '0;
+    end else begin
+      start_open <= burst_active_next ? '0 : ~(write_ways | w1_ways);
+      burst_reads <= burst_reads_next;
     end
   end
 
@@ -348,7 +377,6 @@ module ha_data_array
   logic [WAYS-1:0] write_candidates;
   logic write_issue;
   logic [1:0] write_way;
-  logic [WAYS-1:0] write_ways;
   logic [WAYS-1:0] head_last;
 
   always_comb begin
@@ -581,6 +609,10 @@ module ha_data_array
   logic [1:0] victim_stage_buffer;
   logic [1:0][1:0] victim_stage_beat;
 
+  // Keep the stage registers apart from the source selects below, which load
+  // the same copy bit. The fill copy's finish must not wait for the fanout of
+  // the 128-bit response select.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_stage_valid <= '0;
@@ -614,6 +646,7 @@ module ha_data_array
   logic [WAYS:0] response_source;
   logic [7:0] copy_select;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_source <= '0;

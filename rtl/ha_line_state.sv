@@ -5,7 +5,7 @@ module ha_line_state
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic [SET_WIDTH-1:0] read_set,
+  input  logic [SETS-1:0]      read_select,
   output logic [3:0]           read_valid,
   output logic [3:0]           read_dirty,
   output logic [2:0]           read_lru,
@@ -36,8 +36,17 @@ module ha_line_state
   end
 
   // Read the set in P1
-  assign read_valid = line_valid[read_set];
-  assign read_dirty = line_dirty[read_set];
-  assign read_lru = lru[read_set];
+  always_comb begin
+    read_valid = '0;
+    read_dirty = '0;
+    read_lru = '0;
+    for (int set = 0; set < SETS; set++) begin
+      if (read_select[set]) begin
+        read_valid = read_valid | line_valid[set];
+        read_dirty = read_dirty | line_dirty[set];
+        read_lru = read_lru | lru[set];
+      end
+    end
+  end
 
 endmodule

@@ -7,7 +7,7 @@ module ha_mshr
   input  logic                  rst_n,
   input  logic                  p0_valid,
   input  logic [SET_WIDTH-1:0]  p0_set,
-  input  logic [SET_WIDTH-1:0]  p1_set,
+  input  logic [SETS-1:0]       p1_select,
   input  logic                  p3_set_match,
   input  logic                  held_set_match,
   output mshr_row_t             p1_row,
@@ -83,16 +83,28 @@ module ha_mshr
   assign p3_hits_p1 = p3.mshr_write && p3_set_match;
   assign p4_hits_p1 = p4_write && held_set_match;
 
+  // Read the valid flops of the P1 set through its one-hot select
+  logic [1:0] set_valid;
+
+  always_comb begin
+    set_valid = '0;
+    for (int set = 0; set < SETS; set++) begin
+      if (p1_select[set]) begin
+        set_valid = set_valid | entry_valid[set];
+      end
+    end
+  end
+
   always_comb begin
     if (p3_hits_p1) begin
       p1_row = p3.mshr_row;
       p1_valid = p3.mshr_valid;
     end else if (p4_hits_p1) begin
       p1_row = p4_row;
-      p1_valid = entry_valid[p1_set];
+      p1_valid = set_valid;
     end else begin
       p1_row = row_read[59:0];
-      p1_valid = entry_valid[p1_set];
+      p1_valid = set_valid;
     end
   end
 

@@ -109,6 +109,22 @@ module ha_tag_pipe
   assign p1_set = p1.request.line.set;
   assign p3_set = p3.op.request.line.set;
 
+  // Decode the P1 set a cycle ahead
+  // A one-hot register of the set selects the line state and MSHR valid
+  // flops, so no set bit fans out to a 64-way read mux. It resets to set 0,
+  // as p1 does.
+  logic [SETS-1:0] p1_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p1_select <= SETS'(1);
+    end else begin
+      for (int set = 0; set < SETS; set++) begin
+        p1_select[set] <= p0_set == SET_WIDTH'(set);
+      end
+    end
+  end
+
   // Hold the tag write for the empty slot
   // The arbiter grants nothing in the cycle after P3 decides a tag write, so
   // the macros are free for it on the next edge.
@@ -199,7 +215,7 @@ module ha_tag_pipe
     .rst_n               (rst_n),
     .p0_valid            (p0.valid),
     .p0_set              (p0_set),
-    .p1_set              (p1_set),
+    .p1_select           (p1_select),
     .p3_set_match        (p3_set_match),
     .held_set_match      (held_set_match),
     .p1_row              (p1_row),
@@ -219,17 +235,17 @@ module ha_tag_pipe
   logic [2:0] state_lru;
 
   ha_line_state u_line_state (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .read_set     (p1_set),
-    .read_valid   (state_valid),
-    .read_dirty   (state_dirty),
-    .read_lru     (state_lru),
-    .write_enable (p3.state_write),
-    .write_set    (p3_set),
-    .write_valid  (p3.line_valid),
-    .write_dirty  (p3.line_dirty),
-    .write_lru    (p3.lru)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .read_select   (p1_select),
+    .read_valid    (state_valid),
+    .read_dirty    (state_dirty),
+    .read_lru      (state_lru),
+    .write_enable  (p3.state_write),
+    .write_set     (p3_set),
+    .write_valid   (p3.line_valid),
+    .write_dirty   (p3.line_dirty),
+    .write_lru     (p3.lru)
   );
 
   // P2 register contents

@@ -42,7 +42,6 @@ module ha_way_queue
   logic [1:0] read_position;
 
   always_comb begin
-    read_valid = read_ready != '0;
     read_position = '0;
     for (int position = JOB_ENTRIES - 1; position >= 0; position--) begin
       if (read_ready[position]) begin
@@ -150,6 +149,7 @@ module ha_way_queue
       entry_valid <= '0;
       entry <= '0;
       read_ready <= '0;
+      read_valid <= 1'b0;
       read_blocked <= 1'b0;
       main_clear <= 1'b1;
       head_write <= 1'b0;
@@ -158,6 +158,7 @@ module ha_way_queue
       entry_valid <= g_option[1].valids;
       entry <= g_option[1].entries;
       read_ready <= g_option[1].ready;
+      read_valid <= g_option[1].ready != '0;
       read_blocked <= g_option[1].blocked;
       main_clear <= g_option[1].clear;
       head_write <= g_option[1].write;
@@ -166,6 +167,7 @@ module ha_way_queue
       entry_valid <= g_option[0].valids;
       entry <= g_option[0].entries;
       read_ready <= g_option[0].ready;
+      read_valid <= g_option[0].ready != '0;
       read_blocked <= g_option[0].blocked;
       main_clear <= g_option[0].clear;
       head_write <= g_option[0].write;
