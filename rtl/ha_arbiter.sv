@@ -16,6 +16,8 @@ module ha_arbiter
   input  logic [2:0]                             fresh_ahead,
   input  logic [LANES-1:0]                       fresh_lanes,
   input  logic [LANES-1:0]                       hdr_valid,
+  input  logic [LANES-1:0]                       hdr_read,
+  input  logic [LANES-1:0]                       hdr_write,
   input  logic [LANES-1:0][63:0]                 hdr,
   input  logic [LANES-1:0][FIFO_INDEX_WIDTH-1:0] hdr_index,
   input  logic [LANES-1:0][EPOCH_WIDTH-1:0]      hdr_epoch,
@@ -71,8 +73,8 @@ module ha_arbiter
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_class
     assign lane_header[lane] = hdr[lane][41:0];
-    assign lane_read[lane] = hdr[lane][41:40] == 2'b01;
-    assign lane_write[lane] = hdr[lane][41:40] == 2'b10;
+    assign lane_read[lane] = hdr_read[lane];
+    assign lane_write[lane] = hdr_write[lane];
     assign lane_eligible[lane] = hdr_valid[lane] && !popped[lane] && lane_enable[lane] && room
                                  && (lane_write[lane] ? completion_available
                                                       : !lane_read[lane] || line_buffer_available);
@@ -144,6 +146,7 @@ module ha_arbiter
   // Grant fills, then replays, then lanes
   logic fill_go;
   logic replay_go;
+  logic lane_open;
   logic fill_pick;
   logic [SET_WIDTH:0] fill_pick_entry;
 
@@ -152,7 +155,8 @@ module ha_arbiter
   assign fill_go = !tag_write_pending && fill_ready != '0 && line_buffer_available;
   assign replay_go = !tag_write_pending && !fill_go && replay_valid
                      && (replay_request.write ? completion_available : line_buffer_available);
-  assign lane_go = !tag_write_pending && !fill_go && !replay_go && lane_found;
+  assign lane_open = !tag_write_pending && !fill_go && !replay_go;
+  assign lane_go = lane_open && lane_found;
 
   always_comb begin
     grant = '0;
@@ -192,7 +196,7 @@ module ha_arbiter
   logic room_granted;
   logic room_idle;
 
-  assign grant_fresh = grant.valid && !grant.fill && !grant.replayed;
+  assign grant_fresh = lane_open && (pick_read || pick_write);
   assign room_granted = replay_free_next > 4'(fresh_ahead) + 4'd1;
   assign room_idle = replay_free_next > 4'(fresh_ahead);
 
@@ -204,10 +208,13 @@ module ha_arbiter
     end
   end
 
+  // Reserve a line buffer or a completion entry for the grant
+  // The reservations are formed from the picks, apart from the grant's
+  // select, so they do not wait for its fanout.
   assign replay_take = replay_go;
-  assign reserve_line_buffer = grant.valid && !grant.request.write;
+  assign reserve_line_buffer = fill_go || (replay_go && !replay_request.write) || (lane_open && pick_read);
   assign reserve_id = line_buffer_pick;
-  assign reserve_completion = grant.valid && !grant.fill && grant.request.write;
+  assign reserve_completion = (replay_go && replay_request.write) || (lane_open && pick_write);
 
   // Count each lane's requests from grant to completion or drop
   // A reset lane leaves reset only when none of its requests is left, so

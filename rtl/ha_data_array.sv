@@ -359,16 +359,26 @@ module ha_data_array
   // no write beat while a read of it is queued, in P3, or in P2 with a tag
   // match, unless a running burst holds the response bus through that cycle.
   // Only registered terms are used, which keeps the pick short, at the cost
-  // of a cycle's write beat when such a read does not start.
+  // of a cycle's write beat when such a read does not start. The bus is held
+  // through that cycle in the first cycle of a burst, so the burst start
+  // and its read way are registered for it.
   logic bus_held;
   logic [WAYS-1:0] read_waiting;
   logic [WAYS-1:0] read_busy_later;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_held <= 1'b0;
+      read_busy_later <= '0;
+    end else begin
+      bus_held <= read_start || copy_start;
+      read_busy_later <= read_start_ways;
+    end
+  end
+
   always_comb begin
-    bus_held = burst_active && burst_beat == 2'd1;
     for (int way = 0; way < WAYS; way++) begin
       read_waiting[way] = !bus_held && (read_valid[way] || p3_read[way] || read_ahead[way]);
-      read_busy_later[way] = bus_held && !burst_copy && burst_way == 2'(way);
     end
   end
 

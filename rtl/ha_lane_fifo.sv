@@ -17,6 +17,7 @@ module ha_lane_fifo #(
   input  logic                   drain_busy,
   output logic                   hdr_valid,
   output logic [63:0]            hdr,
+  output logic                   hdr_read,
   output logic                   hdr_write,
   output logic [INDEX_WIDTH-1:0] hdr_index,
   output logic [EPOCH_WIDTH-1:0] hdr_epoch,
@@ -126,21 +127,19 @@ module ha_lane_fifo #(
   // The selects are decoded once and the entries are joined by AND-OR, which
   // maps to fewer cells than a mux tree.
   logic [41:0] entry_header;
-  logic entry_write;
 
   always_comb begin
     entry_header = '0;
-    entry_write = 1'b0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       if (read_index == INDEX_WIDTH'(entry)) begin
         entry_header = entry_header | storage[entry][41:0];
-        entry_write = entry_write | storage[entry][576];
       end
     end
   end
 
   // Register the head header
-  // Header bits [63:42] are ignored, so they are not kept.
+  // Header bits [63:42] are ignored, so they are not kept. The opcode is
+  // also registered decoded, so the arbiter's eligibility starts from a flag.
   logic [41:0] head;
 
   always_ff @(posedge clk) begin
@@ -160,7 +159,8 @@ module ha_lane_fifo #(
   always_ff @(posedge clk) begin
     if (head_load) begin
       head <= entry_header;
-      hdr_write <= entry_write;
+      hdr_read <= entry_header[41:40] == 2'b01;
+      hdr_write <= entry_header[41:40] == 2'b10;
       hdr_index <= read_index;
     end
   end

@@ -198,6 +198,8 @@ module pistoia_ha
   logic [LANES-1:0][15:0] rx_data;
   logic [LANES-1:0][1:0] rx_frame;
   logic [LANES-1:0] hdr_valid;
+  logic [LANES-1:0] hdr_read;
+  logic [LANES-1:0] hdr_write;
   logic [LANES-1:0][63:0] hdr;
   logic [LANES-1:0][FIFO_INDEX_WIDTH-1:0] hdr_index;
   logic [LANES-1:0][EPOCH_WIDTH-1:0] hdr_epoch;
@@ -236,11 +238,6 @@ module pistoia_ha
       .wr_entry (write_entry)
     );
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    // The write flag is also carried by the opcode, which the arbiter reads.
-    logic header_write;
-    /* verilator lint_on UNUSEDSIGNAL */
-
     ha_lane_fifo #(
       .DEPTH       (FIFO_DEPTH),
       .EPOCH_WIDTH (EPOCH_WIDTH)
@@ -256,7 +253,8 @@ module pistoia_ha
       .drain_busy     (drain_busy[lane]),
       .hdr_valid      (hdr_valid[lane]),
       .hdr            (hdr[lane]),
-      .hdr_write      (header_write),
+      .hdr_read       (hdr_read[lane]),
+      .hdr_write      (hdr_write[lane]),
       .hdr_index      (hdr_index[lane]),
       .hdr_epoch      (hdr_epoch[lane]),
       .hdr_pop        (hdr_pop[lane]),
@@ -367,6 +365,8 @@ module pistoia_ha
     .fresh_ahead          (fresh_ahead),
     .fresh_lanes          (fresh_lanes),
     .hdr_valid            (hdr_valid),
+    .hdr_read             (hdr_read),
+    .hdr_write            (hdr_write),
     .hdr                  (hdr),
     .hdr_index            (hdr_index),
     .hdr_epoch            (hdr_epoch),
