@@ -98,9 +98,13 @@ module ha_replay_queue
   // beat job comes already registered from the beat scheduler.
   logic wake_held;
   logic [REPLAY_ENTRIES-1:0] taken_held;
+  logic [REPLAY_ENTRIES-1:0] ready_kept;
+  logic [REPLAY_ENTRIES-1:0] ready_woken;
   logic [REPLAY_ENTRIES-1:0] ready_now;
 
-  assign ready_now = ready | ((wake_held || wake_held_job) ? ~taken_held : '0);
+  assign ready_kept = ready | (wake_held ? ~taken_held : '0);
+  assign ready_woken = ready | ~taken_held;
+  assign ready_now = wake_held_job ? ready_woken : ready_kept;
 
   // Update the entries
   // The next state leaves out the take, which arrives late from the arbiter
@@ -170,48 +174,45 @@ module ha_replay_queue
   // The search reads the registered entries, so an entry pushed, re-queued
   // or woken in this cycle is offered one cycle later. One search keeps the
   // entry offered now and one leaves it out, and the take selects between
-  // them. The age bits order the valid entries, so each search finds at most
-  // one oldest entry.
-  logic [REPLAY_ENTRIES-1:0] candidate_stay;
-  logic [REPLAY_ENTRIES-1:0] candidate_taken;
-  logic [REPLAY_ENTRIES-1:0] oldest_stay;
-  logic [REPLAY_ENTRIES-1:0] oldest_taken;
-  logic [2:0] slot_stay;
-  logic [2:0] slot_taken;
+  // them. Each is made with and without the beat scheduler's wake, which
+  // arrives from across the strip and only selects the result. The age bits
+  // order the valid entries, so each search finds at most one oldest entry.
+  logic [1:0] found_stay;
+  logic [1:0] found_taken;
+  logic [1:0][2:0] slot_stay;
+  logic [1:0][2:0] slot_taken;
+  request_t [1:0] request_stay;
+  request_t [1:0] request_taken;
 
-  assign candidate_stay = entry_valid & waiting & ready_now & ~stale;
-  assign candidate_taken = candidate_stay & ~issue_mask;
+  for (genvar woken = 0; woken < 2; woken++) begin : g_search
+    logic [REPLAY_ENTRIES-1:0] candidate_stay;
+    logic [REPLAY_ENTRIES-1:0] candidate_taken;
+    logic [REPLAY_ENTRIES-1:0] oldest_stay;
+    logic [REPLAY_ENTRIES-1:0] oldest_taken;
 
-  always_comb begin
-    for (int entry = 0; entry < REPLAY_ENTRIES; entry++) begin
-      oldest_stay[entry] = candidate_stay[entry] && (candidate_stay & older[entry]) == '0;
-      oldest_taken[entry] = candidate_taken[entry] && (candidate_taken & older[entry]) == '0;
-    end
-    slot_stay = '0;
-    slot_taken = '0;
-    for (int entry = 0; entry < REPLAY_ENTRIES; entry++) begin
-      if (oldest_stay[entry]) begin
-        slot_stay = slot_stay | 3'(entry);
+    assign candidate_stay = entry_valid & waiting & (woken == 1 ? ready_woken : ready_kept) & ~stale;
+    assign candidate_taken = candidate_stay & ~issue_mask;
+    assign found_stay[woken] = candidate_stay != '0;
+    assign found_taken[woken] = candidate_taken != '0;
+
+    always_comb begin
+      for (int entry = 0; entry < REPLAY_ENTRIES; entry++) begin
+        oldest_stay[entry] = candidate_stay[entry] && (candidate_stay & older[entry]) == '0;
+        oldest_taken[entry] = candidate_taken[entry] && (candidate_taken & older[entry]) == '0;
       end
-      if (oldest_taken[entry]) begin
-        slot_taken = slot_taken | 3'(entry);
-      end
-    end
-  end
-
-  // Select both candidates' requests
-  request_t request_stay;
-  request_t request_taken;
-
-  always_comb begin
-    request_stay = '0;
-    request_taken = '0;
-    for (int entry = 0; entry < REPLAY_ENTRIES; entry++) begin
-      if (oldest_stay[entry]) begin
-        request_stay = request_stay | request[entry];
-      end
-      if (oldest_taken[entry]) begin
-        request_taken = request_taken | request[entry];
+      slot_stay[woken] = '0;
+      slot_taken[woken] = '0;
+      request_stay[woken] = '0;
+      request_taken[woken] = '0;
+      for (int entry = 0; entry < REPLAY_ENTRIES; entry++) begin
+        if (oldest_stay[entry]) begin
+          slot_stay[woken] = slot_stay[woken] | 3'(entry);
+          request_stay[woken] = request_stay[woken] | request[entry];
+        end
+        if (oldest_taken[entry]) begin
+          slot_taken[woken] = slot_taken[woken] | 3'(entry);
+          request_taken[woken] = request_taken[woken] | request[entry];
+        end
       end
     end
   end
@@ -223,13 +224,13 @@ module ha_replay_queue
       issue_slot <= '0;
       issue_request <= '0;
     end else if (take) begin
-      issue_valid <= candidate_taken != '0;
-      issue_slot <= slot_taken;
-      issue_request <= request_taken;
+      issue_valid <= found_taken[wake_held_job];
+      issue_slot <= slot_taken[wake_held_job];
+      issue_request <= request_taken[wake_held_job];
     end else begin
-      issue_valid <= candidate_stay != '0;
-      issue_slot <= slot_stay;
-      issue_request <= request_stay;
+      issue_valid <= found_stay[wake_held_job];
+      issue_slot <= slot_stay[wake_held_job];
+      issue_request <= request_stay[wake_held_job];
     end
   end
 

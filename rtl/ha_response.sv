@@ -191,7 +191,10 @@ module ha_response
   logic [LINE_BUFFERS-1:0] start_buffer;
   logic [LINE_BUFFERS-1:0] skip_buffer;
 
-  assign start_buffer = (advance && !frame_active) ? pick_onehot & ~current_stale : '0;
+  logic [LINE_BUFFERS-1:0] start_pick;
+
+  assign start_pick = frame_active ? '0 : pick_onehot & ~current_stale;
+  assign start_buffer = advance ? start_pick : '0;
   assign skip_buffer = (advance && !frame_active) ? pick_onehot & current_stale : '0;
   assign start = start_buffer != '0;
   assign skip = skip_buffer != '0;
@@ -284,8 +287,10 @@ module ha_response
 
   // Form the framing of the next beat
   // The started answer is taken by the one-hot start bits, so the frame bits
-  // do not wait for the encoded pick.
+  // do not wait for the encoded pick. They load only on advance, so they are
+  // formed without it and the phase register drives the load enable alone.
   requester_t start_requester;
+  logic start_any;
   logic completion_send;
   logic [1:0] completion_lane;
   logic [7:0] completion_tag;
@@ -293,11 +298,12 @@ module ha_response
   always_comb begin
     start_requester = '0;
     for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
-      if (start_buffer[buffer]) begin
+      if (start_pick[buffer]) begin
         start_requester = start_requester | current[buffer];
       end
     end
-    completion_send = !start && completion_count != '0 && !completion_stale;
+    start_any = start_pick != '0;
+    completion_send = !start_any && completion_count != '0 && !completion_stale;
     completion_lane = completion_send ? completion_first.lane : '0;
     completion_tag = completion_send ? completion_first.tag : '0;
   end
@@ -326,8 +332,8 @@ module ha_response
         frame_last <= next_answer[pick] == last_answer[pick];
         rotate <= (pick == 2'(LINE_BUFFERS - 1)) ? 2'd0 : pick + 1'b1;
       end
-      frame_bits[0] <= start;
-      frame_bits[1] <= start || completion_send;
+      frame_bits[0] <= start_any;
+      frame_bits[1] <= start_any || completion_send;
       frame_bits[3:2] <= start_requester.lane | completion_lane;
       frame_bits[11:4] <= start_requester.tag | completion_tag;
     end

@@ -393,11 +393,13 @@ module ha_tag_pipe
   // Register the P3 bypass selects of P2
   // Each select is the P1 same-set bit of the operation behind, ANDed with
   // the P3 write it will meet, so P2 starts from one register a select.
-  // The MSHR row select has a copy for the valid bits, data ways and counts,
-  // which the decision reads, apart from the one for the 52 tag bits.
+  // The MSHR row select has a copy for the valid bits and one for the data
+  // ways and counts, which the decision reads, apart from the one for the 52
+  // tag bits.
   logic state_bypass;
   logic mshr_bypass;
   logic mshr_state_bypass;
+  logic mshr_valid_bypass;
   logic [WAYS-1:0] tag_bypass;
   logic [1:0] alloc_bypass;
 
@@ -407,12 +409,14 @@ module ha_tag_pipe
       state_bypass <= 1'b0;
       mshr_bypass <= 1'b0;
       mshr_state_bypass <= 1'b0;
+      mshr_valid_bypass <= 1'b0;
       tag_bypass <= '0;
       alloc_bypass <= '0;
     end else begin
       state_bypass <= p2_next.same_set_ahead && p3_next.state_write;
       mshr_bypass <= p2_next.same_set_ahead && p3_next.mshr_write;
       mshr_state_bypass <= p2_next.same_set_ahead && p3_next.mshr_write;
+      mshr_valid_bypass <= p2_next.same_set_ahead && p3_next.mshr_write;
       for (int way = 0; way < WAYS; way++) begin
         tag_bypass[way] <= p2_next.same_set_ahead && p3_next.tag_write && p3_next.tag_way == 2'(way);
       end
@@ -429,7 +433,7 @@ module ha_tag_pipe
     line_valid = state_bypass ? p3_line_valid : p2.line_valid;
     line_dirty = state_bypass ? p3_line_dirty : p2.line_dirty;
     lru = state_bypass ? p3_lru : p2.lru;
-    mshr_valid = mshr_state_bypass ? p3.mshr_valid : p2.mshr_valid;
+    mshr_valid = mshr_valid_bypass ? p3.mshr_valid : p2.mshr_valid;
     mshr_row[0].tag = mshr_bypass ? p3.mshr_row[0].tag : p2.mshr_row[0].tag;
     mshr_row[1].tag = mshr_bypass ? p3.mshr_row[1].tag : p2.mshr_row[1].tag;
     mshr_row[0].data_way = mshr_state_bypass ? p3.mshr_row[0].data_way : p2.mshr_row[0].data_way;
