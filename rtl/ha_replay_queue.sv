@@ -13,6 +13,7 @@ module ha_replay_queue
   input  logic [2:0]                        release_slot,
   input  logic                              take,
   input  logic                              wake,
+  input  logic                              wake_held_job,
   input  logic [LANES-1:0][EPOCH_WIDTH-1:0] lane_epoch_next,
   output logic                              issue_valid,
   output logic [2:0]                        issue_slot,
@@ -91,14 +92,19 @@ module ha_replay_queue
   end
 
   // Apply the wake one cycle late
-  // The wake arrives late from the beat scheduler, so it is registered and
-  // ORed into the ready bits where they are read. Entries taken in the wake's
-  // cycle are left out, which gives the same ready bits as an immediate wake.
+  // The wake arrives late, so it is registered and ORed into the ready bits
+  // where they are read. Entries taken in the wake's cycle are left out,
+  // which gives the same ready bits as an immediate wake. The removal of a
+  // beat job comes already registered from the beat scheduler.
   logic wake_held;
   logic [REPLAY_ENTRIES-1:0] taken_held;
+  logic [REPLAY_ENTRIES-1:0] ready_kept;
+  logic [REPLAY_ENTRIES-1:0] ready_woken;
   logic [REPLAY_ENTRIES-1:0] ready_now;
 
-  assign ready_now = ready | (wake_held ? ~taken_held : '0);
+  assign ready_kept = ready | (wake_held ? ~taken_held : '0);
+  assign ready_woken = ready | ~taken_held;
+  assign ready_now = wake_held_job ? ready_woken : ready_kept;
 
   // Update the entries
   // The next state leaves out the take, which arrives late from the arbiter
@@ -168,48 +174,45 @@ module ha_replay_queue
   // The search reads the registered entries, so an entry pushed, re-queued
   // or woken in this cycle is offered one cycle later. One search keeps the
   // entry offered now and one leaves it out, and the take selects between
-  // them. The age bits order the valid entries, so each search finds at most
-  // one oldest entry.
-  logic [REPLAY_ENTRIES-1:0] candidate_stay;
-  logic [REPLAY_ENTRIES-1:0] candidate_taken;
-  logic [REPLAY_ENTRIES-1:0] oldest_stay;
-  logic [REPLAY_ENTRIES-1:0] oldest_taken;
-  logic [2:0] slot_stay;
-  logic [2:0] slot_taken;
+  // them. Each is made with and without the beat scheduler's wake, which
+  // arrives from across the strip and only selects the result. The age bits
+  // order the valid entries, so each search finds at most one oldest entry.
+  logic [1:0] found_stay;
+  logic [1:0] found_taken;
+  logic [1:0][2:0] slot_stay;
+  logic [1:0][2:0] slot_taken;
+  request_t [1:0] request_stay;
+  request_t [1:0] request_taken;
 
-  assign candidate_stay = entry_valid & waiting & ready_now & ~stale;
-  assign candidate_taken = candidate_stay & ~issue_mask;
+  for (genvar woken = 0; woken < 2; woken++) begin : g_search
+    logic [REPLAY_ENTRIES-1:0] candidate_stay;
+    logic [REPLAY_ENTRIES-1:0] candidate_taken;
+    logic [REPLAY_ENTRIES-1:0] oldest_stay;
+    logic [REPLAY_ENTRIES-1:0] oldest_taken;
 
-  always_comb begin
-    for (int entry = 0; entry < REPLAY_ENTRIES; entry++) begin
-      oldest_stay[entry] = candidate_stay[entry] && (candidate_stay & older[entry]) == '0;
-      oldest_taken[entry] = candidate_taken[entry] && (candidate_taken & older[entry]) == '0;
-    end
-    slot_stay = '0;
-    slot_taken = '0;
-    for (int entry = 0; entry < REPLAY_ENTRIES; entry++) begin
-      if (oldest_stay[entry]) begin
-        slot_stay = slot_stay | 3'(entry);
+    assign candidate_stay = entry_valid & waiting & (woken == 1 ? ready_woken : ready_kept) & ~stale;
+    assign candidate_taken = candidate_stay & ~issue_mask;
+    assign found_stay[woken] = candidate_stay != '0;
+    assign found_taken[woken] = candidate_taken != '0;
+
+    always_comb begin
+      for (int entry = 0; entry < REPLAY_ENTRIES; entry++) begin
+        oldest_stay[entry] = candidate_stay[entry] && (candidate_stay & older[entry]) == '0;
+        oldest_taken[entry] = candidate_taken[entry] && (candidate_taken & older[entry]) == '0;
       end
-      if (oldest_taken[entry]) begin
-        slot_taken = slot_taken | 3'(entry);
-      end
-    end
-  end
-
-  // Select both candidates' requests
-  request_t request_stay;
-  request_t request_taken;
-
-  always_comb begin
-    request_stay = '0;
-    request_taken = '0;
-    for (int entry = 0; entry < REPLAY_ENTRIES; entry++) begin
-      if (oldest_stay[entry]) begin
-        request_stay = request_stay | request[entry];
-      end
-      if (oldest_taken[entry]) begin
-        request_taken = request_taken | request[entry];
+      slot_stay[woken] = '0;
+      slot_taken[woken] = '0;
+      request_stay[woken] = '0;
+      request_taken[woken] = '0;
+      for (int entry = 0; entry < REPLAY_ENTRIES; entry++) begin
+        if (oldest_stay[entry]) begin
+          slot_stay[woken] = slot_stay[woken] | 3'(entry);
+          request_stay[woken] = request_stay[woken] | request[entry];
+        end
+        if (oldest_taken[entry]) begin
+          slot_taken[woken] = slot_taken[woken] | 3'(entry);
+          request_taken[woken] = request_taken[woken] | request[entry];
+        end
       end
     end
   end
@@ -221,23 +224,38 @@ module ha_replay_queue
       issue_slot <= '0;
       issue_request <= '0;
     end else if (take) begin
-      issue_valid <= candidate_taken != '0;
-      issue_slot <= slot_taken;
-      issue_request <= request_taken;
+      issue_valid <= found_taken[wake_held_job];
+      issue_slot <= slot_taken[wake_held_job];
+      issue_request <= request_taken[wake_held_job];
     end else begin
-      issue_valid <= candidate_stay != '0;
-      issue_slot <= slot_stay;
-      issue_request <= request_stay;
+      issue_valid <= found_stay[wake_held_job];
+      issue_slot <= slot_stay[wake_held_job];
+      issue_request <= request_stay[wake_held_job];
     end
   end
 
   // Count free slots after this edge
+  // The count starts from the registered slots and adds the push, release
+  // and removal of this cycle, instead of counting valid_next, whose push
+  // decode fans out to every entry. A push or release on the slot that a
+  // push takes, and a removal of a released slot, change nothing.
+  logic [3:0] free_now;
+  logic push_takes;
+  logic release_frees;
+  logic remove_frees;
+
   always_comb begin
-    free_next = '0;
+    free_now = '0;
     for (int entry = 0; entry < REPLAY_ENTRIES; entry++) begin
-      free_next = free_next + 4'(!valid_next[entry]);
+      free_now = free_now + 4'(!entry_valid[entry]);
     end
   end
+
+  assign push_takes = push_valid && !entry_valid[push_slot];
+  assign release_frees = release_valid && entry_valid[release_slot] && !(push_valid && push_slot == release_slot);
+  assign remove_frees = remove_valid && !(push_valid && push_slot == remove_slot)
+                        && !(release_valid && release_slot == remove_slot);
+  assign free_next = free_now - 4'(push_takes) + 4'(release_frees) + 4'(remove_frees);
 
   // Match the P1 line against older entries
   logic [REPLAY_ENTRIES-1:0] query_older;

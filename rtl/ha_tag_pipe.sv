@@ -23,7 +23,7 @@ module ha_tag_pipe
   output logic [WAYS-1:0]                   victim_ways,
   output job_t                              job_copy,
   output logic                              evict_buffer_copy,
-  output logic [SET_WIDTH-1:0]              set_copy,
+  output logic [SET_WIDTH-1:0]              set_ahead,
   output logic                              tag_write_copy,
   output logic [2:0]                        fresh_ahead,
   output logic [LANES-1:0]                  fresh_lanes,
@@ -108,6 +108,22 @@ module ha_tag_pipe
   assign p0_set = p0.request.line.set;
   assign p1_set = p1.request.line.set;
   assign p3_set = p3.op.request.line.set;
+
+  // Decode the P1 set a cycle ahead
+  // A one-hot register of the set selects the line state and MSHR valid
+  // flops, so no set bit fans out to a 64-way read mux. It resets to set 0,
+  // as p1 does.
+  logic [SETS-1:0] p1_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p1_select <= SETS'(1);
+    end else begin
+      for (int set = 0; set < SETS; set++) begin
+        p1_select[set] <= p0_set == SET_WIDTH'(set);
+      end
+    end
+  end
 
   // Hold the tag write for the empty slot
   // The arbiter grants nothing in the cycle after P3 decides a tag write, so
@@ -199,7 +215,7 @@ module ha_tag_pipe
     .rst_n               (rst_n),
     .p0_valid            (p0.valid),
     .p0_set              (p0_set),
-    .p1_set              (p1_set),
+    .p1_select           (p1_select),
     .p3_set_match        (p3_set_match),
     .held_set_match      (held_set_match),
     .p1_row              (p1_row),
@@ -219,17 +235,17 @@ module ha_tag_pipe
   logic [2:0] state_lru;
 
   ha_line_state u_line_state (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .read_set     (p1_set),
-    .read_valid   (state_valid),
-    .read_dirty   (state_dirty),
-    .read_lru     (state_lru),
-    .write_enable (p3.state_write),
-    .write_set    (p3_set),
-    .write_valid  (p3.line_valid),
-    .write_dirty  (p3.line_dirty),
-    .write_lru    (p3.lru)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .read_select   (p1_select),
+    .read_valid    (state_valid),
+    .read_dirty    (state_dirty),
+    .read_lru      (state_lru),
+    .write_enable  (p3.state_write),
+    .write_set     (p3_set),
+    .write_valid   (p3.line_valid),
+    .write_dirty   (p3.line_dirty),
+    .write_lru     (p3.lru)
   );
 
   // P2 register contents
@@ -377,11 +393,13 @@ module ha_tag_pipe
   // Register the P3 bypass selects of P2
   // Each select is the P1 same-set bit of the operation behind, ANDed with
   // the P3 write it will meet, so P2 starts from one register a select.
-  // The MSHR row select has a copy for the valid bits, data ways and counts,
-  // which the decision reads, apart from the one for the 52 tag bits.
+  // The MSHR row select has a copy for the valid bits and one for the data
+  // ways and counts, which the decision reads, apart from the one for the 52
+  // tag bits.
   logic state_bypass;
   logic mshr_bypass;
   logic mshr_state_bypass;
+  logic mshr_valid_bypass;
   logic [WAYS-1:0] tag_bypass;
   logic [1:0] alloc_bypass;
 
@@ -391,12 +409,14 @@ module ha_tag_pipe
       state_bypass <= 1'b0;
       mshr_bypass <= 1'b0;
       mshr_state_bypass <= 1'b0;
+      mshr_valid_bypass <= 1'b0;
       tag_bypass <= '0;
       alloc_bypass <= '0;
     end else begin
       state_bypass <= p2_next.same_set_ahead && p3_next.state_write;
       mshr_bypass <= p2_next.same_set_ahead && p3_next.mshr_write;
       mshr_state_bypass <= p2_next.same_set_ahead && p3_next.mshr_write;
+      mshr_valid_bypass <= p2_next.same_set_ahead && p3_next.mshr_write;
       for (int way = 0; way < WAYS; way++) begin
         tag_bypass[way] <= p2_next.same_set_ahead && p3_next.tag_write && p3_next.tag_way == 2'(way);
       end
@@ -413,7 +433,7 @@ module ha_tag_pipe
     line_valid = state_bypass ? p3_line_valid : p2.line_valid;
     line_dirty = state_bypass ? p3_line_dirty : p2.line_dirty;
     lru = state_bypass ? p3_lru : p2.lru;
-    mshr_valid = mshr_state_bypass ? p3.mshr_valid : p2.mshr_valid;
+    mshr_valid = mshr_valid_bypass ? p3.mshr_valid : p2.mshr_valid;
     mshr_row[0].tag = mshr_bypass ? p3.mshr_row[0].tag : p2.mshr_row[0].tag;
     mshr_row[1].tag = mshr_bypass ? p3.mshr_row[1].tag : p2.mshr_row[1].tag;
     mshr_row[0].data_way = mshr_state_bypass ? p3.mshr_row[0].data_way : p2.mshr_row[0].data_way;
@@ -704,48 +724,47 @@ module ha_tag_pipe
   // These registers load the same values as p3. The keep on both processes
   // holds them apart, so the read start and the write pick do not wait for
   // the fanout of p3.
-  logic main_copy;
-  logic victim_copy;
-  logic read_copy;
-  logic [1:0] way_copy;
   job_t job_held;
   logic evict_buffer_held;
-  logic [SET_WIDTH-1:0] set_held;
   logic tag_write_held;
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      main_copy <= 1'b0;
-      victim_copy <= 1'b0;
-      read_copy <= 1'b0;
-      way_copy <= '0;
+      main_ways <= '0;
+      victim_ways <= '0;
+      read_ways <= '0;
       job_held <= '0;
       evict_buffer_held <= 1'b0;
-      set_held <= '0;
       tag_write_held <= 1'b0;
     end else begin
-      main_copy <= p3_next.main_job;
-      victim_copy <= p3_next.victim_job;
-      read_copy <= p3_next.job.kind == JOB_READ;
-      way_copy <= p3_next.job_way;
+      for (int way = 0; way < WAYS; way++) begin
+        main_ways[way] <= p3_next.main_job && p3_next.job_way == 2'(way);
+        victim_ways[way] <= p3_next.victim_job && p3_next.job_way == 2'(way);
+        read_ways[way] <= p3_next.main_job && p3_next.job.kind == JOB_READ && p3_next.job_way == 2'(way);
+      end
       job_held <= p3_next.job;
       evict_buffer_held <= p3_next.evict_buffer;
-      set_held <= p3_next.job.set;
       tag_write_held <= p3_next.tag_write;
     end
   end
 
   assign job_copy = job_held;
   assign evict_buffer_copy = evict_buffer_held;
-  assign set_copy = set_held;
   assign tag_write_copy = tag_write_held;
 
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      main_ways[way] = main_copy && way_copy == 2'(way);
-      victim_ways[way] = victim_copy && way_copy == 2'(way);
-      read_ways[way] = main_copy && read_copy && way_copy == 2'(way);
+  // Copy the set of the operation that P2 takes
+  // The way queues compare it with their next entries, so each knows a cycle
+  // ahead whether the job P3 hands it finds a job of its set. The copy loads
+  // only with a valid operation in P1, which keeps it apart from p2 in
+  // synthesis. A P3 job always comes from a valid operation, so it holds
+  // the set of every such job.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_ahead <= '0;
+    end else if (p1.valid) begin
+      set_ahead <= p1_set;
     end
   end
 
