@@ -7,8 +7,8 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
 # Route in detail on the global routes' layers
-# The iterations are capped at four, which take about as long as the rest of
-# the flow, and the markers left at the cap stand in the report.
+# The iterations are capped at twelve, and the markers left at the cap stand
+# in the report.
 detailed_route \
     -bottom_routing_layer $route_bottom \
     -top_routing_layer [lindex $signal_layers 1] \

@@ -52,6 +52,11 @@ foreach inst $lane_cells {
 # Stitch the scan chains by location
 source flow/stitch.tcl
 
+# Read the constraints again, so that each scan port takes the clock of its chain
+# Read before stitching, the scan ports reach no flop and take core_clk, and a
+# scan input into a falling-edge rx_fclk0 flop then read -1,066 ps across clocks.
+read_sdc constraints/func.sdc
+
 # Repair slew, capacitance and fanout
 # The fanout limit makes repair build trees for the reset and enable nets.
 # Slew repair alone strings buffers along such a net, 37 deep on the core reset.
@@ -69,7 +74,7 @@ detailed_placement
 # Without it, placed slack judges the netlist's first cell sizes, and a register
 # left to drive a long net moved the worst path by 200 ps between placements.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0 -repair_tns $setup_repair_tns -max_passes $setup_repair_passes -skip_last_gasp
+repair_timing -setup -setup_margin 0 -repair_tns $place_repair_tns -max_passes $setup_repair_passes -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -9,6 +9,9 @@ set_dont_use [get_lib_cells $dont_use]
 # Route signals on M2 to M7 and clocks on M4 to M7, M8 and M9 carry power
 set_routing_layers -signal $route_bottom-[lindex $signal_layers 1] -clock [lindex $clock_layers 0]-[lindex $clock_layers 1]
 set_global_routing_layer_adjustment $route_bottom-[lindex $signal_layers 1] $route_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Route globally and stop on overflow
 global_route -congestion_report_file $build/reports/5_congestion.rpt -verbose

@@ -52,6 +52,9 @@ set scan_band 5.0
 # Repair
 set setup_repair_passes 3
 set setup_repair_tns 0
+# Placement repairs every violating endpoint: with the worst alone it stopped
+# on a scan input path that the tree, not resizing, mends.
+set place_repair_tns 100
 
 # Clock
 set clock_vt SLVT
@@ -63,5 +66,8 @@ set hold_buffer_pct 30
 # Routing
 set route_bottom M2
 set route_adjustment 0.25
-set route_iterations 4
+# M6 keeps its full capacity: nets between each data pair's channel and the
+# centre gap cross the inner data macro, which blocks M1 to M4, on M6 alone.
+set route_layer_adjustments {M6 0.0}
+set route_iterations 12
 set route_threads 12
