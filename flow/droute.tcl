@@ -9,9 +9,8 @@ read_sdc constraints/func.sdc
 # Route in detail on the global routes' layers
 # The iterations are capped at twelve, and the markers left at the cap stand
 # in the report.
+set_routing_layers -signal $route_bottom-[lindex $signal_layers 1] -clock [lindex $clock_layers 0]-[lindex $clock_layers 1]
 detailed_route \
-    -bottom_routing_layer $route_bottom \
-    -top_routing_layer [lindex $signal_layers 1] \
     -output_drc $build/reports/5_route_drc.rpt \
     -droute_end_iter $route_iterations \
     -verbose 1
