@@ -1,6 +1,7 @@
 # Pistoia-HA hand-off views
 set view $::env(VIEW)
-set corners [list $::env(CORNER)]
+# The abstract needs no corner, and takes the slow one
+set corners [list [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]]
 source flow/setup.tcl
 read_db $build/results/6_final.odb
 set views $build/views
