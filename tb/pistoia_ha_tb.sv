@@ -1619,6 +1619,47 @@ module pistoia_ha_tb;
     #1000.0;
     stop_traffic();
     wait_idle(20000.0, "traffic after the lane resets");
+    lane_reset_in_grants();
+  endtask
+
+  // Reset lane 1 while its read hits are being granted
+  // Lane 1 alone sends reads of resident lines faster than the transmit lanes carry them, so its reads are granted
+  // one every frame, as response line buffers free. The reset is swept over 16 half core cycles from a completion,
+  // which covers one frame time, so some resets meet a read in P0 to P2 that the core must drop. The lane's core side
+  // must still leave reset and return its credits.
+  task automatic lane_reset_in_grants();
+    logic [31:0] resident[6];
+    logic [31:0] value;
+    int ids[$];
+    int id;
+    int marker;
+    real start;
+    $display("%0.3f ns: lane 1 reset swept across the grants of its read hits", $realtime);
+    for (int index = 0; index < 6; index++) begin
+      resident[index] = line_address('h960 + index, 34 + index);
+      id = send_write(0, resident[index]);
+    end
+    wait_idle(5000.0, "resident lines for the lane 1 resets");
+    for (int step = 0; step < 16; step++) begin
+      for (int index = 0; index < 12; index++) ids.push_back(send_read(1, resident[(index + step) % 6]));
+      marker = ids[2];
+      start = $realtime;
+      while (requests[marker].state != DONE && $realtime - start < 2000.0) @(posedge core_clk);
+      #(period_ns * real'(step) / 2.0 + 0.05);
+      $display("%0.3f ns: rx1_rst_n asserted %0d half core cycles after a completion", $realtime, step);
+      lane_reset_assert(1);
+      #(30.0 + 0.29 * real'(step));
+      rx_rst_n[1] = 1;
+      start = $realtime;
+      while (restart_pending[1] && $realtime - start < 3000.0) #5.0;
+      if (restart_pending[1]) begin
+        fail($sformatf("lane 1 returned no credit after a reset %0d half core cycles after a completion", step));
+      end
+      wait_idle(5000.0, "lane 1 reads after its reset");
+      ids.delete();
+      axil.read(REG_STATUS, value);
+      if (value != 0) fail($sformatf("STATUS reads %h after lane 1 restarted", value));
+    end
   endtask
 
   // R1: back-to-back write hits and lookups to one set
