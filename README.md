@@ -37,7 +37,7 @@ the gap between the pairs.
 | Transmit rate, read-hit phase | 53.8 Gb/s | 54.42 Gb/s (met) | same |
 | Hit, merge and miss counters against the reference model | equal | equal in every phase (met) | bench test=workload, b550e50 |
 | Read-hit latency | 10 core cycles | RTL assertion holds in every run; pin-level worst 17.84 ns against the 20 ns bound | bench test=latency, b550e50 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 in control (passed), 6 survivors listed below | `signoff --only mutants` on 08f0ccb |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control (passed), 2 survivors listed below | `signoff --only mutants` on 9586a08 |
 | Coverage of lines and branches | 90% | passed | same |
 
 
@@ -77,14 +77,20 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   between placements of the same RTL.
 - The clock trees miss core_clk insertion and skew and half_clk insertion at SS, and the transmit pins miss the
   120 ps window at SS, on the tree database measured so far.
-- The mutant check passes on commit 08f0ccb with six survivors that no check of the specified behaviour at the pins
-  can catch. A hit read that no longer starts at once in P3 (ha_data_array) reaches the pins 8 or 9 core cycles
-  after its grant instead of 7 or 8, which is still inside the 10-cycle bound. Entry 5 of the replay queue toggling
-  its ready bit only re-issues that entry more often, which changes no outcome and no specified rate. The test-mode
-  bypass stuck off for one lane's FIFO read pointer resets that pointer a cycle late in test mode, while the lane's
-  core side is still in reset and reloads the pointer from the write pointer. The three in the host port change
-  payload pins only while host_req_valid is low, which the interface leaves undefined. The FIFO settle count that
-  survived on 0358d42 now fails the `core_reset` run, which starts one lane's clock after the reset is released.
+- The mutant check passes on commit 9586a08 with two survivors that no check of the specified behaviour at the pins
+  can catch. The blocked flag of way 1's job queue raised by any queued hit read, not only by one that waits for an
+  older job of its line, gives way 1 that priority on the victim and write paths while one of its hit reads waits
+  for the response bus. This only moves a victim or write beat between ways. In a sweep of 97 timings of two write
+  allocations with dirty victims in ways 0 and 1 and hit reads of ways 0 to 2, it delayed one write's credit by one
+  transmit beat in three of them and moved no read frame, and the specification gives neither an order nor a bound
+  at the pins for those beats. The test-mode bypass stuck off for one lane's FIFO read pointer resets that pointer a
+  cycle late in test mode, while the lane's core side is still in reset and reloads the pointer from the write
+  pointer. A dropped request of lane 1 left on the arbiter's count of outstanding requests, which survived the run
+  before, now fails the `lane_reset` run, which sweeps a reset of lane 1 across the grants of its read hits. The
+  draw on 08f0ccb also left five survivors that the current draw does not include: a hit read that no longer starts
+  at once in P3, which still meets the 10-cycle bound, entry 5 of the replay queue toggling its ready bit, and three
+  in the host port that change payload pins only while host_req_valid is low. The FIFO settle count that survived on
+  0358d42 now fails the `core_reset` run, which starts one lane's clock after the reset is released.
 - The `hazards` and `ordering` runs start a write and its racing reads together, so their reads are granted 25 to
   45 ns before the write, and the one-grant races that the review table names for R4 and R13 are probably not
   reached there. The `races` run reaches the six model counterexamples by sweeping the spacing at the pins, but the
