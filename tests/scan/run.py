@@ -19,8 +19,8 @@ ROOT = HERE.parent.parent
 TESTBENCH = HERE / "scan_tb.sv"
 CHAINS = 16
 
-# Models that the Liberty files lack: the clock gate and the macros
-MODELS = [ROOT / "model" / "cells" / "ICGx1_ASAP7_75t_R.sv"] + sorted((ROOT / "model" / "macros").glob("*.sv"))
+# Models that the Liberty files lack: the clock gates and the macros
+MODELS = sorted((ROOT / "model" / "cells").glob("ICG*.sv")) + sorted((ROOT / "model" / "macros").glob("*.sv"))
 
 
 def fail(reason):
@@ -94,6 +94,19 @@ def main():
         netlist = work / "netlist_cut.v"
         netlist.write_text(text)
         print(f"scan: bad input, chain {arguments.cut} cut from scan_out[{arguments.cut}] in {netlist.name}", flush=True)
+
+    # Rename instances that share a name with a net, which Verilator refuses
+    # The clock stage names some buffers after the nets they drive.
+    nets = set(re.findall(r"^\s*wire\s+(?:\[[^]]*\]\s*)?(\S+)\s*;", text, re.M))
+    clashes = [name for name in re.findall(r"^\s*\w+\s+(\S+)\s*\(", text, re.M) if name in nets]
+    for name in clashes:
+        text, count = re.subn(r"^(\s*\w+\s+)%s(\s*\()" % re.escape(name), r"\g<1>%s_cell\g<2>" % name, text, flags=re.M)
+        if count != 1:
+            return fail(f"cannot rename instance {name}")
+    if clashes:
+        netlist = work / "netlist_renamed.v"
+        netlist.write_text(text)
+        print(f"scan: {len(clashes)} instances renamed apart from their nets in {netlist.name}", flush=True)
 
     # Build the cell models from the Liberty functions
     cells = work / "cells.v"
