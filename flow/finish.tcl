@@ -16,6 +16,22 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Rename instances that share a name with a net
+# The clock stage names some buffers after the nets they drive, and Verilog
+# readers refuse a cell and a wire of one name in the written netlist.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] eq "NULL"} continue
+    set new ${name}_cell
+    if {[$block findInst $new] ne "NULL" || ![$inst rename $new]} {
+        error "finish: cannot rename instance $name"
+    }
+    incr renamed
+}
+puts "finish: $renamed instances renamed apart from their nets"
+
 # Write the final database, DEF and netlist
 write_db $build/results/6_final.odb
 write_def $build/results/6_final.def

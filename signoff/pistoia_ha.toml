@@ -53,3 +53,48 @@ name = ["scan_*"]
 modes = ["func"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
+
+# Register responses, which the interface fixes at OKAY
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "the register unit answers every access with OKAY (Pistoia-HA interface, Registers)"
+
+# Inputs that the interface leaves unread
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_wstrb", "axil_wdata[4]", "axil_wdata[5]", "axil_wdata[6]", "axil_wdata[7]", "axil_wdata[8]", "axil_wdata[9]", "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "host_rsp_tag[7]", "host_rsp_last"]
+reason = "registers are 32-bit words, so the two low address bits select nothing; axil_wstrb is ignored and no writable register is wider than four bits (Pistoia-HA interface, Registers); bit 7 of a response tag is set exactly on a write done, which host_rsp_write already gives; the block counts the four beats of read data itself, so host_rsp_last, which marks the last beat, is not read"
+
+# Lane FIFO write pointers into core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_rx[*].u_fifo.u_write_pointer.code"]
+reason = "each lane FIFO's write pointer is a reflected Gray code, which changes one bit a write, and reaches core_clk through a two-stage synchroniser (Pistoia-HA specification, clocking)"
+
+# Lane FIFO words, read on core_clk where the synchronised write pointer shows them written
+[[crossing]]
+scheme = "qualified"
+from = ["g_rx[*].u_fifo.g_entry[*].entry_data"]
+to = ["g_rx[*].u_fifo.data_beat_out", "g_rx[*].u_fifo.hdr_read", "g_rx[*].u_fifo.hdr_write", "g_rx[*].u_fifo.head"]
+reason = "an entry is written on the lane clock and read on core_clk only once the synchronised Gray write pointer has passed it, and it is not written again before the read and free pointers return it"
+
+# Lane resets, asserted at once and released through chains on their clocks
+[[crossing]]
+scheme = "reset"
+from = ["rx*_rst_n"]
+to = ["u_clock_reset.g_lane[*].u_lane_reset_sync.first_stage", "u_clock_reset.g_lane[*].assembly_reset_stages"]
+reason = "each lane reset is asserted asynchronously and released through two-stage chains on its lane clock and on core_clk"
+
+# Core reset, asserted at once and released through chains on core_clk and the lane clocks
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_reset.core_reset_stages", "u_clock_reset.g_lane[*].assembly_reset_stages", "u_clock_reset.g_lane[*].pointer_reset_stages"]
+reason = "rst_n is asserted asynchronously and released through two-stage chains on core_clk and each lane clock"
+
+# Lane pointer resets
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.g_lane[*].pointer_reset_stages"]
+reason = "the lane's pointer reset, released on the lane clock, resets the FIFO's write side and reaches core_clk only through a reset chain"
