@@ -129,3 +129,33 @@ clocks are ideal.
      - 35,174 markers
      - 76,287
      - 2026-12-20-first-route.rst
+   * - 6bd1a0290f3f
+     - 616babd with a registered fill-buffer ready flag and replay search mask, not committed
+     - detailed placement
+     - -119.8
+     - -11.8
+     - not run
+     - not run
+     - not run
+     - 75,153
+     - 2026-12-20-route-capacity.rst
+   * - 22bcb021ba5c, flow of b2d4101
+     - second round of long-path changes (616babd)
+     - global route; detailed route stopped at once (DRT-0509), then run by hand to half of its first iteration
+     - -92.6 placed, +4.3 after the tree, -126.7 at global route before repair, met after it
+     - -9.2 placed, -0.8 at global route before repair
+     - +5.0 at FF, 2,566 buffers
+     - 13,466 at the first pass with 0.25 on M6; 0 after five extra iterations with M6 at 0
+     - 8,718 at half of the first iteration, stopped
+     - 75,719
+     - 2026-12-20-route-capacity.rst
+   * - 22bcb021ba5c, flow of a83340d
+     - the same netlist, placement repair on every endpoint (``make signoff`` from a clean checkout)
+     - detailed route, in its second iteration at the last landing
+     - -34.5 placed, +0.8 after the tree, -242.4 at global route before repair, +4.5 after it
+     - -6.7 placed, -22.8 at global route before repair
+     - +5.0 at FF, 2,565 buffers
+     - 0 after ten extra iterations
+     - 38,158 markers after the first iteration
+     - 75,719
+     - 2026-12-20-route-capacity.rst

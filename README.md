@@ -9,37 +9,46 @@ SRAM macros, in a 3:1 strip between the emulator-link I/O slice (north) and the 
 
 ![Placed layout](doc/images/placed.png)
 
-**The design is not signed off.** No routed design has been through `signoff run` yet, so every layout, timing and
-deck check is still open in signoff/pending, together with the project's own checks that miss. The table gives the
-state of each target and the run that measured it. Figures that rest on the SRAM macros rest on typical-only models
-and are estimates.
+**The design is not signed off.** The whole flow with `make signoff` from a clean checkout of commit a83340d (run
+22bcb021ba5c in runs/index.rst) reached detailed routing, which had not ended at the last landing, so no routed
+database has been through `signoff run` yet. Every layout, timing and deck check is still open in signoff/pending,
+together with the project's own checks that have not run on a routed database. The table gives the state of each
+target and the run that measured it. Figures that rest on the SRAM macros rest on typical-only models and are
+estimates.
 
-The picture is the placed design of run 86c5b30d5e24 (runs/index.rst), drawn by `make image`: the four lane FIFOs
-fill the two ends, the data macros stand from the south edge as two pairs, and the tag, MSHR and merge macros sit in
-the gap between the pairs.
+The picture is the placed design of that run, drawn by `make image`: the four lane FIFOs fill the two ends, the
+data macros stand from the south edge as two pairs, and the tag, MSHR and merge macros sit in the gap between the
+pairs.
 
 | Target (Pistoia-HA requirements) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup at SS, core_clk | no negative slack | -408.8 ps placed, ideal clocks (miss) | 86c5b30d5e24, RTL of 071d14e with the grant-path edits then in progress |
-| Setup at SS, half_clk, rx_fclk0-3, axil_aclk | no negative slack | +459, +204.5 to +206.3, +461 ps placed | 86c5b30d5e24 |
-| Setup at SS, tx_fclk0-3 | no negative slack | -151.8 to -163.3 ps placed, ideal clocks (miss) | 86c5b30d5e24 |
+| Setup at SS, core_clk, placed | about -59 ps at most | -34.5 ps (met) | 22bcb021ba5c, flow of a83340d |
+| Setup at SS, other clocks, placed | about -59 ps at most | rx_fclk2, rx_fclk3, axil_aclk +203.7 to +330.0 ps; half_clk -72.3, rx_fclk0 -143.5, rx_fclk1 -43.8 ps on scan inputs into a falling-edge first flop, and tx_fclk0-3 -90.5 to -100.6 ps at the tx pins, both with ideal clocks (miss) | same |
+| Setup at SS after the tree, and at global route after repair | no negative slack | +0.8 ps after the tree, +4.5 ps at global route (met, estimated parasitics) | same |
+| Hold at FF after the tree | no negative slack | +5.0 ps, the margin, with 2,565 buffers | same |
 | Setup and hold after routing, both modes, SS and FF | met | not measured: no routed design has been signed off | none |
-| core_clk skew and insertion | 80 ps, 350 ps | 88.8 ps, 433.1 ps at SS (miss) | `make clock-check`, tree database of 08:16, RTL before 0e76c8d |
-| half_clk insertion from the core_clk pin | 420 ps | 469.5 ps at SS (miss) | same |
-| Receive lanes: capture skew, insertion, spread | 20, 200, 100 ps | 5.9 to 9.3, 78.4 to 104.6, 16.8 to 20.0 ps at SS (met) | `make lane-sheet`, same database, doc/lane_sheet.rst |
-| Receive window margin (setup, hold) | positive | 271.4 to 292.5 ps, 249.0 to 271.8 ps at SS | same |
-| Transmit pins against tx_fclk | 120 ps | up to 174.4 ps at SS (miss), 105.7 ps at FF | same |
+| core_clk skew and insertion | 80 ps, 350 ps | 49.0 ps, 331.5 ps at SS (met) | `make clock-check` on the tree of 22bcb021ba5c, flow of b2d4101 (the same trees as a83340d) |
+| half_clk insertion from the core_clk pin | 420 ps | 381.1 ps at SS (met) | same |
+| Receive lanes: capture skew, insertion, spread | 20, 200, 100 ps | 6.7 to 9.8, 81.9 to 108.3, 18.1 to 21.1 ps at SS (met; met at FF) | `make lane-sheet` on a stand-in final database from the global routes of 22bcb021ba5c, flow of b2d4101 |
+| Transmit pins against tx_fclk | 120 ps | latest 90.2 to 94.8 ps, earliest -82.6 to -87.2 ps at SS (met); at most 59.1 ps at FF | same |
+| Global routing overflow | none | 0 after ten extra iterations | 22bcb021ba5c, flow of a83340d |
 | Static IR drop | 3% per rail | not measured | none |
-| SLVT share of cells | 35% | 6.3% placed, 8.3% after the tree (met) | `make util-check`, same database |
-| Starting utilization | 53% | 53.2% at floorplan, 54.5% placed | e4ab56936aa7, tree database of 08:16 |
-| Cells | about 50,000 (ceiling 100,000) | 74,411 after synthesis at FIFO depth 6 | 86c5b30d5e24 |
-| Receive rate, write-heavy phase | 50.6 Gb/s | 51.05 Gb/s (met) | bench test=workload, signoff goals, b550e50 |
+| SLVT share of cells | 35% | 5.3% placed, 9.7% after the tree (met) | `make util-check`, tree of 22bcb021ba5c, flow of b2d4101 |
+| Starting utilization | 53% | 53.5% placed, 55.8% after the tree | same |
+| Cells | about 50,000 (ceiling 100,000) | 75,719 after synthesis at FIFO depth 6 | 22bcb021ba5c |
+| Scan shift through all 16 chains | every chain | passed | `make -C tests/scan check` on the stand-in final netlist of 22bcb021ba5c |
+| Receive rate, write-heavy phase | 50.6 Gb/s | 51.05 Gb/s (met) | bench test=workload, signoff goals, 9586a08 |
 | Transmit rate, read-hit phase | 53.8 Gb/s | 54.42 Gb/s (met) | same |
-| Hit, merge and miss counters against the reference model | equal | equal in every phase (met) | bench test=workload, b550e50 |
-| Read-hit latency | 10 core cycles | RTL assertion holds in every run; pin-level worst 17.84 ns against the 20 ns bound | bench test=latency, b550e50 |
+| Hit, merge and miss counters against the reference model | equal | equal in every phase (met) | bench test=workload, 9586a08 |
+| Read-hit latency | 10 core cycles | RTL assertion holds in every run | bench test=latency, 9586a08 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control (passed), 2 survivors listed below | `signoff --only mutants` on 9586a08 |
-| Coverage of lines and branches | 90% | passed | same |
+| Coverage of lines and branches | 90% | 100% and 100% (passed) | same |
 
+The outline that 53% starting utilization yields, from the floorplan of run 22bcb021ba5c: core 341.874 x 113.940
+um, die 344.034 x 116.100 um, die_area_um2 = 39,942 (`signoff --only placement` on the stand-in final database).
+
+The RTL is not frozen: the routed design has not been timed, so it is not yet known whether a run calls for more
+RTL change.
 
 ## Using the repository
 
@@ -71,12 +80,16 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
 
 ## Known weaknesses
 
-- Placed core_clk slack is -408.8 ps at SS, against about -59 ps asked of the trial netlist. After the grant-path
-  change the worst paths are the response unit's frame engine (-398 ps), the replay queue's wake update (-296 ps),
-  the write pick (-259 ps) and line-buffer availability into the grant (-123 ps). Slack moved by 100 to 200 ps
-  between placements of the same RTL.
-- The clock trees miss core_clk insertion and skew and half_clk insertion at SS, and the transmit pins miss the
-  120 ps window at SS, on the tree database measured so far.
+- Detailed routing of run 22bcb021ba5c left 38,158 markers after its first iteration (55 minutes on 12 threads),
+  most of them on M2 and M3 (end-of-line keep-out, shorts and spacing), and its second iteration took over an hour.
+  With twelve iterations allowed, it had not ended at the last landing, so GDS, the hand-off views and the full
+  sign-off have not been built from a routed database.
+- At placement, with ideal clocks, the scan inputs into the falling-edge first flops of chains on half_clk,
+  rx_fclk0 and rx_fclk1 and the transmit pins miss by up to 143.5 ps. Both are met after the tree, where the trees'
+  latency counts. Functional register paths of half_clk and the receive clocks were not reported apart at placement.
+- Each data pair faces its macro pins into its 15 um channel, so the nets between the channel and the centre gap
+  cross the inner data macro on M6, the only horizontal layer over it. Global routing converges only with M6 at its
+  full capacity.
 - The mutant check passes on commit 9586a08 with two survivors that no check of the specified behaviour at the pins
   can catch. The blocked flag of way 1's job queue raised by any queued hit read, not only by one that waits for an
   older job of its line, gives way 1 that priority on the victim and write paths while one of its hit reads waits
@@ -100,4 +113,7 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   write-back across the replay of a read of that line, which catches a pushed entry that misses its wake-up. Livelock
   is not checked by either model.
 - The per-lane count of outstanding requests is not checked against overflow; it relies on the sender's credits.
-- Gate-level simulation, equivalence, crossings, IR drop, DRC and LVS have not run.
+- Gate-level simulation, equivalence, IR drop, DRC and LVS have not run. The crossings and structure checks have
+  run only on a stand-in final database built from global routes, where they pass.
+- The block does not check host_rsp_last against its own count of response beats; a controller that sets it on
+  another beat is outside the interface.
