@@ -156,7 +156,21 @@ first iteration, in 55 minutes on 12 threads with a peak of 33.9 GB::
     Short                0   3598    165   1257     39    692     29    115     14    243      6      1
     eolKeepOut           0   9267      0   1580      0   1414      0    150      0     93      0      9
 
-The second iteration had 21,295 markers at 60% after 39 minutes.
+The next iterations took 69 and 59 minutes and left 6,658 and 5,066 markers. After the third (second
+optimization) iteration::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    CutSpcTbl            0      0      0      0    153      0     42      0      6      0      1
+    EOL                  0    248      0     71      0     75      0      6      0      1      0
+    Metal Spacing      303     81      0    729      0    107      0      5      0      1      0
+    Recheck              5    560      0    441      0     67      0      1      0      0      0
+    Short                0    160      3    154      1     93      0      1      0      2      0
+    eolKeepOut           0   1134      0    266      0    319      0     24      0      6      0
+
+The markers fall slowly after the second iteration and stay on M1 to M4, where the cells' pins are reached; M1 is
+not a routing layer, so its spacing markers probably come from pin access; that was not confirmed. The route was in its fourth iteration at
+the last landing, after 3 hours 10 minutes, and its result is lost with the session. Where on the die the markers
+lie has not been read yet.
 
 Checks on a stand-in final database
 -----------------------------------

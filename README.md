@@ -80,10 +80,10 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
 
 ## Known weaknesses
 
-- Detailed routing of run 22bcb021ba5c left 38,158 markers after its first iteration (55 minutes on 12 threads),
-  most of them on M2 and M3 (end-of-line keep-out, shorts and spacing), and its second iteration took over an hour.
-  With twelve iterations allowed, it had not ended at the last landing, so GDS, the hand-off views and the full
-  sign-off have not been built from a routed database.
+- Detailed routing of run 22bcb021ba5c left 38,158, 6,658 and 5,066 markers after its first three iterations (55,
+  69 and 59 minutes on 12 threads), most of them on M1 to M4 (end-of-line keep-out, spacing and shorts where the
+  cells' pins are reached). With twelve iterations allowed, it had not ended at the last landing, so GDS, the
+  hand-off views and the full sign-off have not been built from a routed database.
 - At placement, with ideal clocks, the scan inputs into the falling-edge first flops of chains on half_clk,
   rx_fclk0 and rx_fclk1 and the transmit pins miss by up to 143.5 ps. Both are met after the tree, where the trees'
   latency counts. Functional register paths of half_clk and the receive clocks were not reported apart at placement.
