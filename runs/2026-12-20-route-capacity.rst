@@ -168,9 +168,9 @@ optimization) iteration::
     eolKeepOut           0   1134      0    266      0    319      0     24      0      6      0
 
 The markers fall slowly after the second iteration and stay on M1 to M4, where the cells' pins are reached; M1 is
-not a routing layer, so its spacing markers probably come from pin access; that was not confirmed. The route was in its fourth iteration at
-the last landing, after 3 hours 10 minutes, and its result is lost with the session. Where on the die the markers
-lie has not been read yet.
+not a routing layer, so its spacing markers probably come from pin access; that was not confirmed. The route was in
+its fourth iteration at the last landing, after 3 hours 10 minutes, and the route stops with this session. Where on
+the die the markers lie has not been read yet.
 
 Checks on a stand-in final database
 -----------------------------------
