@@ -167,10 +167,17 @@ optimization) iteration::
     Short                0    160      3    154      1     93      0      1      0      2      0
     eolKeepOut           0   1134      0    266      0    319      0     24      0      6      0
 
-The markers fall slowly after the second iteration and stay on M1 to M4, where the cells' pins are reached; M1 is
-not a routing layer, so its spacing markers probably come from pin access; that was not confirmed. The route was in
-its fourth iteration at the last landing, after 3 hours 10 minutes, and the route stops with this session. Where on
-the die the markers lie has not been read yet.
+The fourth iteration (the third optimization iteration) took 33 minutes and left 138 markers; the next three
+took 4, 0.3 and 1.4 minutes and left 7, 1 and 0. The detailed route thus ended with no marker and no antenna
+violation after 3 hours 43 minutes (10 minutes of it pin access), with 840,482 um of wire and 1,103,967 vias, at a
+peak of 37.8 GB::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+Most markers of the first iterations lay on M1 to M4, where the cells' pins are reached. The fill, the GDS, the
+views and the whole sign-off run followed in the same ``make signoff`` and had not ended at the last landing.
 
 Checks on a stand-in final database
 -----------------------------------

@@ -151,11 +151,11 @@ clocks are ideal.
      - 2026-12-20-route-capacity.rst
    * - 22bcb021ba5c, flow of a83340d
      - the same netlist, placement repair on every endpoint (``make signoff`` from a clean checkout)
-     - detailed route, in its fourth iteration at the last landing
+     - detailed route ended, 0 markers; fill, GDS and sign-off had not ended at the last landing
      - -34.5 placed, +0.8 after the tree, -242.4 at global route before repair, +4.5 after it
      - -6.7 placed, -22.8 at global route before repair
      - +5.0 at FF, 2,565 buffers
      - 0 after ten extra iterations
-     - 38,158, 6,658 and 5,066 markers after the first three iterations
+     - 0 markers after seven iterations (38,158 after the first)
      - 75,719
      - 2026-12-20-route-capacity.rst

@@ -10,8 +10,8 @@ SRAM macros, in a 3:1 strip between the emulator-link I/O slice (north) and the 
 ![Placed layout](doc/images/placed.png)
 
 **The design is not signed off.** The whole flow with `make signoff` from a clean checkout of commit a83340d (run
-22bcb021ba5c in runs/index.rst) reached detailed routing, which had not ended at the last landing, so no routed
-database has been through `signoff run` yet. Every layout, timing and deck check is still open in signoff/pending,
+22bcb021ba5c in runs/index.rst) routed the block with no detailed-routing marker, but its fill, GDS and sign-off
+had not ended at the last landing, so no routed database has been through `signoff run` yet. Every layout, timing and deck check is still open in signoff/pending,
 together with the project's own checks that have not run on a routed database. The table gives the state of each
 target and the run that measured it. Figures that rest on the SRAM macros rest on typical-only models and are
 estimates.
@@ -31,7 +31,7 @@ pairs.
 | half_clk insertion from the core_clk pin | 420 ps | 381.1 ps at SS (met) | same |
 | Receive lanes: capture skew, insertion, spread | 20, 200, 100 ps | 6.7 to 9.8, 81.9 to 108.3, 18.1 to 21.1 ps at SS (met; met at FF) | `make lane-sheet` on a stand-in final database from the global routes of 22bcb021ba5c, flow of b2d4101 |
 | Transmit pins against tx_fclk | 120 ps | latest 90.2 to 94.8 ps, earliest -82.6 to -87.2 ps at SS (met); at most 59.1 ps at FF | same |
-| Global routing overflow | none | 0 after ten extra iterations | 22bcb021ba5c, flow of a83340d |
+| Routing | no overflow, no marker | 0 overflow after ten extra global iterations; 0 markers and 0 antenna violations after seven detailed iterations | 22bcb021ba5c, flow of a83340d |
 | Static IR drop | 3% per rail | not measured | none |
 | SLVT share of cells | 35% | 5.3% placed, 9.7% after the tree (met) | `make util-check`, tree of 22bcb021ba5c, flow of b2d4101 |
 | Starting utilization | 53% | 53.5% placed, 55.8% after the tree | same |
@@ -80,10 +80,10 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
 
 ## Known weaknesses
 
-- Detailed routing of run 22bcb021ba5c left 38,158, 6,658 and 5,066 markers after its first three iterations (55,
-  69 and 59 minutes on 12 threads), most of them on M1 to M4 (end-of-line keep-out, spacing and shorts where the
-  cells' pins are reached). With twelve iterations allowed, it had not ended at the last landing, so GDS, the
-  hand-off views and the full sign-off have not been built from a routed database.
+- Detailed routing of run 22bcb021ba5c took 3 hours 43 minutes on 12 threads (peak 37.8 GB) to end with no
+  marker: the first three iterations left 38,158, 6,658 and 5,066 markers, most of them on M1 to M4 where the cells'
+  pins are reached. The fill, GDS, hand-off views and full sign-off of that database had not ended at the last
+  landing, so no routed figure has been through `signoff run` yet.
 - At placement, with ideal clocks, the scan inputs into the falling-edge first flops of chains on half_clk,
   rx_fclk0 and rx_fclk1 and the transmit pins miss by up to 143.5 ps. Both are met after the tree, where the trees'
   latency counts. Functional register paths of half_clk and the receive clocks were not reported apart at placement.
