@@ -10,8 +10,8 @@ SRAM macros, in a 3:1 strip between the emulator-link I/O slice (north) and the 
 ![Placed layout](doc/images/placed.png)
 
 **The design is not signed off.** The whole flow with `make signoff` from a clean checkout of commit a83340d (run
-22bcb021ba5c in runs/index.rst) routed the block with no detailed-routing marker, but its fill, GDS and sign-off
-had not ended at the last landing, so no routed database has been through `signoff run` yet. Every layout, timing and deck check is still open in signoff/pending,
+22bcb021ba5c in runs/index.rst) routed the block with no detailed-routing marker and wrote its GDS, but its sign-off
+run had not ended at the last landing, so no routed database has a sign-off verdict yet. Every layout, timing and deck check is still open in signoff/pending,
 together with the project's own checks that have not run on a routed database. The table gives the state of each
 target and the run that measured it. Figures that rest on the SRAM macros rest on typical-only models and are
 estimates.
@@ -29,14 +29,14 @@ pairs.
 | Setup and hold after routing, both modes, SS and FF | met | not measured: no routed design has been signed off | none |
 | core_clk skew and insertion | 80 ps, 350 ps | 49.0 ps, 331.5 ps at SS (met) | `make clock-check` on the tree of 22bcb021ba5c, flow of b2d4101 (the same trees as a83340d) |
 | half_clk insertion from the core_clk pin | 420 ps | 381.1 ps at SS (met) | same |
-| Receive lanes: capture skew, insertion, spread | 20, 200, 100 ps | 6.7 to 9.8, 81.9 to 108.3, 18.1 to 21.1 ps at SS (met; met at FF) | `make lane-sheet` on a stand-in final database from the global routes of 22bcb021ba5c, flow of b2d4101 |
-| Transmit pins against tx_fclk | 120 ps | latest 90.2 to 94.8 ps, earliest -82.6 to -87.2 ps at SS (met); at most 59.1 ps at FF | same |
+| Receive lanes: capture skew, insertion, spread | 20, 200, 100 ps | 6.7 to 9.8, 81.9 to 108.3, 18.1 to 21.1 ps at SS (met; met at FF) on a stand-in; on the routed database all four lanes read 2.4, 52.6 and 2.4 ps, not yet explained (open) | `make lane-sheet` on a stand-in final database from the global routes of 22bcb021ba5c, flow of b2d4101, and on the routed database of 22bcb021ba5c, flow of a83340d |
+| Transmit pins against tx_fclk | 120 ps | latest 57.0 to 63.7 ps, earliest -56.0 to -59.2 ps at SS on the routed database (met); at most 94.8 ps on the stand-in | same |
 | Routing | no overflow, no marker | 0 overflow after ten extra global iterations; 0 markers and 0 antenna violations after seven detailed iterations | 22bcb021ba5c, flow of a83340d |
 | Static IR drop | 3% per rail | not measured | none |
 | SLVT share of cells | 35% | 5.3% placed, 9.7% after the tree (met) | `make util-check`, tree of 22bcb021ba5c, flow of b2d4101 |
 | Starting utilization | 53% | 53.5% placed, 55.8% after the tree | same |
 | Cells | about 50,000 (ceiling 100,000) | 75,719 after synthesis at FIFO depth 6 | 22bcb021ba5c |
-| Scan shift through all 16 chains | every chain | passed | `make -C tests/scan check` on the stand-in final netlist of 22bcb021ba5c |
+| Scan shift through all 16 chains | every chain | passed | `make -C tests/scan check` on the routed netlist of 22bcb021ba5c, flow of a83340d |
 | Receive rate, write-heavy phase | 50.6 Gb/s | 51.05 Gb/s (met) | bench test=workload, signoff goals, 9586a08 |
 | Transmit rate, read-hit phase | 53.8 Gb/s | 54.42 Gb/s (met) | same |
 | Hit, merge and miss counters against the reference model | equal | equal in every phase (met) | bench test=workload, 9586a08 |
@@ -113,7 +113,10 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   write-back across the replay of a read of that line, which catches a pushed entry that misses its wake-up. Livelock
   is not checked by either model.
 - The per-lane count of outstanding requests is not checked against overflow; it relies on the sender's credits.
-- Gate-level simulation, equivalence, IR drop, DRC and LVS have not run. The crossings and structure checks have
-  run only on a stand-in final database built from global routes, where they pass.
+- Gate-level simulation, equivalence, IR drop, DRC and LVS have not run. In the sign-off run of the routed database,
+  cut short by the landing, lock, design, size, structure, crossings, antenna and placement passed (their only
+  failures were pending rows that this commit removes); nothing else had ended.
+- On the routed database the lane sheet gives the same receive figures for all four lanes, unlike on the stand-in
+  from global routes, and the cause has not been found.
 - The block does not check host_rsp_last against its own count of response beats; a controller that sets it on
   another beat is outside the interface.
