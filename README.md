@@ -113,9 +113,9 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   write-back across the replay of a read of that line, which catches a pushed entry that misses its wake-up. Livelock
   is not checked by either model.
 - The per-lane count of outstanding requests is not checked against overflow; it relies on the sender's credits.
-- Gate-level simulation, equivalence, IR drop, DRC and LVS have not run. In the sign-off run of the routed database,
-  cut short by the landing, lock, design, size, structure, crossings, antenna and placement passed (their only
-  failures were pending rows that this commit removes); nothing else had ended.
+- Gate-level simulation, the RTL comparison, IR drop, DRC and timing have not been judged on the routed database.
+  In its sign-off run, cut short by the landing, lock, design, size, structure, crossings, antenna, placement, grid,
+  equiv and lvs passed (their only failures were pending rows, now removed); nothing else had ended.
 - On the routed database the lane sheet gives the same receive figures for all four lanes, unlike on the stand-in
   from global routes, and the cause has not been found.
 - The block does not check host_rsp_last against its own count of response beats; a controller that sets it on
