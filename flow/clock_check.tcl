@@ -33,8 +33,10 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    puts "clock check: parasitics extracted from the routed wires"
+    source flow/parasitics.tcl
+    file mkdir build/clock_check
+    read_routed_parasitics build/clock_check/$corner.spef "clock check"
+    file delete build/clock_check/$corner.spef
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement

@@ -27,7 +27,9 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    source flow/parasitics.tcl
+    read_routed_parasitics $::env(LANE_RECORDS).spef lane
+    file delete $::env(LANE_RECORDS).spef
     puts $records "parasitics extracted"
 } else {
     set_wire_rc -clock -layer M5
