@@ -6,7 +6,6 @@
 # reports "SCAN FAIL chain N ..." and exits with 1.
 
 import argparse
-import glob
 import pathlib
 import re
 import shutil
@@ -19,8 +18,8 @@ ROOT = HERE.parent.parent
 TESTBENCH = HERE / "scan_tb.sv"
 CHAINS = 16
 
-# Models that the Liberty files lack: the clock gates and the macros
-MODELS = sorted((ROOT / "model" / "cells").glob("ICG*.sv")) + sorted((ROOT / "model" / "macros").glob("*.sv"))
+sys.path.insert(0, str(HERE.parent))
+from cell_models import MODELS, ModelError, rename_clashes, run, slow_libraries, write_models  # noqa: E402
 
 
 def fail(reason):
@@ -40,15 +39,6 @@ def cut_chain(text, chain):
     pattern = re.compile(r"(\bscan_out_buffer_%d\s*\(.*?\.A\()([^)]*)(\))" % chain, re.S)
     cut, count = pattern.subn(r"\g<1>1'b0\g<3>", text)
     return cut if count == 1 else None
-
-
-def run(command, log, timeout, cwd):
-    try:
-        result = subprocess.run(command, cwd=cwd, capture_output=True, text=True, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        return None
-    log.write_text(result.stdout + result.stderr)
-    return result
 
 
 def main():
@@ -71,12 +61,13 @@ def main():
             return fail(f"{tool} is not installed")
     netlist = pathlib.Path(arguments.netlist).resolve()
     chain_report = pathlib.Path(arguments.chains).resolve()
-    libs = sorted(glob.glob(str(pathlib.Path(arguments.libs) / "asap7sc7p5t_*_SS_nldm_2[12]*.lib")))
     for path in [netlist, chain_report, TESTBENCH] + MODELS:
         if not path.is_file():
             return fail(f"missing file {path}")
-    if not libs:
-        return fail(f"no slow-corner Liberty files in {arguments.libs}")
+    try:
+        libs = slow_libraries(arguments.libs, work)
+    except ModelError as error:
+        return fail(str(error))
     try:
         chains = read_chains(chain_report)
     except ValueError as error:
@@ -96,41 +87,21 @@ def main():
         print(f"scan: bad input, chain {arguments.cut} cut from scan_out[{arguments.cut}] in {netlist.name}", flush=True)
 
     # Rename instances that share a name with a net, which Verilator refuses
-    # The clock stage names some buffers after the nets they drive.
-    nets = set(re.findall(r"^\s*wire\s+(?:\[[^]]*\]\s*)?(\S+)\s*;", text, re.M))
-    clashes = [name for name in re.findall(r"^\s*\w+\s+(\S+)\s*\(", text, re.M) if name in nets]
-    for name in clashes:
-        text, count = re.subn(r"^(\s*\w+\s+)%s(\s*\()" % re.escape(name), r"\g<1>%s_cell\g<2>" % name, text, flags=re.M)
-        if count != 1:
-            return fail(f"cannot rename instance {name}")
-    if clashes:
+    try:
+        text, renamed = rename_clashes(text)
+    except ModelError as error:
+        return fail(str(error))
+    if renamed:
         netlist = work / "netlist_renamed.v"
         netlist.write_text(text)
-        print(f"scan: {len(clashes)} instances renamed apart from their nets in {netlist.name}", flush=True)
+        print(f"scan: {renamed} instances renamed apart from their nets in {netlist.name}", flush=True)
 
     # Build the cell models from the Liberty functions
-    cells = work / "cells.v"
     print(f"scan: cell models from {len(libs)} Liberty files", flush=True)
-    script = "read_liberty -ignore_miss_func " + " ".join(libs) + f"; write_verilog -noattr {cells}"
-    result = run(["yosys", "-q", "-p", script], work / "cells.log", arguments.timeout, work)
-    if result is None or result.returncode != 0 or not cells.is_file():
-        return fail(f"yosys could not write the cell models, see {work / 'cells.log'}")
-
-    # Give cells without function or pins an empty model
-    defined = set(re.findall(r"^module\s+(\w+)", cells.read_text(), re.M))
-    for model in MODELS:
-        defined |= set(re.findall(r"^module\s+(\w+)", model.read_text(), re.M))
-    used = {}
-    for master, ports in re.findall(r"^\s*(\w+)\s+\S+\s*\((.*?)\);", text, re.M | re.S):
-        used.setdefault(master, set()).add(ports.strip() == "")
-    stubs = work / "stubs.v"
-    with stubs.open("w") as handle:
-        for master, shapes in sorted(used.items()):
-            if master in defined or master in ("module", "pistoia_ha"):
-                continue
-            if shapes != {True}:
-                return fail(f"no model for {master}, which has connected pins")
-            handle.write(f"module {master}();\nendmodule\n")
+    try:
+        cells, stubs = write_models(libs, text, work, arguments.timeout)
+    except ModelError as error:
+        return fail(str(error))
 
     # Compile
     objects = work / "obj"
