@@ -23,7 +23,7 @@ export RTL_FILES
 
 include tb/bench.mk
 
-.PHONY: all model xstate gray synth floorplan place cts route final gds views lef lib netlist spef sdc signoff congestion image early check-floorplan check-floorplan-bad lane-sheet lane-sheet-bad clock-check clock-check-bad util-check util-check-bad ci clean-flow FORCE
+.PHONY: all model xstate xstate-netlist gray synth floorplan place cts route final gds views lef lib netlist spef sdc signoff congestion image early check-floorplan check-floorplan-bad lane-sheet lane-sheet-bad clock-check clock-check-bad util-check util-check-bad ci clean-flow FORCE
 
 all: gds
 
@@ -157,6 +157,7 @@ signoff: gds views
 	$(MAKE) clock-check CLOCK_DB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) util-check || status=1; \
 	$(MAKE) xstate || status=1; \
+	$(MAKE) -C tests/xstate netlist FLOW=$(abspath $(BUILD)) || status=1; \
 	exit $$status
 
 # Global routing overflow and a picture of the placed block
@@ -243,6 +244,10 @@ xstate:
 
 gray:
 	$(MAKE) -C tests/gray
+
+# Four-state reset simulation of the final netlist
+xstate-netlist: $(RESULTS)/6_final.odb
+	$(MAKE) -C tests/xstate netlist FLOW=$(abspath $(BUILD))
 
 # Continuous integration: bench, then the flow through placement and its checks
 ci:

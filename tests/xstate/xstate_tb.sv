@@ -16,6 +16,11 @@ module xstate_tb;
   int reset_cycles = 100;
   int run_ns = 300;
 
+  // Stitched scan chains, set with +stitched on a netlist
+  // There scan_out shows the last flop of each chain, which need not have a
+  // reset, so it is printed at the end in place of being checked.
+  bit stitched = 1'b0;
+
   // Pins at defined values
   // The ready inputs stay low, so no valid flop is cleared by a handshake
   // in place of its reset.
@@ -168,7 +173,7 @@ module xstate_tb;
 
   always @(negedge core_clk) begin
     samples++;
-    check(0, "scan_out", 128'(scan_out), 1'b1);
+    check(0, "scan_out", 128'(scan_out), !stitched);
     check(1, "host_req_valid", 128'(host_req_valid), check_core);
     check(2, "host_rsp_ready", 128'(host_rsp_ready), check_core);
     check(3, "axil_aclk", 128'(axil_aclk), check_half);
@@ -228,6 +233,7 @@ module xstate_tb;
   initial begin
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
     void'($value$plusargs("run_ns=%d", run_ns));
+    stitched = $test$plusargs("stitched");
 
     // Hold the power-up reset
     step($sformatf("hold rst_n and rx0..3_rst_n low for %0d core cycles", reset_cycles));
@@ -273,7 +279,10 @@ module xstate_tb;
     step("release rst_n");
     #(run_ns);
 
-    step($sformatf("%0d samples, %0d unknown", samples, failures));
+    step($sformatf("%0d samples of %0d output groups, %0d unknown", samples, CHECKS - int'(stitched), failures));
+    if (stitched) begin
+      $display("XSTATE SCAN_OUT %b", scan_out);
+    end
     $display("XSTATE TB END failures=%0d", failures);
     $finish;
   end
