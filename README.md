@@ -37,6 +37,7 @@ pairs.
 | Starting utilization | 53% | 53.5% placed, 55.8% after the tree | same |
 | Cells | about 50,000 (ceiling 100,000) | 75,719 after synthesis at FIFO depth 6 | 22bcb021ba5c |
 | Scan shift through all 16 chains | every chain | passed | `make -C tests/scan check` on the routed netlist of 22bcb021ba5c, flow of a83340d |
+| Four-state reset, control outputs after reset | none unknown | none unknown on the RTL and on the routed netlist (passed); on the netlist 11 of the 16 scan_out bits stay unknown, each behind a chain-end flop without reset, and scan_out carries nothing in functional mode | `make -C tests/xstate check netlist` on the routed netlist of 22bcb021ba5c, routed with the flow of a83340d and finished with that of a8208d8 |
 | Receive rate, write-heavy phase | 50.6 Gb/s | 51.05 Gb/s (met) | bench test=workload, signoff goals, 9586a08 |
 | Transmit rate, read-hit phase | 53.8 Gb/s | 54.42 Gb/s (met) | same |
 | Hit, merge and miss counters against the reference model | equal | equal in every phase (met) | bench test=workload, 9586a08 |
