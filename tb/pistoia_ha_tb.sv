@@ -645,9 +645,14 @@ module pistoia_ha_tb;
   // Transmit lane receiver
 
   // Count core_clk edges since rst_n was asserted
+  // Until the first reset has taken hold, the flops keep their power-up values: a netlist simulation starts them at
+  // random, and the half_clk divider in either phase. The transmit checks start from the fourth core_clk edge of
+  // that first reset, as the quiet-pins check below does, and stay on from then.
+  bit tx_powered_up = 0;
   always @(posedge core_clk) begin
     if (rst_n !== 1'b1) reset_edges++;
     else reset_edges = 0;
+    if (reset_edges >= 4) tx_powered_up = 1;
   end
 
   // Sample each half-word half-way between tx_fclk edges, a quarter of half_clk after its edge
@@ -655,7 +660,7 @@ module pistoia_ha_tb;
     logic [127:0] data;
     logic [15:0] frame;
     for (int lane = 1; lane < 4; lane++) begin
-      if (tx_fclk[lane] !== tx_fclk[0]) fail($sformatf("tx%0d_fclk differs from tx0_fclk", lane));
+      if (tx_powered_up && tx_fclk[lane] !== tx_fclk[0]) fail($sformatf("tx%0d_fclk differs from tx0_fclk", lane));
     end
     if (rst_n !== 1'b1 || test_mode) begin
 
@@ -835,7 +840,7 @@ module pistoia_ha_tb;
       if (tx_pending[lane] && tx_change[lane] != now) tx_unaligned(lane, -1.0);
       gap_ps = $rtoi((now - tx_edge[lane]) * 1000.0 + 0.5);
       period_ps = $rtoi(period_ns * 1000.0 + 0.5);
-      if (test_mode) begin
+      if (test_mode || !tx_powered_up) begin
         tx_pending[lane] = 0;
       end else if (tx_seen_edge[lane] && tx_edge[lane] == now) begin
         tx_aligned_changes++;
