@@ -148,14 +148,17 @@ proc scan_port_clock {port} {
     }
     return [get_clocks core_clk]
 }
+# The budget counts from the clock's mean arrival at its registers, as for
+# the other ports, so the tree's latency is not taken out of it.
 foreach port [get_ports {scan_in* scan_out*}] {
     set clock [scan_port_clock $port]
     set budget [expr {0.3 * [get_property $clock period]}]
+    set outside [at_mean_arrival [get_name $clock]]
     if {[get_property $port direction] eq "input"} {
-        set_input_delay -clock $clock -max $budget $port
-        set_input_delay -clock $clock -min 0 $port
+        set_input_delay {*}$outside -max $budget $port
+        set_input_delay {*}$outside -min 0 $port
     } else {
-        set_output_delay -clock $clock -max $budget $port
-        set_output_delay -clock $clock -min 0 $port
+        set_output_delay {*}$outside -max $budget $port
+        set_output_delay {*}$outside -min 0 $port
     }
 }

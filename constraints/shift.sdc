@@ -50,13 +50,13 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Resets
-# rst_n and rxN_rst_n stay asynchronous in shift, so their wires are bounded
-# to one core period as in functional mode. The input delay only gives the
-# bound a start.
+# rst_n and rxN_rst_n are tester inputs in shift
+# With test_mode high the reset synchronizers are bypassed, so the reset pins
+# reach every register's reset logic, and some outputs (axil_arready,
+# host_req_valid and others), without a register between. They take the
+# tester's budget against core_clk below, like the other inputs, for setup
+# and hold both.
 set reset_ports [get_ports {rst_n rx*_rst_n}]
-set_input_delay 0 -clock core_clk $reset_ports
-set_max_delay 1176 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
 
 # Tester budgets, 30% of the period each way
 for {set lane 0} {$lane < 4} {incr lane} {
@@ -72,10 +72,32 @@ set_input_delay {*}$outside -max 3000 $half_inputs
 set_input_delay {*}$outside -min 0 $half_inputs
 set_output_delay {*}$outside -max 3000 $half_outputs
 set_output_delay {*}$outside -min 0 $half_outputs
-set core_inputs [get_ports {host_* scan_in*} -filter "direction == input"]
-set core_outputs [get_ports {host_* scan_out*} -filter "direction == output"]
+set core_inputs [concat [get_ports {host_* scan_in*} -filter "direction == input"] $reset_ports]
+set core_outputs [get_ports {host_*} -filter "direction == output"]
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 3000 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 3000 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
+
+# Each scan_out is strobed on the clock of the chain that ends there
+# A chain stays inside one clock domain, so the last flop's clock is the
+# tester's strobe for its port. Timed against core_clk, a receive chain's
+# port would fall under the receive-to-core bound above. Before the chains
+# are stitched a port has no register behind it and takes core_clk.
+foreach port [get_ports scan_out*] {
+    set chain_clocks {}
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+        foreach clock [get_property $pin clocks] {
+            lappend chain_clocks [get_name $clock]
+        }
+    }
+    set chain_clocks [lsort -unique $chain_clocks]
+    if {[llength $chain_clocks] > 1} {
+        error "[get_name $port] ends chains of several clocks: $chain_clocks"
+    }
+    set strobe [expr {[llength $chain_clocks] ? [lindex $chain_clocks 0] : "core_clk"}]
+    set outside [at_mean_arrival $strobe]
+    set_output_delay {*}$outside -max 3000 $port
+    set_output_delay {*}$outside -min 0 $port
+}

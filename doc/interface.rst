@@ -219,6 +219,10 @@ and one on the falling edge of that clock.
 In functional mode you hold ``test_mode`` and ``scan_en`` low. The timing budgets of these ports are in the
 Pistoia-HA integration notes, Port budgets.
 
+In scan shift, with ``test_mode`` high, ``rst_n`` and ``rx0_rst_n`` to ``rx3_rst_n`` reach the registers without
+their synchronizers, and are timed against ``core_clk`` with the tester's budget like the other inputs. Each
+``scan_out`` bit is timed against the clock of the chain that ends there.
+
 Receive lanes
 -------------
 
