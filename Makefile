@@ -23,7 +23,7 @@ export RTL_FILES
 
 include tb/bench.mk
 
-.PHONY: all model xstate xstate-netlist gray synth floorplan place cts route final gds views lef lib netlist spef sdc signoff congestion image early check-floorplan check-floorplan-bad lane-sheet lane-sheet-bad clock-check clock-check-bad util-check util-check-bad ci clean-flow FORCE
+.PHONY: all model xstate xstate-netlist gray synth floorplan place cts route eco final gds views lef lib netlist spef sdc signoff congestion image image-routed early check-floorplan check-floorplan-bad lane-sheet lane-sheet-bad clock-check clock-check-bad util-check util-check-bad ci clean-flow FORCE
 
 all: gds
 
@@ -32,6 +32,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
+eco: $(RESULTS)/5_4_eco.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
@@ -97,8 +98,25 @@ $(RESULTS)/5_route.odb: $(BUILD)/route.key
 	$(TIME) openroad -exit -no_init -threads $(NUM_CORES) flow/droute.tcl > $(LOGS)/5_droute.log 2>&1 || (tail -20 $(LOGS)/5_droute.log; exit 1)
 	@grep -E "Number of violations|Total wire length" $(LOGS)/5_droute.log | tail -4
 
+# Engineering change on the routed block: the shift clock leg, slew, load and
+# setup at the slow corner, hold at the fast corner in func, then in shift
+$(BUILD)/eco.key: $(RESULTS)/5_route.odb FORCE
+	$(call key,$< flow/setup.tcl flow/parasitics.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc,Design Synthesis Macros Layers Repair Clock Routing)
+
+$(RESULTS)/5_2_eco_setup.odb: $(BUILD)/eco.key
+	ECO_STEP=setup $(TIME) openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl > $(LOGS)/5_2_eco_setup.log 2>&1 || (tail -20 $(LOGS)/5_2_eco_setup.log; exit 1)
+	@grep -E "^(eco|tns|wns|worst)" $(LOGS)/5_2_eco_setup.log
+
+$(RESULTS)/5_3_eco_hold.odb: $(RESULTS)/5_2_eco_setup.odb
+	ECO_STEP=hold $(TIME) openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl > $(LOGS)/5_3_eco_hold.log 2>&1 || (tail -20 $(LOGS)/5_3_eco_hold.log; exit 1)
+	@grep -E "^(eco|tns|wns|worst)" $(LOGS)/5_3_eco_hold.log
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_eco_hold.odb
+	ECO_STEP=shift $(TIME) openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 || (tail -20 $(LOGS)/5_4_eco.log; exit 1)
+	@grep -E "^(eco|tns|wns|worst)" $(LOGS)/5_4_eco.log
+
 # Fill and the final database
-$(BUILD)/final.key: $(RESULTS)/5_route.odb FORCE
+$(BUILD)/final.key: $(RESULTS)/5_4_eco.odb FORCE
 	$(call key,$< flow/setup.tcl flow/finish.tcl,Design Layers)
 
 $(RESULTS)/6_final.odb: $(BUILD)/final.key
@@ -168,6 +186,11 @@ congestion: $(RESULTS)/3_place.odb
 IMAGE_STAGE ?= 3_place
 image: $(RESULTS)/$(IMAGE_STAGE).odb
 	klayout -zz -r flow/image.py -rd def_file=$(RESULTS)/$(IMAGE_STAGE).def -rd png_file=$(BUILD)/reports/$(IMAGE_STAGE).png
+
+# A picture of the routed block with its signal layers
+image-routed: $(RESULTS)/6_final.odb
+	klayout -zz -r flow/image.py -rd def_file=$(RESULTS)/6_final.def -rd png_file=$(BUILD)/reports/6_final_routed.png \
+	    -rd layers=M2,M3,M4,M5,M6,M7,M8,M9
 
 # Constraints and taps on the placed database
 early: $(RESULTS)/3_place.odb

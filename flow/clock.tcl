@@ -287,6 +287,67 @@ foreach iterm [$core_port_net getITerms] {
 }
 puts "clock: core_clk pin buffer drives $moved loads"
 
+# Take the tree builder's delay chain off the test leg of the half_clk mux
+# The tree builder balances the core_clk input of the half_clk mux as a
+# sink path and hangs a chain of delay buffers on it. With test_mode low
+# (func) that leg is off, so the chain serves no functional path; with
+# test_mode high (shift) it made half_clk about 220 ps later than core_clk
+# at FF, and core_clk to half_clk paths missed hold by up to 0.41 ns in the
+# sign-off run of run 22bcb021ba5c. The chain is each delay buffer with a
+# single load, walked back from the mux input; the first buffer with more
+# loads stays, and the mux input takes its output.
+set mux [$block findInst u_clock_reset.u_clock_mux.u_mux]
+set leg_pin NULL
+foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [driver_of [$iterm getNet]]
+    if {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} {
+        set leg_pin $iterm
+    }
+}
+set chain {}
+if {$leg_pin ne "NULL"} {
+    set net [$leg_pin getNet]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [llength [loads_of $net]] != 1 || ![string match delaybuf_* [[$driver getInst] getName]]} break
+        lappend chain [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    $leg_pin disconnect
+    foreach inst $chain {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    $leg_pin connect $net
+}
+puts "clock: [llength $chain] delay buffers taken off the half_clk test leg"
+
+# Delay each receive lane's capture branch toward the lane's mean arrival
+# The input budget counts from the clock's mean arrival at the lane's
+# registers, which the FIFO branch sets. In the sign-off run of run
+# 22bcb021ba5c the capture flops were clocked 152 to 175 ps before that mean
+# at SS, over the 125 ps (5% of the period) that a port register may stand
+# from it. The buffers go between the clock pin and the branch's own buffer.
+for {set lane 0} {$lane < 4} {incr lane} {
+    set branch [$block findInst rx${lane}_capture_clock]
+    set branch_input [$branch findITerm A]
+    set net [$branch_input getNet]
+    $branch_input disconnect
+    for {set stage 0} {$stage < $capture_delay_stages} {incr stage} {
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $capture_delay_master] rx${lane}_capture_delay_cell_$stage]
+        $cell setLocation {*}[$branch getLocation]
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        set net [odb::dbNet_create $block rx${lane}_capture_delay_$stage]
+        $net setSigType CLOCK
+        [$cell findITerm Y] connect $net
+    }
+    $branch_input connect $net
+}
+puts "clock: $capture_delay_stages $capture_delay_master ahead of each receive capture branch"
+
 # Legalize the tree
 detailed_placement
 global_connect

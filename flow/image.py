@@ -29,8 +29,11 @@ view.set_config("ghost-cells-visible", "false")
 view.set_config("background-color", "#ffffff")
 view.zoom_fit()
 
-# Show outlines, macro bodies, pins and the top straps only
+# Show outlines, macro bodies, pins and the top straps, or the layers given
+# A routed picture passes -rd layers=OUTLINE,M2,... to show the signal wires.
 shown = {"OUTLINE", "M4", "M8", "M9", "M4.PIN", "M5.PIN", "M9.PIN"}
+if "layers" in globals():
+    shown = set(globals()["layers"].split(","))
 iterator = view.begin_layers()
 while not iterator.at_end():
     layer = iterator.current()

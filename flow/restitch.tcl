@@ -101,9 +101,10 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 
     # Group the flops into units that must stay together
     # Falling-edge flops keep the head of the chain, a synchronizer's second
-    # stage stays behind its first, and the half_clk divider stays last.
+    # stage stays behind its first, and the half_clk divider goes second, as
+    # in flow/stitch.tcl, so that it ends no chain.
     set head {}
-    set tail {}
+    set divider {}
     set units {}
     for {set position 0} {$position < [llength $flops]} {incr position} {
         set inst [lindex $flops $position]
@@ -114,8 +115,8 @@ for {set index 0} {$index < $scan_chains} {incr index} {
         }
         if {[string match SDFL* [[$inst getMaster] getName]]} {
             lappend head $unit
-        } elseif {[string match u_clock_reset.divider* [$inst getName]] && $position == [llength $flops] - 1} {
-            set tail [list $unit]
+        } elseif {[string match u_clock_reset.divider* [$inst getName]]} {
+            set divider $unit
         } else {
             lappend units $unit
         }
@@ -161,7 +162,9 @@ for {set index 0} {$index < $scan_chains} {incr index} {
             lappend order [lindex $member 0]
         }
     }
-    lappend order {*}$tail
+    if {[llength $divider]} {
+        set order [linsert $order 1 $divider]
+    }
 
     # Check that the new order holds the same flops
     set new_flops {}

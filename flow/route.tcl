@@ -26,8 +26,8 @@ report_wns -digits 1
 # Placement estimates miss the detours around the macros. Nets that cross
 # the gap between the data pairs came out up to 46 fF, with 600 ps edges.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns $setup_repair_tns -max_passes $setup_repair_passes -skip_last_gasp
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes -skip_last_gasp
 detailed_placement
 check_placement -verbose
 global_connect

@@ -52,15 +52,36 @@ set scan_band 5.0
 # Repair
 set setup_repair_passes 3
 set setup_repair_tns 0
+# Repair on the global routes with margins for the extracted wires: in the
+# sign-off run of run 22bcb021ba5c, after repair to no margin there, 1,959
+# pins broke the 320 ps slew limit at SS (worst 509 ps) and setup missed by
+# 24 ps. Slew and load margins in percent, setup margin in ps.
+set route_slew_margin 40
+set route_cap_margin 20
+set route_setup_margin 15
 # Placement repairs every violating endpoint: with the worst alone it stopped
 # on a scan input path that the tree, not resizing, mends.
 set place_repair_tns 100
+# The change on the routed block repairs setup to this margin, in ps, since
+# its new wires are timed as pin loads until they are routed.
+set eco_setup_margin 10
+set eco_slew_margin 20
+set eco_cap_margin 10
+# At most this many new or resized cells by ECO on the routed block
+set eco_max_cells 200
+# Two LVT buffers, about 60 ps at SS, ahead of each receive capture branch
+set capture_delay_master BUFx2_ASAP7_75t_L
+set capture_delay_stages 2
 
 # Clock
 set clock_vt SLVT
 set clock_cluster_size 20
-set clock_cluster_diameter 40
-set hold_margin 5
+# Leaves of 40 um left wire-bound clock edges of up to 149 ps at TT on the
+# routed block of run 22bcb021ba5c, over the 60 ps limit.
+set clock_cluster_diameter 30
+# Hold repair after the tree left 20 endpoints short by up to 22 ps at FF
+# once routed (run 22bcb021ba5c) with a 5 ps margin.
+set hold_margin 15
 set hold_buffer_pct 30
 
 # Routing

@@ -177,18 +177,22 @@ foreach source [lsort [dict keys $domains]] {
             set units [concat [serpentine $falling $band] $units]
         }
 
-        # End the chain on the half_clk divider, if it holds it
+        # Put the half_clk divider second in its chain, if it holds it
         # The clock stage hangs the divider on the core_clk pin, ahead of
-        # every other core_clk flop, so a flop behind it would need a long
-        # hold delay.
-        set last {}
+        # every other core_clk flop. At either end of a chain it would be a
+        # port register, which may stand at most 5% of the period from the
+        # clock's mean arrival: as the last flop it stood 235 ps off in the
+        # sign-off run of run 22bcb021ba5c. Inside the chain the flop behind
+        # it needs a hold delay, which the hold stage gives.
+        set divider {}
         foreach unit $units {
             if {[string match u_clock_reset.divider* [[lindex $unit 0] getName]]} {
-                set last [list $unit]
+                set divider $unit
             }
         }
-        if {[llength $last]} {
-            set units [concat [lsearch -all -inline -not -exact $units [lindex $last 0]] $last]
+        if {[llength $divider] && [llength $units] > 2} {
+            set units [lsearch -all -inline -not -exact $units $divider]
+            set units [linsert $units 1 $divider]
         }
         set flops {}
         foreach unit $units {
