@@ -6,6 +6,9 @@ synthesis script and its settings), so that a run can be matched to the content 
 the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty. Before the clock tree the
 clocks are ideal.
 
+runs/signoff.csv is generated: ``signoff run --record`` writes it with the figures of the recorded run, here the
+first full sign-off of run 22bcb021ba5c.
+
 .. list-table:: Runs
    :header-rows: 1
 
@@ -159,3 +162,14 @@ clocks are ideal.
      - 0 markers after seven iterations (38,158 after the first)
      - 75,719
      - 2026-12-20-route-capacity.rst
+   * - 22bcb021ba5c, flow of a83340d, finished with a8208d8
+     - the same routed database, full sign-off with the configuration of 4f6ee61
+     - GDS and views; ``SIGNOFF FAIL`` (14 checks passed; slack, electrical, clocks, gatesim, ir, sdc, constrained
+       and exceptions missed)
+     - -24.0 extracted (4 endpoints), shift output setup -2.52 ns
+     - -0.044 func SS
+     - -22.0 at FF func, -407 at SS shift
+     - not run
+     - sign-off drc passed on 84 of 420 windows
+     - 75,709 in the sign-off count
+     - 2026-12-20-first-signoff.rst

@@ -7,49 +7,63 @@ three merge slots an entry, fetches misses and writes back dirty victims over a 
 returns read data and completions over four DDR transmit lanes. It is one flat level in ASAP7 at 850 MHz with ten
 SRAM macros, in a 3:1 strip between the emulator-link I/O slice (north) and the CXL controller (south).
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-**The design is not signed off.** The whole flow with `make signoff` from a clean checkout of commit a83340d (run
-22bcb021ba5c in runs/index.rst) routed the block with no detailed-routing marker and wrote its GDS, but its sign-off
-run had not ended at the last landing, so no routed database has a sign-off verdict yet. Every layout, timing and deck check is still open in signoff/pending,
-together with the project's own checks that have not run on a routed database. The table gives the state of each
-target and the run that measured it. Figures that rest on the SRAM macros rest on typical-only models and are
-estimates.
+**The design is not signed off.** `make signoff` from a clean checkout (run 22bcb021ba5c in runs/index.rst:
+synthesis to detailed routing with the flow of a83340d, fill, GDS and views with that of a8208d8) routed the
+block with no marker, wrote its GDS, and its full sign-off in modes func and shift at SS, TT and FF ended with
+`SIGNOFF FAIL`: 14 checks passed (among them drc, lvs, equiv, rtl, crossings, placement, grid, power, routing and
+corners once their pending rows were cleared), and slack, electrical, clocks, gatesim, ir, sdc, constrained and
+exceptions missed. Each miss stands in signoff/pending with its figure, and runs/2026-12-20-first-signoff.rst
+gives the cause found for each. The constraint and bench misses were mended and judged again on the same
+database; the timing, slew, clock and IR misses need the flow changes of 2801c63, which no routed database has
+yet. Figures that rest on the SRAM macros rest on typical-only models and are estimates.
 
-The picture is the placed design of that run, drawn by `make image`: the four lane FIFOs fill the two ends, the
-data macros stand from the south edge as two pairs, and the tag, MSHR and merge macros sit in the gap between the
-pairs.
+The picture is the routed design of that run, drawn by `make image-routed` (signal layers M2 to M7 and the M8 and
+M9 straps): the four lane FIFOs fill the two ends, the data macros stand from the south edge as two pairs, and the
+tag, MSHR and merge macros sit in the gap between the pairs. doc/images/placed.png shows the placed cells of the
+same run (`make image`).
+
+Run 22bcb021ba5c is the RTL of 616babd, routed with the flow of a83340d. "Sign-off" below is its full `signoff
+run` with the configuration of 4f6ee61; "rerun" is the timing, clock, constraint and gate-level checks judged
+again on the same database with the constraints and bench of 115457f and d9c6a0f.
 
 | Target (Pistoia-HA requirements) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Setup at SS, core_clk, placed | about -59 ps at most | -34.5 ps (met) | 22bcb021ba5c, flow of a83340d |
 | Setup at SS, other clocks, placed | about -59 ps at most | rx_fclk2, rx_fclk3, axil_aclk +203.7 to +330.0 ps; half_clk -72.3, rx_fclk0 -143.5, rx_fclk1 -43.8 ps on scan inputs into a falling-edge first flop, and tx_fclk0-3 -90.5 to -100.6 ps at the tx pins, both with ideal clocks (miss) | same |
-| Setup at SS after the tree, and at global route after repair | no negative slack | +0.8 ps after the tree, +4.5 ps at global route (met, estimated parasitics) | same |
-| Hold at FF after the tree | no negative slack | +5.0 ps, the margin, with 2,565 buffers | same |
-| Setup and hold after routing, both modes, SS and FF | met | not measured: no routed design has been signed off | none |
-| core_clk skew and insertion | 80 ps, 350 ps | 49.0 ps, 331.5 ps at SS (met) | `make clock-check` on the tree of 22bcb021ba5c, flow of b2d4101 (the same trees as a83340d) |
-| half_clk insertion from the core_clk pin | 420 ps | 381.1 ps at SS (met) | same |
-| Receive lanes: capture skew, insertion, spread | 20, 200, 100 ps | 6.7 to 9.8, 81.9 to 108.3, 18.1 to 21.1 ps at SS (met; met at FF) on a stand-in; on the routed database all four lanes read 2.4, 52.6 and 2.4 ps, not yet explained (open) | `make lane-sheet` on a stand-in final database from the global routes of 22bcb021ba5c, flow of b2d4101, and on the routed database of 22bcb021ba5c, flow of a83340d |
-| Transmit pins against tx_fclk | 120 ps | latest 57.0 to 63.7 ps, earliest -56.0 to -59.2 ps at SS on the routed database (met); at most 94.8 ps on the stand-in | same |
-| Routing | no overflow, no marker | 0 overflow after ten extra global iterations; 0 markers and 0 antenna violations after seven detailed iterations | 22bcb021ba5c, flow of a83340d |
-| Static IR drop | 3% per rail | not measured | none |
-| SLVT share of cells | 35% | 5.3% placed, 9.7% after the tree (met) | `make util-check`, tree of 22bcb021ba5c, flow of b2d4101 |
-| Starting utilization | 53% | 53.5% placed, 55.8% after the tree | same |
-| Cells | about 50,000 (ceiling 100,000) | 75,719 after synthesis at FIFO depth 6 | 22bcb021ba5c |
-| Scan shift through all 16 chains | every chain | passed | `make -C tests/scan check` on the routed netlist of 22bcb021ba5c, flow of a83340d |
-| Four-state reset, control outputs after reset | none unknown | none unknown on the RTL and on the routed netlist (passed); on the netlist 11 of the 16 scan_out bits stay unknown, each behind a chain-end flop without reset, and scan_out carries nothing in functional mode | `make -C tests/xstate check netlist` on the routed netlist of 22bcb021ba5c, routed with the flow of a83340d and finished with that of a8208d8 |
-| Receive rate, write-heavy phase | 50.6 Gb/s | 51.05 Gb/s (met) | bench test=workload, signoff goals, 9586a08 |
+| Setup after routing, func, SS | no negative slack | -24.0 ps, 4 endpoints (sign-off); -84.3 ps, 6 endpoints, on a scan input once the scan budgets count from the mean arrival (rerun) (miss) | sign-off and rerun of 22bcb021ba5c |
+| Hold after routing, func | no negative slack | -22.0 ps at FF, 17 endpoints; -1.7 ps at SS (rerun) (miss) | rerun |
+| Setup and hold after routing, shift | no negative slack | hold -407 ps at SS, 142 endpoints, and removal -334 ps, from the half_clk test leg (miss) | rerun |
+| Slew and load | Liberty limits | 1,959 pins over 320 ps at SS, worst 509 ps; one load 24.06 fF over 23.04 fF at FF (miss) | sign-off |
+| core_clk skew and insertion | 80 ps, 350 ps | 84.9 ps and 355.1 ps at SS with the extracted wires (miss); 74.3 and 250.7 ps at FF | `make clock-check` on the routed database of 22bcb021ba5c, checks of 586a246 |
+| half_clk insertion from the core_clk pin | 420 ps | 375.5 ps at SS (met) | same |
+| Sign-off clock checks | lock limits | receive capture flops 152 to 175 ps from the mean arrival (limit 125); half_clk divider 235 ps (limit 58.8); clock slew 149 ps at TT (limit 60) (miss) | sign-off |
+| Receive lanes: capture skew, insertion, spread | 20, 200, 100 ps | 7.3 to 9.4, 77.0 to 92.5, 16.5 to 19.3 ps at SS (met; met at FF) | `make lane-sheet` on the routed database of 22bcb021ba5c, checks of 586a246 |
+| Transmit pins against tx_fclk | 120 ps | -87.3 to +103.6 ps at SS, -51.9 to +63.1 ps at FF (met) | same |
+| Routing | no overflow, no marker | 0 overflow, 0 markers, 0 antenna violations; sign-off routing passed | 22bcb021ba5c, sign-off |
+| DRC and LVS | clean | drc passed on 84 of 420 windows (48,516 markers in 20 rules that stock blocks break too are not judged); lvs passed, metal traced to the cells' pins with the macros as black boxes | sign-off |
+| Static IR drop | 3% per rail | 3.04% on VDD and 3.06% on VSS at a tag macro (miss; estimate, typical-only macros) | sign-off |
+| Power | none | 51.3 mW (estimate, typical-only macros) | sign-off |
+| SLVT share of cells | 35% | 5.2% placed, 9.4% final (met) | `make util-check` on the routed database of 22bcb021ba5c |
+| Starting utilization | 53% | 53.5% placed, 56.1% final | same |
+| Cells | about 50,000 (ceiling 100,000) | 75,719 after synthesis at FIFO depth 6 (75,709 in sign-off's count) | 22bcb021ba5c |
+| Gate-level simulation | every bench test | passed on the synthesized and routed netlists (rerun); failed in the sign-off on a bench fault, mended in d9c6a0f | rerun |
+| Scan shift through all 16 chains | every chain | passed | `make -C tests/scan check` on the routed netlist of 22bcb021ba5c |
+| Four-state reset, control outputs after reset | none unknown | none unknown on the RTL and on the routed netlist (passed); on the netlist 11 of the 16 scan_out bits stay unknown, each behind a chain-end flop without reset, and scan_out carries nothing in functional mode | `make -C tests/xstate check netlist` on the routed netlist of 22bcb021ba5c |
+| Receive rate, write-heavy phase | 50.6 Gb/s | 51.05 Gb/s (met) | sign-off goals, 4f6ee61 |
 | Transmit rate, read-hit phase | 53.8 Gb/s | 54.42 Gb/s (met) | same |
-| Hit, merge and miss counters against the reference model | equal | equal in every phase (met) | bench test=workload, 9586a08 |
-| Read-hit latency | 10 core cycles | RTL assertion holds in every run | bench test=latency, 9586a08 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control (passed), 2 survivors listed below | `signoff --only mutants` on 9586a08 |
-| Coverage of lines and branches | 90% | 100% and 100% (passed) | same |
+| Hit, merge and miss counters against the reference model | equal | equal in every phase (met) | bench test=workload, sign-off |
+| Read-hit latency | 10 core cycles | RTL assertion holds in every run | bench test=latency, sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | passed, 2 survivors listed below | sign-off, 4f6ee61 |
+| Coverage of lines and branches | 90% | passed (100% and 100% on 9586a08) | sign-off |
 
 The outline that 53% starting utilization yields, from the floorplan of run 22bcb021ba5c: core 341.874 x 113.940
-um, die 344.034 x 116.100 um, die_area_um2 = 39,942 (`signoff --only placement` on the stand-in final database).
+um, die 344.034 x 116.100 um, die_area_um2 = 39,942 (sign-off of the routed database).
 
-The RTL is not frozen: the routed design has not been timed, so it is not yet known whether a run calls for more
-RTL change.
+**RTL freeze.** The RTL is frozen at commit 616babd, the RTL of run 22bcb021ba5c: its first full sign-off and the
+project's own checks found no miss that calls for an RTL change (the misses lie in the flow, the constraints, the
+bench and the power grid). A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Using the repository
 
@@ -62,7 +76,9 @@ scratch disk.
 | --- | --- |
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state reset and pointer-code checks, the flow through placement, the early sign-off and the floorplan check |
 | `make place` | synthesis, floorplan, power grid and placement at 850 MHz |
-| `make cts route gds` | the clock trees, routing and the GDS |
+| `make cts route eco gds` | the clock trees, routing, the ECO stage on the routed block and the GDS |
+| `make views` | the hand-off views: LEF, Liberty for each mode and corner, netlist, SPEF for each corner, SDC for each mode |
+| `make image`, `make image-routed` | pictures of the placed cells and of the routed layers |
 | `make signoff` | every result from a clean checkout, then the full sign-off and the project's own checks |
 | `make model` | the two Murphi models (outside CI, about ten minutes) |
 | `make bench-all`, `make bench-depths` | every bench run, and the workload at FIFO depths 6 and 16 |
@@ -83,8 +99,13 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
 
 - Detailed routing of run 22bcb021ba5c took 3 hours 43 minutes on 12 threads (peak 37.8 GB) to end with no
   marker: the first three iterations left 38,158, 6,658 and 5,066 markers, most of them on M1 to M4 where the cells'
-  pins are reached. The fill, GDS, hand-off views and full sign-off of that database had not ended at the last
-  landing, so no routed figure has been through `signoff run` yet.
+  pins are reached. A whole `make signoff` therefore takes about five hours, and its sign-off run 72 minutes more.
+- The fixes of 2801c63 (half_clk test leg, receive capture branches, divider position, repair margins, clock
+  leaves, hold margin) have been run through the clock trees and global routing only, not routed; the hold margin
+  of 15 ps took 4,606 hold buffers against 2,565 at 5 ps. The static IR drop (3.04% and 3.06%) has no fix yet.
+- ECO on the routed block (flow/eco.tcl) works for small changes only: with 1,947 changed cells its detailed route
+  grew past 42 GB in its first iteration and was stopped. The stage passes its database on unchanged when more
+  than 200 cells would change, so large repairs must come from the stages before routing.
 - At placement, with ideal clocks, the scan inputs into the falling-edge first flops of chains on half_clk,
   rx_fclk0 and rx_fclk1 and the transmit pins miss by up to 143.5 ps. Both are met after the tree, where the trees'
   latency counts. Functional register paths of half_clk and the receive clocks were not reported apart at placement.
@@ -114,10 +135,11 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   write-back across the replay of a read of that line, which catches a pushed entry that misses its wake-up. Livelock
   is not checked by either model.
 - The per-lane count of outstanding requests is not checked against overflow; it relies on the sender's credits.
-- Gate-level simulation, the RTL comparison, IR drop, DRC and timing have not been judged on the routed database.
-  In its sign-off run, cut short by the landing, lock, design, size, structure, crossings, antenna, placement, grid,
-  equiv and lvs passed (their only failures were pending rows, now removed); nothing else had ended.
-- On the routed database the lane sheet gives the same receive figures for all four lanes, unlike on the stand-in
-  from global routes, and the cause has not been found.
+- The own timing checks (lane sheet and clock check) timed pin loads alone on routed databases until 586a246,
+  since extract_parasitics keeps its results in the database; their earlier routed figures, among them four
+  identical receive lanes, are void.
+- The scan ports' functional-mode budgets (30% of the period, from the mean clock arrival) are the project's own
+  choice, since the specification gives tester budgets for scan shift only; with them a scan input into a
+  falling-edge receive capture flop misses setup by 84.3 ps on run 22bcb021ba5c.
 - The block does not check host_rsp_last against its own count of response beats; a controller that sets it on
   another beat is outside the interface.
