@@ -150,10 +150,16 @@ proc scan_port_clock {port} {
 }
 # The budget counts from the clock's mean arrival at its registers, as for
 # the other ports, so the tree's latency is not taken out of it.
+# The reference is found once for each clock, since finding it times every
+# register of the clock.
+set scan_references [dict create]
 foreach port [get_ports {scan_in* scan_out*}] {
     set clock [scan_port_clock $port]
     set budget [expr {0.3 * [get_property $clock period]}]
-    set outside [at_mean_arrival [get_name $clock]]
+    if {![dict exists $scan_references [get_name $clock]]} {
+        dict set scan_references [get_name $clock] [at_mean_arrival [get_name $clock]]
+    }
+    set outside [dict get $scan_references [get_name $clock]]
     if {[get_property $port direction] eq "input"} {
         set_input_delay {*}$outside -max $budget $port
         set_input_delay {*}$outside -min 0 $port

@@ -85,6 +85,7 @@ set_output_delay {*}$outside -min 0 $core_outputs
 # tester's strobe for its port. Timed against core_clk, a receive chain's
 # port would fall under the receive-to-core bound above. Before the chains
 # are stitched a port has no register behind it and takes core_clk.
+set scan_references [dict create]
 foreach port [get_ports scan_out*] {
     set chain_clocks {}
     foreach pin [get_fanin -to $port -startpoints_only -flat] {
@@ -97,7 +98,10 @@ foreach port [get_ports scan_out*] {
         error "[get_name $port] ends chains of several clocks: $chain_clocks"
     }
     set strobe [expr {[llength $chain_clocks] ? [lindex $chain_clocks 0] : "core_clk"}]
-    set outside [at_mean_arrival $strobe]
+    if {![dict exists $scan_references $strobe]} {
+        dict set scan_references $strobe [at_mean_arrival $strobe]
+    }
+    set outside [dict get $scan_references $strobe]
     set_output_delay {*}$outside -max 3000 $port
     set_output_delay {*}$outside -min 0 $port
 }

@@ -13,6 +13,18 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Repair slew and load with margins ahead of global routing
+# The margins cover the extracted wires, which load more than any estimate
+# (settings.tcl). Repair inside the incremental global route below reroutes
+# the whole grid for each new buffer, which took a trial past 45 minutes
+# with these margins, so only the remaining violations are left for it.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
 # Route globally and stop on overflow
 global_route -congestion_report_file $build/reports/5_congestion.rpt -verbose
 
@@ -26,7 +38,7 @@ report_wns -digits 1
 # Placement estimates miss the detours around the macros. Nets that cross
 # the gap between the data pairs came out up to 46 fF, with 600 ps edges.
 global_route -start_incremental
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes -skip_last_gasp
 detailed_placement
 check_placement -verbose
