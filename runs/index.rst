@@ -173,3 +173,13 @@ first full sign-off of run 22bcb021ba5c.
      - sign-off drc passed on 84 of 420 windows
      - 75,709 in the sign-off count
      - 2026-12-20-first-signoff.rst
+   * - 22bcb021ba5c, flow of 2801c63 with the routing stage of bc4b839
+     - the same netlist; test-leg chain off, capture branch delay, divider inside its chain, repair margins
+     - global route
+     - -34.5 placed, -170.9 at global route before repair, -20.3 after it
+     - -6.7 placed, -1.91 at global route before repair, -0.034 after it
+     - +15.0 at FF, 4,606 buffers
+     - 0
+     - not run
+     - 75,719
+     - 2026-12-21-flow-fixes.rst

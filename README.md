@@ -16,8 +16,8 @@ block with no marker, wrote its GDS, and its full sign-off in modes func and shi
 corners once their pending rows were cleared), and slack, electrical, clocks, gatesim, ir, sdc, constrained and
 exceptions missed. Each miss stands in signoff/pending with its figure, and runs/2026-12-20-first-signoff.rst
 gives the cause found for each. The constraint and bench misses were mended and judged again on the same
-database; the timing, slew, clock and IR misses need the flow changes of 2801c63, which no routed database has
-yet. Figures that rest on the SRAM macros rest on typical-only models and are estimates.
+database; the timing, slew and clock misses need the flow changes of 2801c63 and bc4b839, which have been run
+through global routing (-20.3 ps at SS there) but not routed in detail, and the IR drop has no fix yet. Figures that rest on the SRAM macros rest on typical-only models and are estimates.
 
 The picture is the routed design of that run, drawn by `make image-routed` (signal layers M2 to M7 and the M8 and
 M9 straps): the four lane FIFOs fill the two ends, the data macros stand from the south edge as two pairs, and the
@@ -100,9 +100,11 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
 - Detailed routing of run 22bcb021ba5c took 3 hours 43 minutes on 12 threads (peak 37.8 GB) to end with no
   marker: the first three iterations left 38,158, 6,658 and 5,066 markers, most of them on M1 to M4 where the cells'
   pins are reached. A whole `make signoff` therefore takes about five hours, and its sign-off run 72 minutes more.
-- The fixes of 2801c63 (half_clk test leg, receive capture branches, divider position, repair margins, clock
-  leaves, hold margin) have been run through the clock trees and global routing only, not routed; the hold margin
-  of 15 ps took 4,606 hold buffers against 2,565 at 5 ps. The static IR drop (3.04% and 3.06%) has no fix yet.
+- The fixes of 2801c63 and bc4b839 (half_clk test leg, receive capture branches, divider position, repair margins,
+  clock leaves, hold margin) have been run through the clock trees and global routing only, not routed in detail
+  (runs/2026-12-21-flow-fixes.rst): setup at global route ends at -20.3 ps at SS with a 15 ps repair margin, where
+  the first run reached +4.5 ps with none, and the 15 ps hold margin took 4,606 hold buffers against 2,565 at 5 ps.
+  The static IR drop (3.04% and 3.06%) has no fix yet.
 - ECO on the routed block (flow/eco.tcl) works for small changes only: with 1,947 changed cells its detailed route
   grew past 42 GB in its first iteration and was stopped. The stage passes its database on unchanged when more
   than 200 cells would change, so large repairs must come from the stages before routing.
