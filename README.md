@@ -43,6 +43,7 @@ again on the same database with the constraints and bench of 115457f and d9c6a0f
 | Transmit pins against tx_fclk | 120 ps | -87.3 to +103.6 ps at SS, -51.9 to +63.1 ps at FF (met) | same |
 | Routing | no overflow, no marker | 0 overflow, 0 markers, 0 antenna violations; sign-off routing passed | 22bcb021ba5c, sign-off |
 | DRC and LVS | clean | drc passed on 84 of 420 windows (48,516 markers in 20 rules that stock blocks break too are not judged); lvs passed, metal traced to the cells' pins with the macros as black boxes | sign-off |
+| Hand-off views | GDS, LEF, Liberty for each mode and corner, netlist, SPEF, SDC | all written for the routed database of 22bcb021ba5c: GDS, LEF and the func Liberty views by `make signoff`; the shift Liberty views, the SPEF of each corner, both SDCs and the netlist by flow/views.tcl with the constraints of bc4b839, each in a session of its own corner | 22bcb021ba5c |
 | Static IR drop | 3% per rail | 3.04% on VDD and 3.06% on VSS at a tag macro (miss; estimate, typical-only macros) | sign-off |
 | Power | none | 51.3 mW (estimate, typical-only macros) | sign-off |
 | SLVT share of cells | 35% | 5.2% placed, 9.4% final (met) | `make util-check` on the routed database of 22bcb021ba5c |
