@@ -11,10 +11,10 @@
 # changed cells, strips the wires of the nets whose pins changed or moved and
 # routes them again on the old global routes. A session with nothing to
 # change passes its database on. One that would change more than
-# $eco_max_cells cells passes it on unchanged too and says so: in a trial on
-# the routed database of run 22bcb021ba5c, 1,947 new or resized cells took
-# the detailed router's first iteration past 42 GB and it was stopped. Such
-# repairs belong in the stages before routing.
+# $eco_max_cells cells passes it on unchanged too and says so: in trials on
+# the routed database of run 22bcb021ba5c, 1,947 and 204 new or resized cells
+# took the detailed router's first iteration past 42 and 40 GB, and both were
+# stopped. Such repairs belong in the stages before routing.
 set step $::env(ECO_STEP)
 set steps {
     setup {slow func 5_route 5_2_eco_setup}

@@ -68,7 +68,12 @@ set eco_setup_margin 10
 set eco_slew_margin 20
 set eco_cap_margin 10
 # At most this many new or resized cells by ECO on the routed block
-set eco_max_cells 200
+# On run 22bcb021ba5c the detailed router took the whole block again for any
+# change: 204 hold buffers took 12 minutes of pin access and passed 40 GB at
+# 20% of the first iteration, where it was stopped. Until that cost is
+# understood the stage reports what it would change and passes the routed
+# database on unchanged.
+set eco_max_cells 0
 # Two LVT buffers, about 60 ps at SS, ahead of each receive capture branch
 set capture_delay_master BUFx2_ASAP7_75t_L
 set capture_delay_stages 2

@@ -97,6 +97,11 @@ flow/eco.tcl was tried on this database before those flow changes, with the leg 
 at 20% and 10% margins and setup repair at SS: 25 buffers came off the leg, and repair_design inserted 1,616
 buffers in 910 nets and resized 312 cells; setup repair swapped the threshold voltage of 19 cells and reported
 that it could not repair every violation (RSZ-0062), its last endpoint a transmit pin. The detailed route of the 1,299 stripped and 1,616 new nets took 13 minutes of pin access, reported
-1,387,486 markers at 30% of its first iteration, and grew past 42 GB, when it was stopped. The ECO stage now
-passes a database on unchanged when more than 200 cells would change, so that large repairs stay in the stages
-before routing.
+1,387,486 markers at 30% of its first iteration, and grew past 42 GB, when it was stopped.
+
+A second trial ran only the hold step at FF on the same database. With the 15 ps margin of the flow it would
+have inserted 2,426 hold buffers (worst hold -35.7 ps with scan_en free); with no margin, 203 buffers (204 cells).
+The resizer had already taken the wires off the 406 nets it touched. Pin access took 12 minutes again, and the
+detailed router passed 40 GB at 20% of its first iteration, as for the whole block, when it was stopped. So the
+router takes the whole block again for any change here, and the ECO stage now reports what it would change and
+passes the routed database on unchanged (eco_max_cells 0) until that cost is understood.

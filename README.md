@@ -106,9 +106,10 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   (runs/2026-12-21-flow-fixes.rst): setup at global route ends at -20.3 ps at SS with a 15 ps repair margin, where
   the first run reached +4.5 ps with none, and the 15 ps hold margin took 4,606 hold buffers against 2,565 at 5 ps.
   The static IR drop (3.04% and 3.06%) has no fix yet.
-- ECO on the routed block (flow/eco.tcl) works for small changes only: with 1,947 changed cells its detailed route
-  grew past 42 GB in its first iteration and was stopped. The stage passes its database on unchanged when more
-  than 200 cells would change, so large repairs must come from the stages before routing.
+- ECO on the routed block (flow/eco.tcl) does not work yet: with 1,947 and with 204 changed cells its detailed
+  route took the whole block again and passed 40 GB in its first iteration, and both trials were stopped. The
+  stage reports what it would change and passes the routed database on unchanged, so every repair must come from
+  the stages before routing for now.
 - At placement, with ideal clocks, the scan inputs into the falling-edge first flops of chains on half_clk,
   rx_fclk0 and rx_fclk1 and the transmit pins miss by up to 143.5 ps. Both are met after the tree, where the trees'
   latency counts. Functional register paths of half_clk and the receive clocks were not reported apart at placement.
