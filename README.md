@@ -10,14 +10,15 @@ SRAM macros, in a 3:1 strip between the emulator-link I/O slice (north) and the 
 ![Routed layout](doc/images/routed.png)
 
 **The design is not signed off.** `make signoff` from a clean checkout (run 22bcb021ba5c in runs/index.rst:
-synthesis to detailed routing with the flow of a83340d, fill, GDS and views with that of a8208d8) routed the
-block with no marker, wrote its GDS, and its full sign-off in modes func and shift at SS, TT and FF ended with
-`SIGNOFF FAIL`: 14 checks passed (among them drc, lvs, equiv, rtl, crossings, placement, grid, power, routing and
-corners once their pending rows were cleared), and slack, electrical, clocks, gatesim, ir, sdc, constrained and
-exceptions missed. Each miss stands in signoff/pending with its figure, and runs/2026-12-20-first-signoff.rst
-gives the cause found for each. The constraint and bench misses were mended and judged again on the same
-database; the timing, slew and clock misses need the flow changes of 2801c63 and bc4b839, which have been run
-through global routing (-20.3 ps at SS there) but not routed in detail, and the IR drop has no fix yet. Figures that rest on the SRAM macros rest on typical-only models and are estimates.
+synthesis to detailed routing with the flow of a83340d, fill, GDS and views with that of a8208d8) routed the block
+with no marker, wrote its GDS, and its full sign-off in modes func and shift at SS, TT and FF ended with `SIGNOFF
+FAIL`: 14 checks passed, among them lvs, equiv, crossings, placement and grid; drc, rtl, routing, power, corners and
+parasitics failed only on their pending rows, which found nothing left to hold open (the rows are gone); slack,
+electrical, clocks, gatesim, ir, sdc, constrained and exceptions missed. Each miss stands in signoff/pending with
+its figure, and runs/2026-12-20-first-signoff.rst gives the cause found for each. The constraint and bench misses
+were mended and judged again on the same database; the timing, slew and clock misses need the flow changes of
+2801c63 and bc4b839, which have been run through global routing (-20.3 ps at SS there) but not routed in detail, and
+the IR drop has no fix yet. Figures that rest on the SRAM macros rest on typical-only models and are estimates.
 
 The picture is the routed design of that run, drawn by `make image-routed` (signal layers M2 to M7 and the M8 and
 M9 straps): the four lane FIFOs fill the two ends, the data macros stand from the south edge as two pairs, and the
@@ -34,7 +35,7 @@ again on the same database with the constraints and bench of 115457f and d9c6a0f
 | Setup at SS, other clocks, placed | about -59 ps at most | rx_fclk2, rx_fclk3, axil_aclk +203.7 to +330.0 ps; half_clk -72.3, rx_fclk0 -143.5, rx_fclk1 -43.8 ps on scan inputs into a falling-edge first flop, and tx_fclk0-3 -90.5 to -100.6 ps at the tx pins, both with ideal clocks (miss) | same |
 | Setup after routing, func, SS | no negative slack | -24.0 ps, 4 endpoints (sign-off); -84.3 ps, 6 endpoints, on a scan input once the scan budgets count from the mean arrival (rerun) (miss) | sign-off and rerun of 22bcb021ba5c |
 | Hold after routing, func | no negative slack | -22.0 ps at FF, 17 endpoints; -1.7 ps at SS (rerun) (miss) | rerun |
-| Setup and hold after routing, shift | no negative slack | hold -407 ps at SS, 142 endpoints, and removal -334 ps, from the half_clk test leg (miss) | rerun |
+| Setup and hold after routing, shift | no negative slack | hold -407 ps at SS, 142 endpoints, removal -334 ps, and output hold -78.4 ps at FF (rst_n to axil_wready), from the half_clk test leg (miss); setup met | rerun |
 | Slew and load | Liberty limits | 1,959 pins over 320 ps at SS, worst 509 ps; one load 24.06 fF over 23.04 fF at FF (miss) | sign-off |
 | core_clk skew and insertion | 80 ps, 350 ps | 84.9 ps and 355.1 ps at SS with the extracted wires (miss); 74.3 and 250.7 ps at FF | `make clock-check` on the routed database of 22bcb021ba5c, checks of 586a246 |
 | half_clk insertion from the core_clk pin | 420 ps | 375.5 ps at SS (met) | same |
