@@ -23,7 +23,7 @@ export RTL_FILES
 
 include tb/bench.mk
 
-.PHONY: all model xstate xstate-netlist gray synth floorplan place cts route eco final gds views lef lib netlist spef sdc signoff congestion image image-routed early check-floorplan check-floorplan-bad lane-sheet lane-sheet-bad clock-check clock-check-bad util-check util-check-bad ci clean-flow FORCE
+.PHONY: all model xstate xstate-netlist gray synth floorplan place cts route eco final gds views lef lib netlist spef sdc signoff congestion image image-routed early check-floorplan check-floorplan-bad parasitics-bad lane-sheet lane-sheet-bad clock-check clock-check-bad util-check util-check-bad ci clean-flow FORCE
 
 all: gds
 
@@ -212,6 +212,18 @@ check-floorplan-bad:
 LANE_DB ?= $(RESULTS)/6_final.odb
 lane-sheet:
 	python3 flow/lane_sheet.py --database $(LANE_DB)
+
+# The routed-parasitics guard of the own timing checks must stop when the
+# timer gets no wires
+PARASITICS_DB ?= $(RESULTS)/6_final.odb
+parasitics-bad:
+	@if PARASITICS_DB=$(PARASITICS_DB) openroad -exit -no_init -threads 2 flow/parasitics_bad.tcl > build/parasitics_bad.log 2>&1; then \
+	    tail -1 build/parasitics_bad.log; echo "parasitics-bad: the guard passed"; exit 1; \
+	elif grep -q "too many drivers without routed parasitics" build/parasitics_bad.log; then \
+	    grep "parasitics bad:" build/parasitics_bad.log; echo "parasitics-bad: the guard stopped as it must"; \
+	else \
+	    tail -5 build/parasitics_bad.log; echo "parasitics-bad: failed for another reason"; exit 1; \
+	fi
 
 # The lane sheet judged again with a 1 ps capture skew limit must fail on it
 lane-sheet-bad:

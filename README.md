@@ -142,7 +142,8 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
 - The per-lane count of outstanding requests is not checked against overflow; it relies on the sender's credits.
 - The own timing checks (lane sheet and clock check) timed pin loads alone on routed databases until 586a246,
   since extract_parasitics keeps its results in the database; their earlier routed figures, among them four
-  identical receive lanes, are void.
+  identical receive lanes, are void. The guard that now stops them when the timer lacks the wires is seen
+  failing by `make parasitics-bad` (81,773 of 81,773 drivers without wires on the routed database).
 - The scan ports' functional-mode budgets (30% of the period, from the mean clock arrival) are the project's own
   choice, since the specification gives tester budgets for scan shift only; with them a scan input into a
   falling-edge receive capture flop misses setup by 84.3 ps on run 22bcb021ba5c.
