@@ -271,7 +271,8 @@ registers for the 512-bit fill and victim paths and the tag-to-data control. The
 The 314 south pins sit along the centre gap, which offers at least 1,145 M5 tracks, so they take about one M5 or
 M7 track in four. The capture flops of each receive lane sit within a few microns of their pins on a short
 branch of the lane clock. Power comes down M9 and M8 straps, which also carry the block's supply pins, to M6 and M5
-straps and the M1 rails, with M5 straps over each macro. Signals route on M1 to M7.
+straps and the M1 rails, with M5 straps over each macro; M7 and M8 straps stand at half the M9 pitch. Signals
+route on M1 to M7.
 
 The lane FIFO depth moves the strip more than anything else, because the FIFO storage is flops. The table counts
 each storage flop as a scan flop of 0.3645 um² (``SDFHx1``) and keeps the other cells at the 5,270 um² that the

@@ -40,6 +40,9 @@ set signal_layers {M1 M7}
 set clock_layers {M4 M7}
 set power_layers {M8 M9}
 set supply_pin_layer M9
+set pdn_m7_pitch 10.8
+set pdn_m8_pitch 10.8
+set pdn_macro_m5_pitch 1.08
 
 # Placement
 set place_density 0.62
