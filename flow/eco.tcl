@@ -28,6 +28,14 @@ if {![dict exists $steps $step]} {
 lassign [dict get $steps $step] corner mode input output
 set corners [list $corner]
 source flow/setup.tcl
+# With no cells allowed to change, the stage passes the database on at once:
+# its timing before the change is what the sign-off reports anyway, and
+# extracting and timing three sessions would only add to the run.
+if {$eco_max_cells == 0} {
+    puts "eco: SKIPPED, eco_max_cells is 0; $input.odb passed on unchanged and untimed"
+    file copy -force $build/results/$input.odb $build/results/$output.odb
+    exit
+}
 source flow/parasitics.tcl
 read_db $build/results/$input.odb
 set ::clock_tree_built 1

@@ -97,6 +97,12 @@ set route_bottom M2
 set route_adjustment 0.25
 # M6 keeps its full capacity: nets between each data pair's channel and the
 # centre gap cross the inner data macro, which blocks M1 to M4, on M6 alone.
-set route_layer_adjustments {M6 0.0}
+# M2 and M3 give up more of theirs: in run 22bcb021ba5c global routing used
+# 38% of M2 and 39% of M3 against 14% of M5 and 2% of M7, the detailed router
+# left 38,158 markers after its first iteration, most of them on M2 and M3
+# where the cells' pins are reached, and took 3 h 43 min at 12 threads.
+set route_layer_adjustments {M2 0.6 M3 0.45 M4 0.3 M5 0.15 M6 0.0 M7 0.15}
 set route_iterations 12
-set route_threads 12
+# Detailed routing runs alone on the machine's 15 cores: 14 threads, one core
+# left for the session that watches it
+set route_threads 14
