@@ -39,7 +39,12 @@ report_wns -digits 1
 # the gap between the data pairs came out up to 46 fF, with 600 ps edges.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes -skip_last_gasp
+# Every violating endpoint, more passes and the last sizing pass: with the
+# worst endpoint alone, three passes and no last gasp, the tree database of
+# 2801c63, routed with the adjustments of settings.tcl, ended at -33.2 ps
+# here, and with these at -9.7 ps. The full run of 55d8fde, whose denser
+# grid changed the routes, ended at -52.4 ps with the old settings.
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns $route_repair_tns -max_passes $route_repair_passes
 detailed_placement
 check_placement -verbose
 global_connect
