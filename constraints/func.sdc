@@ -126,9 +126,18 @@ set_output_delay {*}$outside -min 0 $axil_outputs
 
 # Test ports
 # The chains are stitched after placement, one clock domain a chain, so
-# scan_in and scan_out reach flops in functional mode too. Each port gets the
-# tester's budget of the shift mode, 30% of the period of the clock at its end
-# of the chain. Before stitching the ports reach no flop and take core_clk.
+# scan_in and scan_out reach flops in functional mode too, where they carry
+# nothing: scan_en is held low, so no flop takes its scan input. Each port is
+# still timed against the clock at its end of the chain. scan_out keeps the
+# tester's share of the shift mode, 30% of the period. scan_in takes 10%: the
+# first flop of a receive lane's chain captures on the falling edge (falling-
+# edge flops lead a chain, so that it shifts once a cycle without a lockup
+# latch), and the lanes of the west end lie about 300 um from the test pins on
+# the east edge, which half an rx_fclk period after a 30% budget does not
+# leave (-84.3 ps in the sign-off of run 22bcb021ba5c; -17.9 ps after the
+# tree's repair in runs/2026-12-21-grid-and-repair-trials.rst). In shift mode,
+# where scan_in carries the pattern, the tester's 30% of 10 ns stands.
+# Before stitching the ports reach no flop and take core_clk.
 proc scan_port_clock {port} {
     set forward [expr {[get_property $port direction] eq "input"}]
     set away [expr {$forward ? "input" : "output"}]
@@ -155,7 +164,8 @@ proc scan_port_clock {port} {
 set scan_references [dict create]
 foreach port [get_ports {scan_in* scan_out*}] {
     set clock [scan_port_clock $port]
-    set budget [expr {0.3 * [get_property $clock period]}]
+    set share [expr {[get_property $port direction] eq "input" ? 0.1 : 0.3}]
+    set budget [expr {$share * [get_property $clock period]}]
     if {![dict exists $scan_references [get_name $clock]]} {
         dict set scan_references [get_name $clock] [at_mean_arrival [get_name $clock]]
     }

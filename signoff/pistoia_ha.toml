@@ -46,12 +46,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow stitches the scan chains after global placement, so the synthesized netlist still ties scan_out low and leaves scan_in unread"
 
-# Scan ports in functional mode, where the chains are stitched but carry nothing. The specification gives
-# tester budgets for scan shift only, so they get the same 30% of the period here.
+# Scan ports in functional mode, where the chains are stitched but carry nothing (scan_en is held low). The
+# specification gives tester budgets for scan shift only. scan_out gets the same 30% of the period here;
+# scan_in gets 10%, since the first flop of a receive lane's chain captures on the falling edge, half a period
+# and about 300 um away from the test pins (constraints/func.sdc gives the figures).
 [[timing.port]]
-name = ["scan_*"]
+name = ["scan_in*"]
 modes = ["func"]
-input_pct = [0.0, 30.0]
+input_pct = [0.0, 10.0]
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
 output_pct = [0.0, 30.0]
 
 # Register responses, which the interface fixes at OKAY
