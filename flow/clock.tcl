@@ -373,7 +373,11 @@ source flow/report_clock.tcl
 repair_design
 
 # Repair the worst setup paths at the slow corner
-repair_timing -setup -setup_margin 0 -repair_tns $setup_repair_tns -max_passes $setup_repair_passes -skip_last_gasp
+# Every violating endpoint, ten passes and the last sizing pass, to a margin:
+# with the worst endpoint alone and three passes the stage ended at -93.3 ps
+# on the tree of 2801c63; with these, at -17.9 ps on the same tree, where
+# only a receive lane's scan input was left (the budget since changed).
+repair_timing -setup -setup_margin $tree_repair_margin -repair_tns $tree_repair_tns -max_passes $tree_repair_passes
 detailed_placement
 check_placement -verbose
 global_connect

@@ -54,7 +54,10 @@ set scan_band 5.0
 
 # Repair
 set setup_repair_passes 3
-set setup_repair_tns 0
+# After the tree: margin in ps, share of violating endpoints, passes
+set tree_repair_margin 15
+set tree_repair_tns 100
+set tree_repair_passes 10
 # Repair on the global routes with margins for the extracted wires: in the
 # sign-off run of run 22bcb021ba5c, after repair to no margin there, 1,959
 # pins broke the 320 ps slew limit at SS (worst 509 ps) and setup missed by
