@@ -183,3 +183,23 @@ first full sign-off of run 22bcb021ba5c.
      - not run
      - 75,719
      - 2026-12-21-flow-fixes.rst
+   * - 22bcb021ba5c, flow of 2801c63, route stage of 55d8fde (trial)
+     - the same tree database; routing adjustments of 0.6 to 0.15 on M2 to M7
+     - global route
+     - -107.3 at global route before repair, -33.2 after it
+     - -3.97 before repair, -0.062 after it
+     - +15.0 at FF, 4,606 buffers
+     - 0 after ten extra iterations
+     - not run
+     - 75,719
+     - 2026-12-21-grid-and-repair-trials.rst
+   * - 22bcb021ba5c, flow of 2801c63, tree repair of 2217396 and route stage of 7611adb (trial)
+     - the same placement; setup repair on every endpoint, ten passes, at the tree and at global route
+     - global route
+     - -17.9 after the tree, -113.3 at global route before repair, -6.9 after it
+     - -0.018 after the tree, -0.0077 at global route after repair
+     - +15.0 at FF, 4,607 buffers
+     - 0
+     - not run
+     - 75,719
+     - 2026-12-21-grid-and-repair-trials.rst
