@@ -203,3 +203,15 @@ first full sign-off of run 22bcb021ba5c.
      - not run
      - 75,719
      - 2026-12-21-grid-and-repair-trials.rst
+   * - 22bcb021ba5c, flow of 55d8fde, sign-off with the constraints of b7bc6e2
+     - the same netlist; denser grid, routing adjustments, test-leg chain off, capture branch delay, divider inside
+       its chain, repair margins (``make signoff`` from a clean checkout, last steps by hand)
+     - GDS and views; ``SIGNOFF FAIL`` (23 checks passed; slack, clocks and electrical open; ir passed its figure
+       but failed on its stale pending row)
+     - -34.5 placed, -93.3 after the tree, -52.4 at global route after repair, -19.9 extracted (2 endpoints)
+     - -0.030 func SS
+     - -22.2 at FF func (81 endpoints), -26.3 at FF shift
+     - 0
+     - 0 markers after seven iterations (30,579 after the first); sign-off drc passed
+     - 75,709 in the sign-off count
+     - 2026-12-21-second-signoff.rst

@@ -9,55 +9,56 @@ SRAM macros, in a 3:1 strip between the emulator-link I/O slice (north) and the 
 
 ![Routed layout](doc/images/routed.png)
 
-**The design is not signed off.** `make signoff` from a clean checkout (run 22bcb021ba5c in runs/index.rst:
-synthesis to detailed routing with the flow of a83340d, fill, GDS and views with that of a8208d8) routed the block
-with no marker, wrote its GDS, and its full sign-off in modes func and shift at SS, TT and FF ended with `SIGNOFF
-FAIL`: 14 checks passed, among them lvs, equiv, crossings, placement and grid; drc, rtl, routing, power, corners and
-parasitics failed only on their pending rows, which found nothing left to hold open (the rows are gone); slack,
-electrical, clocks, gatesim, ir, sdc, constrained and exceptions missed. Each miss stands in signoff/pending with
-its figure, and runs/2026-12-20-first-signoff.rst gives the cause found for each. The constraint and bench misses
-were mended and judged again on the same database; the timing, slew and clock misses need the flow changes of
-2801c63 and bc4b839, which have been run through global routing (-20.3 ps at SS there) but not routed in detail, and
-the IR drop has no fix yet. Figures that rest on the SRAM macros rest on typical-only models and are estimates.
+**The design is not signed off.** The latest `make signoff` from a clean checkout (run 22bcb021ba5c with the flow
+of 55d8fde, in runs/index.rst; its last steps were run by hand in the same checkout once the GDS was written)
+routed the block with no marker, wrote its GDS, and its full sign-off in modes func and shift at SS, TT
+and FF ended with `SIGNOFF FAIL`: 23 checks passed, among them drc, lvs, equiv, crossings, gatesim, mutants, sdc,
+constrained and exceptions; ir measured 1.85% and 1.73% (limit 3%) and failed only because its pending row had
+nothing left to hold open (the row is gone); slack, clocks and electrical stay open. The misses are setup -19.9 ps
+on two tag-pipeline endpoints, hold -22.2 ps at FF in func and -26.3 ps at FF in shift, 216 pins over the slew
+limit at SS, lane 1's capture flops 1.1 ps outside their port-skew window and clock slew of up to 199 ps at TT on
+fill-buffer leaves. Each stands in signoff/pending with its figure, and runs/2026-12-21-second-signoff.rst
+compares them with the first sign-off. Figures that rest on the SRAM macros rest on typical-only models and are
+estimates.
 
 The picture is the routed design of that run, drawn by `make image-routed` (signal layers M2 to M7 and the M8 and
 M9 straps): the four lane FIFOs fill the two ends, the data macros stand from the south edge as two pairs, and the
-tag, MSHR and merge macros sit in the gap between the pairs. doc/images/placed.png shows the placed cells of the
-same run (`make image`).
+tag, MSHR and merge macros sit in the gap between the pairs. doc/images/placed.png shows the placed cells of run
+22bcb021ba5c (`make image`).
 
-Run 22bcb021ba5c is the RTL of 616babd, routed with the flow of a83340d. "Sign-off" below is its full `signoff
-run` with the configuration of 4f6ee61; "rerun" is the timing, clock, constraint and gate-level checks judged
-again on the same database with the constraints and bench of 115457f and d9c6a0f.
+Run 22bcb021ba5c is the RTL of 616babd. "Sign-off" below is the full `signoff run` of the flow of 55d8fde with the
+constraints and configuration of b7bc6e2 (runs/2026-12-21-second-signoff.rst); "first sign-off" is that of the
+flow of a83340d with the configuration of 4f6ee61 (runs/2026-12-20-first-signoff.rst).
 
 | Target (Pistoia-HA requirements) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Setup at SS, core_clk, placed | about -59 ps at most | -34.5 ps (met) | 22bcb021ba5c, flow of a83340d |
 | Setup at SS, other clocks, placed | about -59 ps at most | rx_fclk2, rx_fclk3, axil_aclk +203.7 to +330.0 ps; half_clk -72.3, rx_fclk0 -143.5, rx_fclk1 -43.8 ps on scan inputs into a falling-edge first flop, and tx_fclk0-3 -90.5 to -100.6 ps at the tx pins, both with ideal clocks (miss) | same |
-| Setup after routing, func, SS | no negative slack | -24.0 ps, 4 endpoints (sign-off); -84.3 ps, 6 endpoints, on a scan input once the scan budgets count from the mean arrival (rerun) (miss) | sign-off and rerun of 22bcb021ba5c |
-| Hold after routing, func | no negative slack | -22.0 ps at FF, 17 endpoints; -1.7 ps at SS (rerun) (miss) | rerun |
-| Setup and hold after routing, shift | no negative slack | hold -407 ps at SS, 142 endpoints, removal -334 ps, and output hold -78.4 ps at FF (rst_n to axil_wready), from the half_clk test leg (miss); setup met | rerun |
-| Slew and load | Liberty limits | 1,959 pins over 320 ps at SS, worst 509 ps; one load 24.06 fF over 23.04 fF at FF (miss) | sign-off |
-| core_clk skew and insertion | 80 ps, 350 ps | 84.9 ps and 355.1 ps at SS with the extracted wires (miss); 74.3 and 250.7 ps at FF | `make clock-check` on the routed database of 22bcb021ba5c, checks of 586a246 |
-| half_clk insertion from the core_clk pin | 420 ps | 375.5 ps at SS (met) | same |
-| Sign-off clock checks | lock limits | receive capture flops 152 to 175 ps from the mean arrival (limit 125); half_clk divider 235 ps (limit 58.8); clock slew 149 ps at TT (limit 60) (miss) | sign-off |
-| Receive lanes: capture skew, insertion, spread | 20, 200, 100 ps | 7.3 to 9.4, 77.0 to 92.5, 16.5 to 19.3 ps at SS (met; met at FF) | `make lane-sheet` on the routed database of 22bcb021ba5c, checks of 586a246 |
-| Transmit pins against tx_fclk | 120 ps | -87.3 to +103.6 ps at SS, -51.9 to +63.1 ps at FF (met) | same |
-| Routing | no overflow, no marker | 0 overflow, 0 markers, 0 antenna violations; sign-off routing passed | 22bcb021ba5c, sign-off |
-| DRC and LVS | clean | drc passed on 84 of 420 windows (48,516 markers in 20 rules that stock blocks break too are not judged); lvs passed, metal traced to the cells' pins with the macros as black boxes | sign-off |
-| Hand-off views | GDS, LEF, Liberty for each mode and corner, netlist, SPEF, SDC | all written for the routed database of 22bcb021ba5c: GDS, LEF and the func Liberty views by `make signoff`; the shift Liberty views, the SPEF of each corner, both SDCs and the netlist by flow/views.tcl with the constraints of bc4b839, each in a session of its own corner | 22bcb021ba5c |
-| Static IR drop | 3% per rail | 3.04% on VDD and 3.06% on VSS at a tag macro (miss; estimate, typical-only macros) | sign-off |
-| Power | none | 51.3 mW (estimate, typical-only macros) | sign-off |
-| SLVT share of cells | 35% | 5.2% placed, 9.4% final (met) | `make util-check` on the routed database of 22bcb021ba5c |
-| Starting utilization | 53% | 53.5% placed, 56.1% final | same |
+| Setup after routing, func, SS | no negative slack | -19.9 ps, 2 endpoints, u_tag_pipe.p2 to p3 (miss); first sign-off -24.0 ps, and -84.3 ps on a scan input once the scan budgets counted from the mean arrival | sign-off |
+| Hold after routing, func | no negative slack | -22.2 ps at FF, 81 endpoints; -9.1 ps at TT, 2 endpoints (miss) | sign-off |
+| Setup and hold after routing, shift | no negative slack | hold -26.3 ps at FF, 80 endpoints, worst rx2_rst_n into its lane's reset synchronizer (miss); setup, removal and output hold met; first sign-off -407 ps from the half_clk test leg | sign-off |
+| Slew and load | Liberty limits | 216 pins over 320 ps at SS, worst 427 ps; 7 at TT, worst 329.7 ps; loads met (miss; first sign-off 1,959 pins, worst 509 ps) | sign-off |
+| core_clk skew and insertion | 80 ps, 350 ps | 82.3 ps and 354.2 ps at SS with the extracted wires (miss); 74.2 and 252.2 ps at FF | `make clock-check` on the routed database of the sign-off run |
+| half_clk insertion from the core_clk pin | 420 ps | 378.8 ps at SS (met) | same |
+| Sign-off clock checks | lock limits | lane 1's capture flops up to 126.1 ps from rx_fclk1's mean arrival (limit 125; lanes 0, 2 and 3 met); clock slew up to 199.4 ps at TT on 210 fill-buffer leaf pins (limit 60); divider met (miss) | sign-off |
+| Receive lanes: capture skew, insertion, spread | 20, 200, 100 ps | 5.1 to 7.7, 121.3 to 138.4, 13.6 to 17.5 ps at SS (met; met at FF) | `make lane-sheet` on the routed database of the sign-off run |
+| Transmit pins against tx_fclk | 120 ps | -90.3 to +106.8 ps at SS, -55.5 to +68.8 ps at FF (met) | same |
+| Routing | no overflow, no marker | 0 overflow, 0 markers after seven iterations of detailed routing (3 h 24 min at 14 threads); sign-off routing passed | sign-off |
+| DRC and LVS | clean | drc passed on 84 of 420 windows (73,638 markers in 20 rules that stock blocks break too are not judged); lvs passed, metal traced to the cells' pins with the macros as black boxes | sign-off |
+| Hand-off views | GDS, LEF, Liberty for each mode and corner, netlist, SPEF, SDC | GDS by `make signoff`; LEF, both SDCs and the slow-corner Liberty views of both modes by the recipes of the Makefile, run by hand alongside the sign-off; the typical and fast Liberty views and the SPEFs had not been written when this table was last changed | sign-off run |
+| Static IR drop | 3% per rail | 1.85% on VDD and 1.73% on VSS (met; estimate, typical-only macros); first sign-off 3.04% and 3.06% | sign-off |
+| Power | none | 51.4 mW (estimate, typical-only macros) | sign-off |
+| SLVT share of cells | 35% | 5.2% placed, 9.4% final (met) | `make util-check` on the routed database of the sign-off run |
+| Starting utilization | 53% | 53.5% placed, 57.6% final | same |
 | Cells | about 50,000 (ceiling 100,000) | 75,719 after synthesis at FIFO depth 6 (75,709 in sign-off's count) | 22bcb021ba5c |
-| Gate-level simulation | every bench test | passed on the synthesized and routed netlists (rerun); failed in the sign-off on a bench fault, mended in d9c6a0f | rerun |
-| Scan shift through all 16 chains | every chain | passed | `make -C tests/scan check` on the routed netlist of 22bcb021ba5c |
-| Four-state reset, control outputs after reset | none unknown | none unknown on the RTL and on the routed netlist (passed); on the netlist 11 of the 16 scan_out bits stay unknown, each behind a chain-end flop without reset, and scan_out carries nothing in functional mode | `make -C tests/xstate check netlist` on the routed netlist of 22bcb021ba5c |
-| Receive rate, write-heavy phase | 50.6 Gb/s | 51.05 Gb/s (met) | sign-off goals, 4f6ee61 |
+| Gate-level simulation | every bench test | passed on the synthesized and routed netlists | sign-off |
+| Scan shift through all 16 chains | every chain | passed | `make -C tests/scan check` on the routed netlist of the sign-off run |
+| Four-state reset, control outputs after reset | none unknown | none unknown on the routed netlist (passed); 9 of the 16 scan_out bits stay unknown, each behind a chain-end flop without reset, and scan_out carries nothing in functional mode | `make -C tests/xstate netlist` on the routed netlist of the sign-off run |
+| Receive rate, write-heavy phase | 50.6 Gb/s | 51.05 Gb/s (met) | sign-off goals |
 | Transmit rate, read-hit phase | 53.8 Gb/s | 54.42 Gb/s (met) | same |
 | Hit, merge and miss counters against the reference model | equal | equal in every phase (met) | bench test=workload, sign-off |
 | Read-hit latency | 10 core cycles | RTL assertion holds in every run | bench test=latency, sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | passed, 2 survivors listed below | sign-off, 4f6ee61 |
+| Mutants | 26 of 30, 14 of 20 in control | passed, 3 survivors listed below | sign-off |
 | Coverage of lines and branches | 90% | passed (100% and 100% on 9586a08) | sign-off |
 
 The outline that 53% starting utilization yields, from the floorplan of run 22bcb021ba5c: core 341.874 x 113.940
@@ -99,26 +100,31 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
 
 ## Known weaknesses
 
-- Detailed routing of run 22bcb021ba5c took 3 hours 43 minutes on 12 threads (peak 37.8 GB) to end with no
-  marker: the first three iterations left 38,158, 6,658 and 5,066 markers, most of them on M1 to M4 where the cells'
-  pins are reached. A whole `make signoff` therefore takes about five hours, and its sign-off run 72 minutes more.
-- The fixes of 2801c63 and bc4b839 (half_clk test leg, receive capture branches, divider position, repair margins,
-  clock leaves, hold margin) have been run through the clock trees and global routing only, not routed in detail
-  (runs/2026-12-21-flow-fixes.rst): setup at global route ends at -20.3 ps at SS with a 15 ps repair margin, where
-  the first run reached +4.5 ps with none, and the 15 ps hold margin took 4,606 hold buffers against 2,565 at 5 ps.
-  The static IR drop (3.04% and 3.06%) has no fix yet.
+- Detailed routing takes over three hours: 3 h 24 min at 14 threads (peak 39.6 GB) for the flow of 55d8fde, whose
+  routing adjustments cut the markers after the first iteration from 38,158 to 30,579, against 3 h 43 min at 12
+  threads before. A whole `make signoff` takes about five hours, 47 minutes of it the sign-off run.
+- The repair settings of 2217396 and 7611adb (every violating endpoint, ten passes, after the tree and on the
+  global routes) and the functional-mode scan_in budget of b7bc6e2 have been run through global routing only, on
+  the placement of 2801c63 (-6.9 ps at SS there; runs/2026-12-21-grid-and-repair-trials.rst), not routed in
+  detail. The signed-off database predates them.
+- The core_clk tree, judged by the own check on global routes as a trial, reads 77.5 ps of skew and 361.2 ps of
+  insertion with the routing adjustments of 55d8fde (limit 350 ps); a change of clock layers or wire widths has
+  not been tried.
 - ECO on the routed block (flow/eco.tcl) does not work yet: with 1,947 and with 204 changed cells its detailed
   route took the whole block again and passed 40 GB in its first iteration, and both trials were stopped. The
-  stage reports what it would change and passes the routed database on unchanged, so every repair must come from
-  the stages before routing for now.
+  stage passes the routed database on unchanged without timing it (eco_max_cells 0), so every repair must come
+  from the stages before routing for now; the remaining hold misses of the sign-off run are of the kind it would
+  mend.
 - At placement, with ideal clocks, the scan inputs into the falling-edge first flops of chains on half_clk,
   rx_fclk0 and rx_fclk1 and the transmit pins miss by up to 143.5 ps. Both are met after the tree, where the trees'
   latency counts. Functional register paths of half_clk and the receive clocks were not reported apart at placement.
 - Each data pair faces its macro pins into its 15 um channel, so the nets between the channel and the centre gap
   cross the inner data macro on M6, the only horizontal layer over it. Global routing converges only with M6 at its
   full capacity.
-- The mutant check passes on commit 9586a08 with two survivors that no check of the specified behaviour at the pins
-  can catch. The blocked flag of way 1's job queue raised by any queued hit read, not only by one that waits for an
+- The mutant check of the sign-off run passed with three survivors. The third, survivor 96 (control),
+  `read_take != '0` stuck at 1 in job_removed (ha_data_array.sv:462), wakes held replay entries every cycle; it was
+  killed in the first sign-off, it has no better test yet, and why it survives now has not been looked into. The
+  other two survived on commit 9586a08 too, and no check of the specified behaviour at the pins can catch them. The blocked flag of way 1's job queue raised by any queued hit read, not only by one that waits for an
   older job of its line, gives way 1 that priority on the victim and write paths while one of its hit reads waits
   for the response bus. This only moves a victim or write beat between ways. In a sweep of 97 timings of two write
   allocations with dirty victims in ways 0 and 1 and hit reads of ways 0 to 2, it delayed one write's credit by one
@@ -144,8 +150,10 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   since extract_parasitics keeps its results in the database; their earlier routed figures, among them four
   identical receive lanes, are void. The guard that now stops them when the timer lacks the wires is seen
   failing by `make parasitics-bad` (81,773 of 81,773 drivers without wires on the routed database).
-- The scan ports' functional-mode budgets (30% of the period, from the mean clock arrival) are the project's own
-  choice, since the specification gives tester budgets for scan shift only; with them a scan input into a
-  falling-edge receive capture flop misses setup by 84.3 ps on run 22bcb021ba5c.
+- The scan ports' functional-mode budgets are the project's own choice, since the specification gives tester
+  budgets for scan shift only: 30% of the period for scan_out and, since b7bc6e2, 10% for scan_in, both from the
+  mean clock arrival. With 30% a scan input into a falling-edge receive capture flop, half a period and about
+  300 um from the test pins, missed setup by 84.3 ps on run 22bcb021ba5c; scan_in carries nothing in functional
+  mode, where scan_en is held low. The flow's stages before b7bc6e2 repaired to the 30% budget.
 - The block does not check host_rsp_last against its own count of response beats; a controller that sets it on
   another beat is outside the interface.
