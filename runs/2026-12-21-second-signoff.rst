@@ -20,8 +20,8 @@ Flow
   after it, with the repair settings of before 7611adb.
 - Detailed routing 3 h 24 min at 14 threads, peak 39.6 GB (run 22bcb021ba5c with the flow of a83340d: 3 h 43 min at
   12 threads, 37.8 GB). Markers after each iteration: 30,579, 4,233, 3,068, 89, 13, 13, 0 (before: 38,158, 6,658,
-  5,066, 138, 7, 1, 0); the first three iterations took 48, 68 and 51 minutes. 856,026 um, 1,101,098 vias. For
-  about 15 minutes two trial sessions shared the cores.
+  5,066, 138, 7, 1, 0); the first three iterations took 48, 68 and 51 minutes. 856,026 um, 1,101,098 vias. Trial
+  sessions of one to four threads shared the 15 cores for about 90 minutes of it.
 - ECO stage: skipped (eco_max_cells 0). Fill and final database 209 s, GDS 27 s.
 
 Verdict
@@ -42,7 +42,7 @@ their pending rows. The sign-off took about 47 minutes.
      - -19.9 ps, 2 endpoints (u_tag_pipe.p2[73] to p3[17])
      - -84.3 ps, 6 endpoints (scan_in[6], rerun)
    * - hold, func
-     - -22.2 ps at FF (81 endpoints, host port response data into the fill buffers), -9.1 ps at TT (2)
+     - -22.2 ps at FF (81 endpoints; worst host port response data into a fill buffer), -9.1 ps at TT (2)
      - -22.0 ps at FF (17 endpoints)
    * - hold, shift
      - -26.3 ps at FF (80 endpoints), -25.7 ps at SS (14); worst rx2_rst_n into its lane's reset synchronizer
@@ -79,3 +79,23 @@ What the figures say
   stages, whose clocks arrive late.
 - Clock slew at TT is worse than before on the fill-buffer leaves: the 30 um leaf diameter did not mend long
   leaf wires there. Lane 1's capture branch is 1.1 ps outside the port-skew window.
+
+Own checks on the same database
+-------------------------------
+
+Run by hand in the same checkout while the sign-off ran, with the make targets of the checkout:
+
+- ``make lane-sheet``: PASS. Capture skew 5.1 to 7.7 ps, insertion 121.3 to 138.4 ps, spread 13.6 to 17.5 ps at SS
+  (the two buffers ahead of each capture branch added about 45 ps of insertion); transmit pins -90.3 to +106.8 ps
+  at SS and -55.5 to +68.8 ps at FF. doc/lane_sheet.rst is its output.
+- ``make clock-check``: FAIL. core_clk skew 82.3 ps and insertion 354.2 ps at SS (limits 80 and 350), 74.2 and
+  252.2 ps at FF; half_clk insertion 378.8 ps (limit 420).
+- ``make util-check``: PASS. Utilization 53.5% placed, 57.6% final; SLVT 5.2% placed, 9.4% final.
+- ``make -C tests/scan check``: PASS, all 16 chains shift through the routed netlist.
+- ``make -C tests/xstate netlist``: PASS; 9 of the 16 scan_out bits stay unknown behind chain-end flops without
+  reset.
+- The RTL four-state check (``make xstate``) was not run again: the RTL is unchanged since its last pass.
+
+The views were written by their Makefile recipes at low priority beside the sign-off: LEF, both SDCs and the slow
+Liberty views of both modes by the time of this record; the typical and fast Liberty views and the SPEFs were
+still being written.
