@@ -96,6 +96,6 @@ Run by hand in the same checkout while the sign-off ran, with the make targets o
   reset.
 - The RTL four-state check (``make xstate``) was not run again: the RTL is unchanged since its last pass.
 
-The views were written by their Makefile recipes at low priority beside the sign-off: LEF, both SDCs and the slow
-Liberty views of both modes by the time of this record; the typical and fast Liberty views and the SPEFs were
-still being written.
+The views were written by their Makefile recipes at low priority beside the sign-off, each in a session of its
+own: LEF, both SDCs, the Liberty views of both modes at SS, TT and FF, the SPEF of each corner and the netlist, all
+by 07:54 UTC.
