@@ -21,7 +21,7 @@ fill-buffer leaves. Each stands in signoff/pending with its figure, and runs/202
 compares them with the first sign-off. Figures that rest on the SRAM macros rest on typical-only models and are
 estimates.
 
-The picture is the routed design of that run, drawn by `make image-routed` (signal layers M2 to M7 and the M8 and
+The picture is the routed design of that run, drawn by the command of `make image-routed` (signal layers M2 to M7 and the M8 and
 M9 straps): the four lane FIFOs fill the two ends, the data macros stand from the south edge as two pairs, and the
 tag, MSHR and merge macros sit in the gap between the pairs. doc/images/placed.png shows the placed cells of run
 22bcb021ba5c (`make image`).
