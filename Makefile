@@ -80,13 +80,15 @@ $(RESULTS)/3_place.odb: $(BUILD)/place.key
 
 # Clock trees, then setup and hold repair at both corners
 $(BUILD)/cts.key: $(RESULTS)/3_place.odb FORCE
-	$(call key,$< flow/setup.tcl flow/clock.tcl flow/restitch.tcl flow/tx_lanes.tcl flow/report_clock.tcl flow/hold.tcl constraints/func.sdc,Design Synthesis Macros Layers Repair Clock)
+	$(call key,$< flow/setup.tcl flow/clock.tcl flow/restitch.tcl flow/tx_lanes.tcl flow/report_clock.tcl flow/hold.tcl constraints/func.sdc constraints/shift.sdc,Design Synthesis Macros Layers Repair Clock)
 
 $(RESULTS)/4_cts.odb: $(BUILD)/cts.key
 	$(TIME) openroad -exit -no_init -threads $(NUM_CORES) flow/clock.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
 	@grep -E "^(clock:|restitch:|tns|wns)" $(LOGS)/4_cts.log
-	$(TIME) openroad -exit -no_init -threads $(NUM_CORES) flow/hold.tcl > $(LOGS)/4_hold.log 2>&1 || (tail -20 $(LOGS)/4_hold.log; exit 1)
-	@grep -E "^worst slack|RSZ-00(32|64)" $(LOGS)/4_hold.log
+	HOLD_MODE=func $(TIME) openroad -exit -no_init -threads $(NUM_CORES) flow/hold.tcl > $(LOGS)/4_hold.log 2>&1 || (tail -20 $(LOGS)/4_hold.log; exit 1)
+	@grep -E "^(hold:|worst slack)|RSZ-00(32|64)" $(LOGS)/4_hold.log
+	HOLD_MODE=shift $(TIME) openroad -exit -no_init -threads $(NUM_CORES) flow/hold.tcl > $(LOGS)/4_hold_shift.log 2>&1 || (tail -20 $(LOGS)/4_hold_shift.log; exit 1)
+	@grep -E "^(hold:|worst slack)|RSZ-00(32|64)" $(LOGS)/4_hold_shift.log
 
 # Global and detailed routing
 $(BUILD)/route.key: $(RESULTS)/4_cts.odb FORCE

@@ -169,6 +169,111 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -balance_levels
 
+# Split the leaf nets that span more than $clock_leaf_max_span um
+# Behind a clock gate the tree builder clusters no sinks: each gate's 128
+# registers hang on the 16 leaves of an H-tree, and in the sign-off run of
+# run 22bcb021ba5c fill-buffer leaves of 5 to 12 registers spanned up to 71 um
+# (half perimeter) and edged at up to 199 ps at TT, over the 60 ps limit.
+# Each such leaf is cut in two halves along its longer side, again until
+# every part fits: the first half keeps the leaf buffer, the second gets a
+# buffer of the same cell on the same parent net, each at its half's centre,
+# so every register keeps its depth in the tree.
+proc sink_span {iterms} {
+    set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+        set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+    }
+    return [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}
+proc sink_centre {iterms} {
+    set sx 0; set sy 0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2}]
+        set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {round($sx / double([llength $iterms]))}] [expr {round($sy / double([llength $iterms]))}]]
+}
+proc is_leaf_sink {iterm} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+        return 0
+    }
+    set name [$master getName]
+    if {[string match ICG* $name]} {
+        return 0
+    }
+    if {[string match BUF* $name]} {
+        # A dummy load of the tree builder drives nothing
+        return [expr {[[[$iterm getInst] findITerm Y] getNet] eq "NULL"}]
+    }
+    return 1
+}
+set leaf_queue {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set loads [loads_of $output]
+    if {[llength $loads] < 2} continue
+    set leaf 1
+    foreach iterm $loads {
+        if {![is_leaf_sink $iterm]} {
+            set leaf 0
+            break
+        }
+    }
+    if {$leaf} {
+        lappend leaf_queue $inst
+    }
+}
+set split_limit [expr {round($clock_leaf_max_span * $dbu)}]
+set leaf_splits 0
+set split_leaves 0
+while {[llength $leaf_queue]} {
+    set inst [lindex $leaf_queue 0]
+    set leaf_queue [lrange $leaf_queue 1 end]
+    set output [[$inst findITerm Y] getNet]
+    set loads [loads_of $output]
+    lassign [sink_span $loads] dx dy
+    if {$dx + $dy <= $split_limit || [llength $loads] < 2} continue
+    set axis [expr {$dx >= $dy ? 0 : 1}]
+    set keyed {}
+    foreach iterm $loads {
+        set box [[$iterm getInst] getBBox]
+        lappend keyed [list [expr {$axis ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}] $iterm]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set first {}
+    set second {}
+    foreach item [lrange $keyed 0 [expr {$half - 1}]] { lappend first [lindex $item 1] }
+    foreach item [lrange $keyed $half end] { lappend second [lindex $item 1] }
+    set parent [[$inst findITerm A] getNet]
+    incr leaf_splits
+    set name "[$inst getName]_split_$leaf_splits"
+    lassign [sink_centre $second] x y
+    set new_net [add_clock_buffer $name [[$inst getMaster] getName] $parent $x $y]
+    foreach iterm $second {
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    lassign [sink_centre $first] x y
+    $inst setLocation $x $y
+    if {$inst ni $split_leaves} {
+        incr split_leaves
+    }
+    lappend leaf_queue $inst [$block findInst $name]
+}
+puts "clock: $leaf_splits leaf buffers added to split leaves over $clock_leaf_max_span um"
+
 # Find the leaf buffers of the ungated core_clk tree
 set core_port_net [[$block findBTerm core_clk] getNet]
 set leaves {}

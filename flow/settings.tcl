@@ -45,7 +45,11 @@ set pdn_m8_pitch 10.8
 set pdn_macro_m5_pitch 1.08
 
 # Placement
-set place_density 0.62
+# The placer's own figure for 90% use of the free area is 0.527; at 0.62 it
+# left both south corners empty and packed the rest in clumps (run
+# 22bcb021ba5c, flow of 55d8fde), where the detailed router met most of its
+# 30,579 first-iteration markers.
+set place_density 0.56
 set max_fanout 24
 set lane_rows 12
 set lane_margin 2.0
@@ -80,9 +84,11 @@ set eco_cap_margin 10
 # understood the stage reports what it would change and passes the routed
 # database on unchanged.
 set eco_max_cells 0
-# Two LVT buffers, about 60 ps at SS, ahead of each receive capture branch
+# LVT buffers, about 30 ps each at SS, ahead of each receive capture branch
+# Two left lane 1's capture flops up to 126.1 ps before the lane's mean
+# arrival at SS in the sign-off run of run 22bcb021ba5c (limit 125).
 set capture_delay_master BUFx2_ASAP7_75t_L
-set capture_delay_stages 2
+set capture_delay_stages 3
 
 # Clock
 set clock_vt SLVT
@@ -90,9 +96,13 @@ set clock_cluster_size 20
 # Leaves of 40 um left wire-bound clock edges of up to 149 ps at TT on the
 # routed block of run 22bcb021ba5c, over the 60 ps limit.
 set clock_cluster_diameter 30
+# Leaf nets behind clock gates, which the tree builder does not cluster, are
+# split until their registers span at most this, in um of half perimeter
+set clock_leaf_max_span 30
 # Hold repair after the tree left 20 endpoints short by up to 22 ps at FF
-# once routed (run 22bcb021ba5c) with a 5 ps margin.
-set hold_margin 15
+# once routed (run 22bcb021ba5c) with a 5 ps margin, and 81 short by up to
+# 22.2 ps with 15 ps (flow of 55d8fde).
+set hold_margin 25
 set hold_buffer_pct 30
 
 # Routing

@@ -106,3 +106,8 @@ min = 50.6
 [[goal]]
 figure = "bench_tx_gbps"
 min = 53.8
+
+# outline at the 53% starting utilization: die 344.034 x 116.100 um
+[[goal]]
+figure = "die_area_um2"
+max = 39943
