@@ -23,7 +23,7 @@ export RTL_FILES
 
 include tb/bench.mk
 
-.PHONY: all model xstate xstate-netlist gray synth floorplan place cts route eco final gds views lef lib netlist spef sdc signoff congestion image image-routed early check-floorplan check-floorplan-bad parasitics-bad lane-sheet lane-sheet-bad clock-check clock-check-bad util-check util-check-bad ci clean-flow FORCE
+.PHONY: all model xstate xstate-netlist gray synth floorplan place cts route eco final gds views lef lib netlist spef sdc signoff congestion image image-routed early check-floorplan check-floorplan-bad parasitics-bad own-checks lane-sheet lane-sheet-bad clock-check clock-check-bad util-check util-check-bad ci clean-flow FORCE
 
 all: gds
 
@@ -167,11 +167,19 @@ $(VIEWS)/pistoia_ha_%.sdc: $(RESULTS)/6_final.odb flow/views.tcl constraints/%.s
 scan: $(RESULTS)/6_final.odb
 	$(MAKE) -C tests/scan check FLOW=$(abspath $(BUILD))
 
-# Full sign-off on the routed block, then the project's own checks
-# Sign-off and the project's own checks, all run even when one fails
+# Full sign-off on the routed block, with the project's own checks beside it
+# Every check runs even when another fails.
 signoff: gds views
 	@status=0; \
+	$(MAKE) own-checks > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/pistoia_ha.toml -D flow=$(BUILD) --out build/signoff/full || status=1; \
+	wait $$own || status=1; \
+	cat $(LOGS)/own_checks.log; \
+	exit $$status
+
+# The project's own checks on the routed block
+own-checks:
+	@status=0; \
 	$(MAKE) -C tests/scan check FLOW=$(abspath $(BUILD)) || status=1; \
 	$(MAKE) lane-sheet || status=1; \
 	$(MAKE) clock-check CLOCK_DB=$(RESULTS)/6_final.odb || status=1; \
