@@ -23,7 +23,7 @@ export RTL_FILES
 
 include tb/bench.mk
 
-.PHONY: all model xstate xstate-netlist gray synth floorplan place cts route eco final gds views lef lib netlist spef sdc signoff congestion image image-routed early check-floorplan check-floorplan-bad parasitics-bad own-checks lane-sheet lane-sheet-bad clock-check clock-check-bad util-check util-check-bad ci clean-flow FORCE
+.PHONY: all model xstate xstate-netlist gray synth floorplan place cts route eco eco-report final gds views lef lib netlist spef sdc signoff congestion image image-routed early check-floorplan check-floorplan-bad parasitics-bad own-checks lane-sheet lane-sheet-bad clock-check clock-check-bad util-check util-check-bad ci clean-flow FORCE
 
 all: gds
 
@@ -113,12 +113,23 @@ $(RESULTS)/5_3_eco_hold.odb: $(RESULTS)/5_2_eco_setup.odb
 	ECO_STEP=hold $(TIME) openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl > $(LOGS)/5_3_eco_hold.log 2>&1 || (tail -20 $(LOGS)/5_3_eco_hold.log; exit 1)
 	@grep -E "^(eco|tns|wns|worst)" $(LOGS)/5_3_eco_hold.log
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_eco_hold.odb
-	ECO_STEP=shift $(TIME) openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 || (tail -20 $(LOGS)/5_4_eco.log; exit 1)
-	@grep -E "^(eco|tns|wns|worst)" $(LOGS)/5_4_eco.log
+$(RESULTS)/5_4_eco_shift.odb: $(RESULTS)/5_3_eco_hold.odb
+	ECO_STEP=shift $(TIME) openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl > $(LOGS)/5_4_eco_shift.log 2>&1 || (tail -20 $(LOGS)/5_4_eco_shift.log; exit 1)
+	@grep -E "^(eco|tns|wns|worst)" $(LOGS)/5_4_eco_shift.log
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_4_eco_shift.odb
+	ECO_STEP=route $(TIME) openroad -exit -no_init flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 || (tail -20 $(LOGS)/5_4_eco.log; exit 1)
+	@grep -E "^eco|Number of violations" $(LOGS)/5_4_eco.log | tail -4
+
+# Timing of the changed block on its extracted wires, one session a corner and mode
+ECO_REPORTS := $(foreach check,func_slow func_fast shift_fast,$(BUILD)/reports/5_4_eco_report_$(check).done)
+eco-report: $(ECO_REPORTS)
+$(BUILD)/reports/5_4_eco_report_%.done: $(RESULTS)/5_4_eco.odb
+	ECO_STEP=report ECO_MODE=$(word 1,$(subst _, ,$*)) ECO_CORNER=$(word 2,$(subst _, ,$*)) openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl > $(LOGS)/5_5_eco_report_$*.log 2>&1 || (tail -20 $(LOGS)/5_5_eco_report_$*.log; exit 1)
+	@grep -E "^(eco|tns|wns|worst)" $(LOGS)/5_5_eco_report_$*.log
 
 # Fill and the final database
-$(BUILD)/final.key: $(RESULTS)/5_4_eco.odb FORCE
+$(BUILD)/final.key: $(RESULTS)/5_4_eco.odb $(ECO_REPORTS) FORCE
 	$(call key,$< flow/setup.tcl flow/finish.tcl,Design Layers)
 
 $(RESULTS)/6_final.odb: $(BUILD)/final.key
@@ -295,16 +306,30 @@ xstate-netlist: $(RESULTS)/6_final.odb
 	$(MAKE) -C tests/xstate netlist FLOW=$(abspath $(BUILD))
 
 # Continuous integration: bench, then the flow through placement and its checks
+# Function checks beside the flow to placement, then the outline and the
+# throughput goals on the placed database
+# The goals need the bench's rates and the placed outline in one run, so the
+# bench runs again there. Every part runs even when another fails.
 ci:
-	signoff run signoff/pistoia_ha.toml --only lock,design,bench,goals,coverage,mutants -j 4 --out build/ci/function
-	$(MAKE) xstate
-	$(MAKE) gray
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-bad
+	@mkdir -p build/ci
+	@status=0; \
+	signoff run signoff/pistoia_ha.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function > build/ci/function.log 2>&1 & function=$$!; \
+	$(MAKE) xstate || status=1; \
+	$(MAKE) gray || status=1; \
+	if $(MAKE) place; then \
+	    $(MAKE) early || status=1; \
+	    $(MAKE) check-floorplan || status=1; \
+	    signoff run signoff/pistoia_ha.toml --only bench,placement,goals -D layout=3_place -j 6 --out build/ci/layout || status=1; \
+	else \
+	    status=1; \
+	fi; \
+	$(MAKE) check-floorplan-bad || status=1; \
+	wait $$function || status=1; \
+	cat build/ci/function.log; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+

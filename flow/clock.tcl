@@ -169,7 +169,7 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -balance_levels
 
-# Split the leaf nets that span more than $clock_leaf_max_span um
+# Split the gated leaf nets that span more than $clock_leaf_max_span um
 # Behind a clock gate the tree builder clusters no sinks: each gate's 128
 # registers hang on the 16 leaves of an H-tree, and in the sign-off run of
 # run 22bcb021ba5c fill-buffer leaves of 5 to 12 registers spanned up to 71 um
@@ -216,9 +216,27 @@ proc is_leaf_sink {iterm} {
     }
     return 1
 }
+proc behind_gate {inst} {
+    set net [[$inst findITerm A] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        if {![string match BUF* $master]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
 set leaf_queue {}
 foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
+    if {![string match clkbuf_* [$inst getName]] || ![behind_gate $inst]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL"} continue
     set loads [loads_of $output]
@@ -272,7 +290,7 @@ while {[llength $leaf_queue]} {
     }
     lappend leaf_queue $inst [$block findInst $name]
 }
-puts "clock: $leaf_splits leaf buffers added to split leaves over $clock_leaf_max_span um"
+puts "clock: $leaf_splits leaf buffers added to split gated leaves over $clock_leaf_max_span um"
 
 # Find the leaf buffers of the ungated core_clk tree
 set core_port_net [[$block findBTerm core_clk] getNet]

@@ -1,41 +1,73 @@
 # Pistoia-HA engineering change on the routed block
-# Three sessions, each with one corner and one mode loaded, as for the tree
-# and hold stages:
-#   ECO_STEP=setup  slow corner, func: slew, load and setup repair, from
-#                   5_route.odb to 5_2_eco_setup.odb
-#   ECO_STEP=hold   fast corner, func: hold repair, scan_en free, to
-#                   5_3_eco_hold.odb
-#   ECO_STEP=shift  fast corner, shift: hold repair of the shift mode's own
-#                   clocking and port budgets, to 5_4_eco.odb
-# Each session times the extracted wires, changes cells, legalizes only the
-# changed cells, strips the wires of the nets whose pins changed or moved and
-# routes them again on the old global routes. A session with nothing to
-# change passes its database on. One that would change more than
-# $eco_max_cells cells passes it on unchanged too and says so: in trials on
-# the routed database of run 22bcb021ba5c, 1,947 and 204 new or resized cells
-# took the detailed router's first iteration past 42 and 40 GB, and both were
-# stopped. Such repairs belong in the stages before routing.
+# One session for each repair, with one corner and one mode loaded as for the
+# tree and hold stages, then one session that routes every changed net:
+#   ECO_STEP=setup  slow corner, func: slew, load and setup, from 5_route.odb
+#   ECO_STEP=hold   fast corner, func: hold, scan_en free
+#   ECO_STEP=shift  fast corner, shift: hold of the shift mode's own paths
+#   ECO_STEP=route  detailed route of the nets left without wires
+#   ECO_STEP=report one corner and mode (ECO_CORNER, ECO_MODE) timed on the
+#                   extracted wires of the result
+# A repair session times the extracted wires, changes cells, legalizes only
+# the changed cells, strips the wires of the nets whose pins changed or moved
+# and gives them global routes, and leaves them unrouted. The detailed router
+# treats every net that still has its wires as routed and routes only the
+# others, but it runs pin access and its first iteration over the whole die
+# whatever the change, so it runs once, in a session without the timer.
 set step $::env(ECO_STEP)
 set steps {
     setup {slow func 5_route 5_2_eco_setup}
     hold {fast func 5_2_eco_setup 5_3_eco_hold}
-    shift {fast shift 5_3_eco_hold 5_4_eco}
+    shift {fast shift 5_3_eco_hold 5_4_eco_shift}
+    route {slow func 5_4_eco_shift 5_4_eco}
+}
+if {$step eq "report"} {
+    set corner $::env(ECO_CORNER)
+    set mode $::env(ECO_MODE)
+    set steps [list report [list $corner $mode 5_4_eco 5_4_eco_report_${mode}_$corner]]
 }
 if {![dict exists $steps $step]} {
-    puts "eco: ECO_STEP must be setup, hold or shift, not $step"
+    puts "eco: ECO_STEP must be setup, hold, shift, route or report, not $step"
     exit 1
 }
 lassign [dict get $steps $step] corner mode input output
 set corners [list $corner]
 source flow/setup.tcl
-# With no cells allowed to change, the stage passes the database on at once:
-# its timing before the change is what the sign-off reports anyway, and
-# extracting and timing three sessions would only add to the run.
-if {$eco_max_cells == 0} {
-    puts "eco: SKIPPED, eco_max_cells is 0; $input.odb passed on unchanged and untimed"
+
+# Route the stripped nets in detail
+if {$step eq "route"} {
+    read_db $build/results/$input.odb
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+            incr unrouted
+        }
+    }
+    puts "eco: $unrouted nets without wires"
+    if {!$unrouted} {
+        puts "eco: nothing to route, $input.odb passed on"
+        file copy -force $build/results/$input.odb $build/results/$output.odb
+        exit
+    }
+    set_thread_count $eco_route_threads
+    set_routing_layers -signal $route_bottom-[lindex $signal_layers 1] -clock [lindex $clock_layers 0]-[lindex $clock_layers 1]
+    set start [clock seconds]
+    detailed_route \
+        -output_drc $build/reports/5_4_eco_drc.rpt \
+        -droute_end_iter $route_iterations \
+        -verbose 1
+    puts "eco: $unrouted nets routed in [expr {[clock seconds] - $start}] s"
+    check_antennas -report_file $build/reports/5_4_eco_antenna.txt
+    write_db $build/results/$output.odb
+    exit
+}
+
+# With no cells allowed to change, a repair session passes its database on
+if {$step ne "report" && $eco_max_cells == 0} {
+    puts "eco: SKIPPED, eco_max_cells is 0; $input.odb passed on unchanged"
     file copy -force $build/results/$input.odb $build/results/$output.odb
     exit
 }
+
 source flow/parasitics.tcl
 read_db $build/results/$input.odb
 set ::clock_tree_built 1
@@ -48,6 +80,18 @@ set block [ord::get_db_block]
 # Time the routed wires
 read_routed_parasitics $build/results/${output}_input.spef "eco $step"
 file delete $build/results/${output}_input.spef
+if {$step eq "report"} {
+    puts "eco: result at the $corner corner in $mode"
+    report_tns -digits 1
+    report_wns -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    report_check_types -max_slew -max_capacitance -violators
+    file mkdir $build/reports
+    set report [open $build/reports/$output.done w]
+    close $report
+    exit
+}
 puts "eco: $step at the $corner corner in $mode, before the change"
 report_tns -digits 1
 report_wns -digits 1
@@ -76,15 +120,14 @@ if {$step eq "setup"} {
     # routed.
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $setup_repair_passes -skip_last_gasp
-} elseif {$step eq "hold"} {
-    # Repair hold with a margin, the scan shift paths included, as the hold
-    # stage does: scan_en is left free so that shift paths are repaired too.
-    unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_pct
 } else {
-    # Repair hold in shift, where core_clk drives half_clk through the test
-    # leg and scan_out is strobed on each chain's clock
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_pct
+    # Repair hold in the mode's own case analysis, as sign-off times it
+    # The hold stage before routing leaves scan_en free and repairs to a
+    # margin for the wires to come. Here the wires are extracted, and the
+    # same margin with scan_en free found 26,222 endpoints on the routed
+    # block of run 22bcb021ba5c, nearly all of them shift paths that the
+    # shift session times with their own clocking.
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_pct
 }
 
 # Find the new, resized and removed cells
@@ -151,19 +194,15 @@ foreach net $touched_nets {
 puts "eco: [llength $touched_nets] nets touched, $stripped wires stripped"
 global_route -end_incremental -congestion_report_file $build/reports/${output}_congestion.rpt
 
-# Route the stripped nets in detail
-set_thread_count $route_threads
-detailed_route \
-    -output_drc $build/reports/${output}_drc.rpt \
-    -droute_end_iter $route_iterations \
-    -verbose 1
-check_antennas -report_file $build/reports/${output}_antenna.txt
-
-# Time the result
-read_routed_parasitics $build/results/${output}.spef "eco $step"
-file delete $build/results/${output}.spef
-puts "eco: $step at the $corner corner in $mode, after the change"
-report_tns -digits 1
-report_wns -digits 1
-report_worst_slack -min -digits 1
+# Check that every stripped net has its global route for the detailed router
+set unguided 0
+foreach net $touched_nets {
+    if {[$net getITermCount] + [$net getBTermCount] > 1 && ![llength [$net getGuides]]} {
+        puts "eco: net [$net getName] has no global route"
+        incr unguided
+    }
+}
+if {$unguided} {
+    exit 1
+}
 write_db $build/results/$output.odb

@@ -77,13 +77,19 @@ set place_repair_tns 100
 set eco_setup_margin 10
 set eco_slew_margin 20
 set eco_cap_margin 10
+# Hold margin on the extracted wires, in ps, for the spread between this
+# extraction and sign-off's
+set eco_hold_margin 8
 # At most this many new or resized cells by ECO on the routed block
-# On run 22bcb021ba5c the detailed router took the whole block again for any
-# change: 204 hold buffers took 12 minutes of pin access and passed 40 GB at
-# 20% of the first iteration, where it was stopped. Until that cost is
-# understood the stage reports what it would change and passes the routed
-# database on unchanged.
+# The change is not yet part of make signoff: its route session has been run
+# as a trial only (runs/index.rst), so 0 passes the routed block on and the
+# stage only times it.
 set eco_max_cells 0
+# The detailed router loads every wire of the block into each worker of its
+# first iteration, whatever the change: with 14 threads and the timer in the
+# same session a trial passed 40 GB (run 22bcb021ba5c), so the change is
+# routed in a session of its own with fewer threads.
+set eco_route_threads 10
 # LVT buffers, about 30 ps each at SS, ahead of each receive capture branch
 # Two left lane 1's capture flops up to 126.1 ps before the lane's mean
 # arrival at SS in the sign-off run of run 22bcb021ba5c (limit 125).
@@ -101,8 +107,10 @@ set clock_cluster_diameter 30
 set clock_leaf_max_span 30
 # Hold repair after the tree left 20 endpoints short by up to 22 ps at FF
 # once routed (run 22bcb021ba5c) with a 5 ps margin, and 81 short by up to
-# 22.2 ps with 15 ps (flow of 55d8fde).
-set hold_margin 25
+# 22.2 ps with 15 ps (flow of 55d8fde). With 25 ps and scan_en free, 26,731
+# endpoints fell short after the tree, nearly all of them shift paths, against
+# 3,709 with 15 ps; the rest is left to the change on the routed block.
+set hold_margin 15
 set hold_buffer_pct 30
 
 # Routing

@@ -3,13 +3,15 @@ include = "signoff/pistoia_ha.limits.toml"
 design = "design.json"
 patience = 4
 
-# the flow's build folder, as make's BUILD
+# the flow's build folder, as make's BUILD, and the stage whose database is judged
+# CI places the block and judges its outline on the placed database (-D layout=3_place).
 [vars]
 flow = "build/flow"
+layout = "6_final"
 
 [files]
 synth = "$flow/results/1_synth.v"
-odb = "$flow/results/6_final.odb"
+odb = "$flow/results/$layout.odb"
 gds = "$flow/results/6_final.gds"
 
 [[mode]]
