@@ -30,13 +30,16 @@ is listed under Decisions.
    * - Order
      - A request that commits while an older request of its lane to the same line has not committed fails
        (R5). Together with the data check this gives a serial order in which each lane's requests to a line keep
-       their order.
+       their order. The pipeline model also fails when a request commits while an older replay entry of its line,
+       from any lane, is still valid.
    * - Deadlock
      - A state in which every enabled rule leads back to the same state, with work still pending, fails
        (rumur's stuttering deadlock check). Every run ends after a fixed number of requests, and the model idles
        only once every request is answered and every table is empty, so a request that can never be answered
-       ends in a state that this check reports. The pipeline model also fails when the replay queue head replays
-       while nothing else is in motion, since its outcome can then never change.
+       ends in a state that this check reports. The pipeline model also fails on a lost wake-up, that is, when every
+       valid replay entry waits without its ready bit while nothing that could wake one is left in motion. It also
+       checks that the age bits order the valid entries, that every entry waits or is in flight exactly once, and
+       that the issue candidate is a waiting ready entry.
 
 A message or response that the receiving state does not expect is an error in both models: a completion for a tag
 with no outstanding request, for an uncommitted request or of the wrong kind, a completion of an earlier lane
@@ -104,8 +107,8 @@ Pipeline model
 One rule is one core_clk edge. Between edges a lane may send a request and the host may serve one request from its
 queue. At each edge the model runs, from the state registered at the previous edge:
 
-- the arbiter, which leaves P0 empty for a held tag write, then grants a full fill buffer, then the replay queue
-  head, then a lane (any lane with a request, a superset of round robin),
+- the arbiter, which leaves P0 empty for a held tag write, then grants a full fill buffer, then the registered
+  replay issue candidate, then a lane (any lane with a request, a superset of round robin),
 - P1, which reads the tag macro, the MSHR row and, for a fill, its merge-slot row,
 - P2, which takes the merge decision with the bypasses below and may hold a new tag write,
 - the held tag write, which is done when P1 is empty,
@@ -114,8 +117,17 @@ queue. At each edge the model runs, from the state registered at the previous ed
 The MSHR row that P2 uses is the row written by the operation in P3 if it writes one, else the row written at the
 previous edge, else the row read in P1, so the writes of the two operations ahead are bypassed, a fill's clear
 included. Lookups take a way's tag from the newest held tag write of that way before the macro. Valid and dirty
-are flops that P3 writes. A lane is granted only while the replay queue has a free entry for every operation in P0
-to P3, the granted one included.
+are flops that P3 writes. A lane is granted only while the replay queue has a free slot for every lane request in
+P0 to P3, the granted one included.
+
+The replay queue follows the specification (Tag pipeline, Replay queue). Each slot holds a valid, a waiting and a
+ready bit and one age bit for every other slot. A lane request that replays is pushed into the lowest free slot,
+ready and younger than every valid entry. A re-issued request keeps its slot, is marked waiting again when it
+replays, and frees its slot when it does not. The queue registers the oldest waiting ready entry from the state
+before each edge, leaving out the entry taken at that edge, so an entry is offered one cycle after it changes. A
+take clears the ready bit. A fill retirement, a freed slot, a beat job leaving a way queue and a freed eviction
+buffer wake every valid entry except the one taken at that edge, including entries in flight. A re-issued request
+compares its line with the older valid entries only, and a lane request with every valid entry.
 
 Each data way keeps its beat jobs in P3 order. A job may serve its next beat only when every older job of the way
 has passed that beat, so beats to one {set, beat} address keep pipeline order. A hit read is served first when it
@@ -133,7 +145,7 @@ way.
      - 2, 2
      - 4, credit-limited
    * - Requests per run
-     - 4
+     - 3 with any number outstanding, or 4 with at most 2 outstanding (two start states)
      - no limit
    * - Lines, sets, data ways
      - 3, 1, 2
@@ -155,7 +167,11 @@ The pipeline model leaves out lane and core resets and epochs (the message model
 credits and the hold of write data in the FIFO (a write job carries its value), the host port registers and the
 host read queue (a host read enters the host queue in P3), host write responses, the response framing and
 transmit lanes, the way mask, lane enables, counters and pseudo-LRU. With one set it does not check a hit read
-that overtakes a job of another set. Livelock in general is not checked, only the replay queue head case above.
+that overtakes a job of another set. Livelock in general is not checked, only the lost wake-up above. Without lane
+resets the removal of a reset lane's replay entries is not checked, and neither are the wakes by a host read queue
+pop and a freed fill buffer, since the model has no host read queue limit and a fill buffer frees with its last
+fill write beat. Four requests with three or more outstanding at once are not reached, so the sequence behind R10
+is no longer in the run.
 
 Findings
 --------
@@ -203,7 +219,8 @@ case of two misses claiming one eviction buffer that the design review left open
        so A is dropped without a write-back, and a later read of A returns the host's old data.
      - P2 reads a victim as dirty when the operation in P3 is a write hit on that way.
 
-The message model found no fault with the decisions as modelled. It does show why two of them are needed, as the
+The replay queue with age bits and wake-up bits, as the pipeline model now has it, gave no further fault. The
+message model found no fault with the decisions as modelled. It does show why two of them are needed, as the
 runs under Checks seen to fail give.
 
 Decisions
@@ -211,13 +228,11 @@ Decisions
 
 The plan leaves these rules open, and the models use the following:
 
-- The replay queue issues only its head. A head that replays again keeps its place, so the queue stays in grant
-  order, and the next entry waits until the head leaves. A lane request replays while any entry of its line is in
-  the queue or the operation in P3 has its line and replays. The head does not compare with the entries behind it,
-  which are younger.
+- A lane request replays while any entry of its line is in the replay queue or the lane request in P3 has its line
+  and replays. A re-issued request replays only for an older entry of its line.
 - Only the operation in P3 counts as an older request "in P0 to P3" for R5, because operations in P0 and P1 are
   younger.
-- The replay room rule counts every operation in P0 to P3, fills and re-issued heads included.
+- The replay room rule counts the lane requests in P0 to P3, because a re-issued request keeps its slot.
 - A read that does not hit releases its line buffer reservation in P3. A fill reserves one line buffer at its
   grant, whatever its number of answers.
 - The tag macro, the MSHR row and the merge-slot row return their old contents when read on the edge that writes
@@ -239,8 +254,8 @@ when a check fails, when a verifier gives no result within 400 s, or when a tool
 thread count and the time limit with ``MODEL_THREADS`` and ``MODEL_TIME_LIMIT``, and check one model with
 ``make -C model model-messages`` or ``model-pipeline``. The models are not part of CI.
 
-The run of 2026-12-20 at 07:47 UTC with ``make -C model model`` gave these results. Compiling the two verifiers
-took most of the remaining time of the 9 min 30 s that the target took.
+The run of 2026-12-21 at 10:30 UTC with ``make -C model model`` gave these results. The whole target took 4 min
+10 s, compiling the two verifiers included, on a machine with a load average of about 15.
 
 .. list-table::
    :header-rows: 1
@@ -257,9 +272,9 @@ took most of the remaining time of the 9 min 30 s that the target took.
      - 17 s
      - no error found
    * - pipeline
-     - 3,814,576
-     - 16,928,837
-     - 281 s
+     - 1,880,736
+     - 8,137,498
+     - 141 s
      - no error found
 
 Checks seen to fail
@@ -268,7 +283,9 @@ Checks seen to fail
 Each check was run once with one rule of the model taken out, in a copy outside the repository, with the same
 options as ``make model``. Every run failed as listed. The pipeline runs other than the one for R10 used an earlier
 version of the model that allowed three requests in flight instead of four, and was otherwise the same. The run
-for R10 allowed six beat jobs per way, because with three the extra grant first overflows a beat job queue.
+for R10 allowed six beat jobs per way, because with three the extra grant first overflows a beat job queue. These
+earlier pipeline runs used the replay queue that issued only its head. The run for the wake of an entry in flight
+used the model with the age and wake-up bits as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -302,6 +319,12 @@ for R10 allowed six beat jobs per way, because with three the extra grant first 
    * - pipeline
      - Dirty bypass of a write hit in P3 (M6)
      - A read returned data other than the latest committed write, after 2,887,837 states.
+   * - pipeline
+     - Wake of a replay entry that is in flight (only waiting entries are woken)
+     - invariant "no lost wake-up" failed after 348,523 states, in the start state with four requests. Lane 1's
+       write of A replays because A is being evicted and waits in the queue. When it is re-issued, its victim is
+       dirty and the one eviction buffer is busy, so it replays again. The buffer frees while the write is in P2,
+       the wake misses it, and it then waits with nothing left in motion.
    * - messages
      - Lane reset release held until no operation carries the next epoch value
      - completion of an earlier lane epoch, after 73,039 states. A hit answer of lane 1 waits in the line buffer

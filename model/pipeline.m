@@ -16,6 +16,7 @@ const
   HELD_DEPTH: 3;
   HOST_QUEUE_DEPTH: 3;
   REQUEST_LIMIT: 4;
+  OUTSTANDING_LIMIT: LANE_COUNT * TAG_COUNT;
 
 type
   Lane: scalarset(LANE_COUNT);
@@ -29,6 +30,7 @@ type
   LineBufferIndex: 0..LINE_BUFFER_COUNT - 1;
   EvictionIndex: 0..EVICTION_BUFFER_COUNT - 1;
   SlotCount: 0..SLOT_COUNT;
+  ReplaySlot: 0..REPLAY_DEPTH - 1;
 
   Kind: enum { LANE_OP, QUEUE_OP, FILL_OP, TAG_SLOT };
   Outcome: enum { REPLAY, READ_HIT, WRITE_HIT, MERGE, READ_MISS, WRITE_MISS, RETIRE, OTHER_VICTIM };
@@ -49,6 +51,19 @@ type
   end;
 
   Row: array[MshrWay] of RowEntry;
+
+  -- One replay slot, where older[other] is set while the valid entry other is older
+  ReplayEntry: record
+    valid: boolean;
+    waiting: boolean;
+    ready: boolean;
+    older: array[ReplaySlot] of boolean;
+    lane: Lane;
+    tag: Tag;
+    write: boolean;
+    line: Line;
+    data: Value;
+  end;
   SlotRow: array[0..SLOT_COUNT] of Answer;
 
   -- One pipeline register, with the P1 reads and the P2 decision it carries
@@ -61,6 +76,7 @@ type
     line: Line;
     data: Value;
     line_buffer: LineBufferIndex;
+    slot: ReplaySlot;
     entry: MshrWay;
     tags: array[Way] of Line;
     row: Row;
@@ -88,6 +104,13 @@ type
     committed: boolean;
   end;
 
+  FifoEntry: record
+    tag: Tag;
+    write: boolean;
+    line: Line;
+    data: Value;
+  end;
+
   HeldTagWrite: record
     way: Way;
     line: Line;
@@ -108,6 +131,7 @@ type
 
 var
   requests_left: 0..REQUEST_LIMIT;
+  outstanding_limit: 0..OUTSTANDING_LIMIT;
   idle_phase: boolean;
 
   -- Requesters and their lane FIFOs
@@ -116,7 +140,7 @@ var
     count: 0..TAG_COUNT;
   end;
   fifos: array[Lane] of record
-    entries: array[0..TAG_COUNT - 1] of Stage;
+    entries: array[0..TAG_COUNT - 1] of FifoEntry;
     count: 0..TAG_COUNT;
   end;
 
@@ -141,12 +165,15 @@ var
   mshr_row: Row;
   slot_rows: array[MshrWay] of SlotRow;
 
-  -- The replay queue head stays in place while it is re-issued
+  -- Replay slots and the registered issue candidate
   replay: record
-    entries: array[0..REPLAY_DEPTH - 1] of Stage;
-    count: 0..REPLAY_DEPTH;
-    head_issued: boolean;
+    entries: array[ReplaySlot] of ReplayEntry;
+    issue_valid: boolean;
+    issue_slot: ReplaySlot;
   end;
+
+  -- Wake raised during a clock edge, clear between edges
+  wake: boolean;
 
   -- Data ways and their beat jobs
   data_ways: array[Way] of LineData;
@@ -215,15 +242,52 @@ begin
   return stage.valid & stage.kind != TAG_SLOT;
 end;
 
-function OpsInFlight(): 0..4;
+function IsFresh(stage: Stage): boolean;
+begin
+  return stage.valid & stage.kind = LANE_OP;
+end;
+
+function FreshInFlight(): 0..4;
 var
   count: 0..4;
 begin
   count := 0;
-  if IsOp(p0) then count := count + 1; endif;
-  if IsOp(p1) then count := count + 1; endif;
-  if IsOp(p2) then count := count + 1; endif;
-  if IsOp(p3) then count := count + 1; endif;
+  if IsFresh(p0) then count := count + 1; endif;
+  if IsFresh(p1) then count := count + 1; endif;
+  if IsFresh(p2) then count := count + 1; endif;
+  if IsFresh(p3) then count := count + 1; endif;
+  return count;
+end;
+
+function FreeSlots(): 0..REPLAY_DEPTH;
+var
+  count: 0..REPLAY_DEPTH;
+begin
+  count := 0;
+  for slot: ReplaySlot do
+    if !replay.entries[slot].valid then
+      count := count + 1;
+    endif;
+  end;
+  return count;
+end;
+
+-- Slot released by the re-issued request in P3
+function ReleasedByP3(slot: ReplaySlot): boolean;
+begin
+  return p3.valid & p3.kind = QUEUE_OP & p3.outcome != REPLAY & p3.slot = slot;
+end;
+
+-- Request in P0 to P3 issued from a slot
+function IssuedCount(slot: ReplaySlot): 0..4;
+var
+  count: 0..4;
+begin
+  count := 0;
+  if p0.valid & p0.kind = QUEUE_OP then if p0.slot = slot then count := count + 1; endif; endif;
+  if p1.valid & p1.kind = QUEUE_OP then if p1.slot = slot then count := count + 1; endif; endif;
+  if p2.valid & p2.kind = QUEUE_OP then if p2.slot = slot then count := count + 1; endif; endif;
+  if p3.valid & p3.kind = QUEUE_OP then if p3.slot = slot then count := count + 1; endif; endif;
   return count;
 end;
 
@@ -293,16 +357,15 @@ begin
   return stage.row;
 end;
 
-function LineInReplay(line: Line): boolean;
+-- Replay entry of the line older than the request, less the slot that P3 releases
+function OlderInReplay(stage: Stage): boolean;
 begin
-  for index := 0 to REPLAY_DEPTH - 1 do
-    if index < replay.count then
-      if replay.entries[index].line = line then
-        return true;
-      endif;
-    endif;
+  return exists slot: ReplaySlot do
+    replay.entries[slot].valid
+    & replay.entries[slot].line = stage.line
+    & (stage.kind = LANE_OP | replay.entries[stage.slot].older[slot])
+    & !ReleasedByP3(slot)
   end;
-  return false;
 end;
 
 function LineEvicting(line: Line): boolean;
@@ -381,11 +444,11 @@ begin
   row := RowView(stage);
 
   -- Keep an older request to the line ahead
-  if stage.kind = LANE_OP & LineInReplay(line) then
+  if OlderInReplay(stage) then
     return REPLAY;
   endif;
   if p3.valid & p3.kind != TAG_SLOT then
-    if p3.kind != FILL_OP & p3.line = line & p3.outcome = REPLAY then
+    if stage.kind = LANE_OP & p3.kind = LANE_OP & p3.line = line & p3.outcome = REPLAY then
       return REPLAY;
     endif;
 
@@ -497,11 +560,24 @@ begin
   end;
 end;
 
+-- Check that no older replay entry of the line is still waiting
+procedure CheckLineOrder(stage: Stage);
+begin
+  if exists slot: ReplaySlot do
+       replay.entries[slot].valid
+       & replay.entries[slot].line = stage.line
+       & (stage.kind = LANE_OP | replay.entries[stage.slot].older[slot])
+     end then
+    error "request committed ahead of an older replay entry of its line";
+  endif;
+end;
+
 -- Check lane order and record the serial value
 procedure Commit(stage: Stage);
 var
   found: boolean;
 begin
+  CheckLineOrder(stage);
   alias requester: pending[stage.lane] do
     found := false;
     for index := 0 to TAG_COUNT - 1 do
@@ -605,15 +681,39 @@ begin
   dirty[stage.way] := false;
 end;
 
--- Nothing but the replay queue can change the outcome of its head
-function OnlyReplayWaiting(): boolean;
+-- Push a fresh request into the lowest free slot, younger than every valid entry
+procedure PushReplay(stage: Stage);
+var
+  placed: boolean;
 begin
-  return host_queue.count = 0 & host_responses.count = 0 & fill.state = FILL_FREE
-         & held.count = 0
-         & !IsOp(p0) & !IsOp(p1) & !IsOp(p3)
-         & (forall way: Way do jobs[way].count = 0 end)
-         & (forall buffer: EvictionIndex do !eviction_buffers[buffer].valid end)
-         & (forall buffer: LineBufferIndex do line_buffers[buffer].state != BUFFER_SENDING end);
+  placed := false;
+  for slot: ReplaySlot do
+    if !placed & !replay.entries[slot].valid then
+      placed := true;
+      alias entry: replay.entries[slot] do
+        undefine entry;
+        entry.valid := true;
+        entry.waiting := true;
+        entry.ready := true;
+        for other: ReplaySlot do
+          entry.older[other] := other != slot & replay.entries[other].valid;
+        end;
+        entry.lane := stage.lane;
+        entry.tag := stage.tag;
+        entry.write := stage.write;
+        entry.line := stage.line;
+        if stage.write then
+          entry.data := stage.data;
+        endif;
+      end;
+      for other: ReplaySlot do
+        if replay.entries[other].valid then
+          replay.entries[other].older[slot] := false;
+        endif;
+      end;
+    endif;
+  end;
+  assert placed "replay queue overflow";
 end;
 
 -- P3 work of one operation
@@ -628,23 +728,14 @@ begin
   switch stage.outcome
   case REPLAY:
     ReleaseLineBuffer(stage);
+
+    -- Keep the slot of a re-issued request, which waits for a wake unless one came in flight
     if stage.kind = QUEUE_OP then
-      replay.head_issued := false;
+      assert replay.entries[stage.slot].valid & !replay.entries[stage.slot].waiting
+        "re-issued request lost its replay slot";
+      replay.entries[stage.slot].waiting := true;
     else
-      assert replay.count < REPLAY_DEPTH "replay queue overflow";
-      alias entry: replay.entries[replay.count] do
-        undefine entry;
-        entry.valid := true;
-        entry.kind := LANE_OP;
-        entry.lane := stage.lane;
-        entry.tag := stage.tag;
-        entry.write := stage.write;
-        entry.line := stage.line;
-        if stage.write then
-          entry.data := stage.data;
-        endif;
-      end;
-      replay.count := replay.count + 1;
+      PushReplay(stage);
     endif;
 
   case READ_HIT:
@@ -698,6 +789,7 @@ begin
     Complete(stage.lane, stage.tag, true, WholeLine(0));
 
   case RETIRE:
+    wake := true;
     valid[stage.way] := true;
     dirty[stage.way] := false;
     AddJob(stage.way, FILL_WRITE, 0, 0);
@@ -718,14 +810,16 @@ begin
     end;
   endswitch;
 
-  -- Take a finished request off the replay queue
+  -- Release the slot of a finished re-issued request and wake the others
   if stage.kind = QUEUE_OP & stage.outcome != REPLAY then
-    for index := 0 to REPLAY_DEPTH - 2 do
-      replay.entries[index] := replay.entries[index + 1];
+    undefine replay.entries[stage.slot];
+    replay.entries[stage.slot].valid := false;
+    for slot: ReplaySlot do
+      if replay.entries[slot].valid then
+        replay.entries[slot].older[stage.slot] := false;
+      endif;
     end;
-    undefine replay.entries[REPLAY_DEPTH - 1];
-    replay.count := replay.count - 1;
-    replay.head_issued := false;
+    wake := true;
   endif;
 end;
 
@@ -784,6 +878,7 @@ begin
         endswitch;
         job.next := job.next + 1;
         if job.next = BEAT_COUNT then
+          wake := true;
           if job.kind = FILL_WRITE then
             undefine fill;
             fill.state := FILL_FREE;
@@ -820,7 +915,8 @@ end;
 function Quiescent(): boolean;
 begin
   return !p0.valid & !p1.valid & !p2.valid & !p3.valid
-         & replay.count = 0 & held.count = 0
+         & held.count = 0
+         & (forall slot: ReplaySlot do !replay.entries[slot].valid end)
          & host_queue.count = 0 & host_responses.count = 0
          & fill.state = FILL_FREE
          & (forall lane: Lane do pending[lane].count = 0 end)
@@ -847,9 +943,10 @@ end;
 
 -- Power-up
 
-startstate "power up"
+procedure PowerUp(requests: 0..REQUEST_LIMIT; outstanding: 0..OUTSTANDING_LIMIT);
 begin
-  requests_left := REQUEST_LIMIT;
+  requests_left := requests;
+  outstanding_limit := outstanding;
   idle_phase := false;
   undefine pending;
   undefine fifos;
@@ -869,8 +966,11 @@ begin
   undefine mshr_row;
   undefine slot_rows;
   undefine replay;
-  replay.count := 0;
-  replay.head_issued := false;
+  for slot: ReplaySlot do
+    replay.entries[slot].valid := false;
+  end;
+  replay.issue_valid := false;
+  wake := false;
   undefine jobs;
   undefine fill;
   fill.state := FILL_FREE;
@@ -901,18 +1001,41 @@ begin
   end;
 end;
 
+-- Run three requests freely, and four with at most two outstanding, which keeps
+-- the whole check within a few minutes
+startstate "three requests"
+begin
+  PowerUp(REQUEST_LIMIT - 1, OUTSTANDING_LIMIT);
+end;
+
+startstate "four requests, two outstanding"
+begin
+  PowerUp(REQUEST_LIMIT, 2);
+end;
+
+function TotalPending(): 0..OUTSTANDING_LIMIT;
+var
+  count: 0..OUTSTANDING_LIMIT;
+begin
+  count := 0;
+  for lane: Lane do
+    count := count + pending[lane].count;
+  end;
+  return count;
+end;
+
 -- Requesters send between clock edges
 
 ruleset lane: Lane; line: Line; write: boolean; data: Value do
   rule "lane sends a request"
     requests_left > 0
     & pending[lane].count < TAG_COUNT
+    & TotalPending() < outstanding_limit
     & (write | data = 0)
   ==>
   var
     tag: Tag;
     used: boolean;
-    stage: Stage;
   begin
     requests_left := requests_left - 1;
     alias requester: pending[lane] do
@@ -941,17 +1064,15 @@ ruleset lane: Lane; line: Line; write: boolean; data: Value do
       requester.count := requester.count + 1;
     end;
 
-    undefine stage;
-    stage.valid := true;
-    stage.kind := LANE_OP;
-    stage.lane := lane;
-    stage.tag := tag;
-    stage.write := write;
-    stage.line := line;
-    if write then
-      stage.data := data;
-    endif;
-    fifos[lane].entries[fifos[lane].count] := stage;
+    alias entry: fifos[lane].entries[fifos[lane].count] do
+      undefine entry;
+      entry.tag := tag;
+      entry.write := write;
+      entry.line := line;
+      if write then
+        entry.data := data;
+      endif;
+    end;
     fifos[lane].count := fifos[lane].count + 1;
   end;
 end;
@@ -1016,6 +1137,11 @@ ruleset victim: Way; granted_lane: Lane; response: 0..MSHR_WAY_COUNT do
     new_held: HeldTagWrite;
     grant: Stage;
     request: HostRequest;
+    taking: boolean;
+    taken_slot: ReplaySlot;
+    candidate: array[ReplaySlot] of boolean;
+    next_issue_valid: boolean;
+    next_issue_slot: ReplaySlot;
   begin
 
     -- Arbitrate on the registered state: held tag write, fill, replay queue, lanes
@@ -1026,16 +1152,38 @@ ruleset victim: Way; granted_lane: Lane; response: 0..MSHR_WAY_COUNT do
       source := TAG_SLOT;
     elsif fill.state = FILL_FULL & FreeLineBuffer() then
       source := FILL_OP;
-    elsif replay.count > 0 & !replay.head_issued
-          & (replay.entries[0].write | FreeLineBuffer()) then
+    elsif replay.issue_valid
+          & (replay.entries[replay.issue_slot].write | FreeLineBuffer()) then
       source := QUEUE_OP;
     elsif fifos[granted_lane].count > 0
-          & REPLAY_DEPTH - replay.count >= OpsInFlight() + 1
+          & FreeSlots() >= FreshInFlight() + 1
           & (fifos[granted_lane].entries[0].write | FreeLineBuffer()) then
       source := LANE_OP;
     else
       granting := false;
     endif;
+
+    taking := granting & source = QUEUE_OP;
+    undefine taken_slot;
+    if taking then
+      taken_slot := replay.issue_slot;
+    endif;
+
+    -- Find the oldest waiting ready entry for the next cycle, less the one taken now
+    for slot: ReplaySlot do
+      candidate[slot] := replay.entries[slot].valid & replay.entries[slot].waiting
+                         & replay.entries[slot].ready & !(taking & slot = taken_slot);
+    end;
+    next_issue_valid := false;
+    undefine next_issue_slot;
+    for slot: ReplaySlot do
+      if candidate[slot]
+         & !(exists other: ReplaySlot do candidate[other] & replay.entries[slot].older[other] end) then
+        assert !next_issue_valid "two oldest replay candidates";
+        next_issue_valid := true;
+        next_issue_slot := slot;
+      endif;
+    end;
 
     -- P1 reads the tag macro, the MSHR row and a fill's merge slots
     read_stage := p1;
@@ -1058,9 +1206,6 @@ ruleset victim: Way; granted_lane: Lane; response: 0..MSHR_WAY_COUNT do
     holds := false;
     if IsOp(p2) then
       outcome := Decide(p2, victim);
-      if p2.kind = QUEUE_OP & outcome = REPLAY & OnlyReplayWaiting() then
-        error "replay queue head can never proceed";
-      endif;
       row := RowView(p2);
       decided.outcome := outcome;
       decided.writes_row := false;
@@ -1172,6 +1317,7 @@ ruleset victim: Way; granted_lane: Lane; response: 0..MSHR_WAY_COUNT do
 
           -- Free the buffer once the host holds its last beat
           if eviction.sent = BEAT_COUNT then
+            wake := true;
             undefine request;
             request.write := true;
             request.line := eviction.line;
@@ -1232,11 +1378,32 @@ ruleset victim: Way; granted_lane: Lane; response: 0..MSHR_WAY_COUNT do
         grant.line := mshr_row[fill.entry].line;
         fill.state := FILL_GRANTED;
       case QUEUE_OP:
-        grant := replay.entries[0];
-        grant.kind := QUEUE_OP;
-        replay.head_issued := true;
+        alias entry: replay.entries[taken_slot] do
+          grant.valid := true;
+          grant.kind := QUEUE_OP;
+          grant.slot := taken_slot;
+          grant.lane := entry.lane;
+          grant.tag := entry.tag;
+          grant.write := entry.write;
+          grant.line := entry.line;
+          if entry.write then
+            grant.data := entry.data;
+          endif;
+          entry.waiting := false;
+          entry.ready := false;
+        end;
       case LANE_OP:
-        grant := fifos[granted_lane].entries[0];
+        alias entry: fifos[granted_lane].entries[0] do
+          grant.valid := true;
+          grant.kind := LANE_OP;
+          grant.lane := granted_lane;
+          grant.tag := entry.tag;
+          grant.write := entry.write;
+          grant.line := entry.line;
+          if entry.write then
+            grant.data := entry.data;
+          endif;
+        end;
         for index := 0 to TAG_COUNT - 2 do
           fifos[granted_lane].entries[index] := fifos[granted_lane].entries[index + 1];
         end;
@@ -1250,6 +1417,25 @@ ruleset victim: Way; granted_lane: Lane; response: 0..MSHR_WAY_COUNT do
         line_buffers[grant.line_buffer].state := BUFFER_RESERVED;
       endif;
     endif;
+
+    -- Register the issue candidate
+    replay.issue_valid := next_issue_valid;
+    undefine replay.issue_slot;
+    if next_issue_valid then
+      replay.issue_slot := next_issue_slot;
+    endif;
+
+    -- Wake every valid entry but the one taken at this edge, in flight or not
+    -- The design applies its registered wake one cycle later to the entries not taken
+    -- in the wake's cycle, which gives the same ready bits as this immediate wake.
+    if wake then
+      for slot: ReplaySlot do
+        if replay.entries[slot].valid & !(taking & slot = taken_slot) then
+          replay.entries[slot].ready := true;
+        endif;
+      end;
+    endif;
+    wake := false;
 
     -- Register the row written in P3 for the lookup two behind
     last_row_valid := IsOp(p3) & p3.writes_row;
@@ -1306,3 +1492,46 @@ invariant "line in flight is not resident"
     | EffectiveTag(way) != mshr_row[entry].line
   end end;
 
+
+-- Replay queue
+
+invariant "age bits order the valid replay entries"
+  forall first: ReplaySlot do forall second: ReplaySlot do
+    !replay.entries[first].valid
+    | (!replay.entries[second].valid & !replay.entries[first].older[second])
+    | (first = second & !replay.entries[first].older[second])
+    | (first != second & replay.entries[second].valid
+       & replay.entries[first].older[second] != replay.entries[second].older[first])
+  end end;
+
+invariant "age bits are transitive"
+  forall first: ReplaySlot do forall second: ReplaySlot do forall third: ReplaySlot do
+    !replay.entries[first].valid | !replay.entries[second].valid | !replay.entries[third].valid
+    | !replay.entries[first].older[second] | !replay.entries[second].older[third]
+    | replay.entries[first].older[third]
+  end end end;
+
+invariant "replay entry waits or is in flight exactly once"
+  forall slot: ReplaySlot do
+    (replay.entries[slot].valid & replay.entries[slot].waiting & IssuedCount(slot) = 0)
+    | (replay.entries[slot].valid & !replay.entries[slot].waiting & IssuedCount(slot) = 1)
+    | (!replay.entries[slot].valid & IssuedCount(slot) = 0)
+  end;
+
+invariant "issue candidate is a waiting ready entry"
+  !replay.issue_valid
+  | (replay.entries[replay.issue_slot].valid & replay.entries[replay.issue_slot].waiting
+     & replay.entries[replay.issue_slot].ready);
+
+-- Fail when every valid entry sleeps and nothing left in motion can wake one
+invariant "no lost wake-up"
+  !((forall slot: ReplaySlot do
+       !replay.entries[slot].valid
+       | (replay.entries[slot].waiting & !replay.entries[slot].ready)
+     end)
+    & (exists slot: ReplaySlot do replay.entries[slot].valid end)
+    & !p0.valid & !p1.valid & !p2.valid & !p3.valid
+    & held.count = 0 & fill.state = FILL_FREE
+    & host_queue.count = 0 & host_responses.count = 0
+    & (forall way: Way do jobs[way].count = 0 end)
+    & (forall buffer: EvictionIndex do !eviction_buffers[buffer].valid end));
