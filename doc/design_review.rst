@@ -52,7 +52,8 @@ Findings
      - An allocation clears its victim's valid bit at once, and the operations behind see the cleared bit through
        the bypass from P3, so a request to the victim's line no longer hits the reserved way.
      - ``make -C model model-pipeline``, bench run ``test=hazards`` (writes racing victim selection with
-       ``WAY_MASK`` 0x1)
+       ``WAY_MASK`` 0x1), bench run ``test=grant_races`` (the write and the miss granted one and two cycles apart
+       in both orders, counted by the arbiter probe of ``make bench-all``)
    * - R5
      - A lane writes and then reads a line in flight. The write replays, and the read can merge before it and
        return data older than the lane's own write.
@@ -120,7 +121,8 @@ Findings
        older beat jobs of its way only when none of them is for its line, and otherwise lends them its priority,
        so the latency limit still holds.
      - bench run ``test=ordering`` (a hit read meeting the write beats and the fill beats of its own line),
-       ``make -C model model-pipeline`` (one set)
+       bench run ``test=grant_races`` (a read granted one and two cycles from a write hit or a fill retirement, in
+       both orders), ``make -C model model-pipeline`` (one set)
    * - R14
      - Only way 0 is enabled. A read miss reserves way 0 and clears its valid bit. A write miss to another line of
        the set finds way 0 invalid and clean, writes it and completes, and the fill later overwrites it without a

@@ -1,138 +1,310 @@
 Pistoia-HA integration notes
 ============================
 
-Pistoia-HA is delivered as one hard block, a 3:1 strip placed between the emulator-link I/O slice on its north edge
-and the CXL controller on its south edge. The eight lanes have their pins on the north edge in the order rx0, rx1,
-tx0, tx1, tx2, tx3, rx2, rx3 from west to east, the host port and ``core_clk`` on the south edge, AXI4-Lite on the
-west edge and the test pins on the east edge. The block routes signals on M1 to M7 and leaves M8 and M9 to power.
-Its size is derived in the Pistoia-HA specification, Floorplan, and the ports and protocols are in the Pistoia-HA
-interface.
+Pistoia-HA is delivered as one hard block, a 3:1 strip of 344.034 x 116.100 um placed between the emulator-link I/O
+slice on its north edge and the CXL controller on its south edge. Signals route on M1 to M7, and M8 and M9 carry
+power alone. The ports and their protocols are given in the Pistoia-HA interface, and the floorplan is derived in the
+Pistoia-HA specification, Floorplan. Measured figures below come from run 22bcb021ba5c with the flow of 55d8fde
+(Pistoia-HA runs, Second full sign-off). That run ended with ``SIGNOFF FAIL``, so its views carry the setup, hold,
+slew and clock misses that the record lists.
 
-Views
------
+Pins
+----
 
-The Makefile builds every view from a clean checkout.
+Every signal pin sits on the die boundary. The pin script finds the data macros in the floorplan and places
+each group over the logic that it feeds, so the exact coordinates are those of the LEF view of your build.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 8 7 60 10
 
-   * - View
-     - Use
-   * - GDS
-     - Layout for the chip's assembly and checks
-   * - LEF
-     - Abstract with pins, obstructions and the supply pins on M8 and M9
-   * - Liberty, for modes func and shift
-     - Timing models of the block at the sign-off corners
-   * - Verilog netlist
-     - The routed block, for chip simulation and equivalence
-   * - SPEF
-     - Parasitics of the routed block
-   * - SDC, for modes func and shift
-     - The block's constraints, from which the port budgets below come
-   * - Lane sheet
-     - For the I/O slice owner, described below
+   * - Edge
+     - Layer
+     - Interfaces and order
+     - Pins
+   * - North
+     - M5
+     - The eight lanes from west to east: rx0, rx1, tx0, tx1, tx2, tx3, rx2, rx3. rx0 and rx1 are centred at a
+       quarter and three quarters of the west end, the transmit lanes over the data macros, and rx2 and rx3 at the
+       east end in mirror image. Within a lane the pins are 0.576 um apart, from west to east ``data[0]`` to
+       ``data[7]``, ``frame[0]``, the lane clock, ``frame[1]``, ``data[8]`` to ``data[15]``, and on a receive lane
+       ``rxN_rst_n`` last.
+     - 156
+   * - South
+     - M5
+     - Under the gap between the two data macro pairs. ``core_clk`` and ``rst_n`` lie within 1 um of the middle of
+       the gap, the host request pins in its west half and the host response pins in its east half.
+     - 314
+   * - West
+     - M4
+     - AXI4-Lite, ``axil_aclk`` included, between 15% and 85% of the die height
+     - 107
+   * - East
+     - M4
+     - ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``, between 15% and 85% of the die height
+     - 34
 
-The timing of the SRAM macros rests on typical-only models, so every timing view of the block is an estimate in
-that respect.
+Within the south, west and east regions the pin placer chooses the order. The supply pins are on M9 (Power, below).
 
 Clocks
 ------
 
+You deliver ``core_clk`` and the four receive clocks. The block divides ``core_clk`` by two for half_clk and
+forwards half_clk on five output pins.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 16 58
+   :widths: 14 7 14 65
 
    * - Clock
      - Dir
-     - Frequency
-     - Notes
+     - func, shift
+     - Source and use
    * - ``core_clk``
      - in
-     - 850 MHz
-     - From the chip PLL, at the south edge
+     - 850, 100 MHz
+     - From the chip PLL at the south edge. It clocks the lane FIFOs' read side, the pipeline, the memories and the
+       host port.
    * - ``rxN_fclk``
      - in
-     - 400 MHz
-     - Forwarded with receive lane N, asynchronous to ``core_clk`` and to the other lanes
+     - 400, 100 MHz
+     - Forwarded by the sender with receive lane N through the I/O slice, in the middle of the lane's pins. The four
+       are asynchronous to ``core_clk`` and to each other.
+   * - half_clk
+     - none
+     - 425, 100 MHz
+     - Internal. A register on ``core_clk`` divides it by two, and a test mux passes ``core_clk`` instead while
+       ``test_mode`` is high. It clocks the transmit output flops and the register unit.
    * - ``txN_fclk``
      - out
      - 425 MHz
-     - Forwarded with transmit lane N, a copy of the block's half_clk
+     - Made from half_clk by the same DDR output cell as the lane's data pins, a rising-edge and a falling-edge
+       flop joined by an XOR, so clock and data leave with aligned edges. The I/O slice delays the clock by a
+       quarter of its period, 588 ps.
    * - ``axil_aclk``
      - out
      - 425 MHz
-     - half_clk forwarded to the configuration hub. The AXI4-Lite budgets count from this pin, so the hub times
-       the port against it.
+     - half_clk forwarded to the configuration hub through the same DDR cell. The AXI4-Lite budgets count from it.
 
-In scan shift you drive ``core_clk`` and every ``rxN_fclk`` at 100 MHz, with ``test_mode`` high, which switches
-half_clk to ``core_clk``. In functional mode hold ``test_mode`` and ``scan_en`` low.
+The host port budgets count from the mean ``core_clk`` arrival at the block's registers, so the controller's port
+registers must see ``core_clk`` at that same time. The block's tree measured 82.3 ps of skew and up to 354.2 ps of
+insertion at SS, against the specification's 80 ps and 350 ps (``make clock-check`` on the routed database of the
+run above). half_clk insertion from the ``core_clk`` pin measured 378.8 ps (limit 420 ps).
 
 Port budgets
 ------------
 
+Each mode has its own constraints, constraints/func.sdc and constraints/shift.sdc. They call a helper of the sign-off
+installation that finds each clock's mean arrival at its registers, so for the chip use the written views
+``pistoia_ha_func.sdc`` and ``pistoia_ha_shift.sdc`` (Views, below). These are read on the routed block with
+propagated clocks, and each budget that counts from a mean arrival names the clock pin of the register nearest that
+mean as its ``-reference_pin``.
+
+Both modes use the same environment. Setup uncertainty is 3% of each period and hold uncertainty 8 ps, cell and
+wire delays are derated by 5% each way and the four SRAM macro types by 10%. A ``BUFx2_ASAP7_75t_R`` drives every
+input and every output drives 4 fF. In func, ``test_mode`` and ``scan_en`` are held at 0 by case analysis, and in
+shift both at 1, so they are static pins. The budgets below are what the block leaves to your side.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 50 32
+   :widths: 15 24 19 42
 
-   * - Interface
+   * - Ports
      - Budget
      - Reference
-   * - Receive lanes
-     - Data and frame stable from 350 ps before to 350 ps after each edge, in a bit time of 1,250 ps. The cable
-       and the I/O slice take the remaining 550 ps.
-     - ``rxN_fclk`` pin, both edges
-   * - Transmit lanes
-     - Every data and frame pin within 120 ps of each edge
-     - ``txN_fclk`` pin, both edges
-   * - Host port
-     - 470 ps of input and of output delay
-     - ``core_clk``, at the mean arrival at the port registers
-   * - AXI4-Lite
-     - 1,290 ps of input and of output delay
-     - ``axil_aclk`` pin
-   * - Every port in shift
-     - 30% of the 10 ns period, input and output
-     - The shift clocks
-
-The block is timed with a ``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output.
+     - What your side must do
+   * - Receive lanes, func
+     - Input delay 900 ps max and 350 ps min, on both edges
+     - ``rxN_fclk`` edge
+     - Hold data and frame stable from 350 ps before to 350 ps after each clock edge at the block pins. The cable
+       and the I/O slice take the other 550 ps of the 1,250 ps bit time.
+   * - Transmit lanes, func
+     - Output delay -120 ps max and 120 ps min, on both edges
+     - ``txN_fclk`` edge at the pin
+     - Take data that changes within 120 ps of its own clock edge, and add the quarter-period shift.
+   * - Host port, func
+     - 470 ps input and output delay, 0 ps min
+     - Mean ``core_clk`` arrival
+     - Launch your outputs so that they reach the block pins within 470 ps of the edge, and capture the block's
+       outputs with 470 ps left for wire and setup. The zero minimums assume that your outputs do not change before
+       the edge and that your inputs need no hold time after it.
+   * - AXI4-Lite, func
+     - 1,290 ps input and output delay, 0 ps min
+     - ``axil_aclk`` edge at the pin
+     - Clock the hub's side from ``axil_aclk``. Its clock flight, logic and wires take at most 1,290 ps each way.
+       The zero minimums assume that the hub needs no hold time after the edge as it leaves the block, so route
+       the clock beside the data.
+   * - ``rst_n``, ``rxN_rst_n``, func
+     - Maximum delay of one core period, 1,176 ps, no hold check
+     - ``core_clk``
+     - Nothing beyond the reset rules below. Both are released through synchronizers.
+   * - ``scan_in``, ``scan_out``, func
+     - 10% and 30% of the period of the chain's clock, 0 ps min
+     - Mean arrival of the chain's clock
+     - Nothing. The pins carry nothing in functional mode, where ``scan_en`` is low.
+   * - Every port, shift
+     - 3,000 ps input and output delay (30% of 10 ns), 0 ps min
+     - Mean arrival of the port's clock
+     - Drive inputs no earlier than the rising edge and settle them within 3 ns after it, and strobe outputs in the
+       last 3 ns before the next rising edge. Lane inputs count from their ``rxN_fclk``, transmit and AXI4-Lite pins
+       from half_clk, ``scan_out`` from the clock of its chain, and the host, reset and ``scan_in`` pins from
+       ``core_clk``.
 
 Resets
 ------
 
-``rst_n`` is active low and asserted asynchronously. It must also reset the CXL controller's side of the host port,
-so that outstanding responses and partially sent writes are discarded on both sides. ``rxN_rst_n`` resets receive
-lane N alone. After either reset the sender of a lane holds
-no credits and waits for the block to return them in the transmit framing. ``txN_fclk`` runs whenever half_clk runs,
-during reset as well, and the transmit data and frame pins are 0 while ``rst_n`` is asserted.
+``rst_n`` is active low and asserted asynchronously, so you may assert and release it at any time. Each clock
+domain releases it through a synchronizer of its own. Keep ``core_clk`` running while it is asserted, because every
+unit takes the reset through a register on ``core_clk``. The units enter reset at the second rising edge, and from
+the fourth the forwarded clocks are held low and every transmit data and frame pin is 0.
 
-I/O slice
----------
+``rst_n`` must also reset the CXL controller's side of the host port, because outstanding responses and partly sent
+writes are discarded on both sides. While it is asserted the block holds ``host_req_valid``, ``host_rsp_ready`` and
+the AXI4-Lite readies low and its lanes accept nothing. After the release a ready can stay low for a few cycles, the
+forwarded clocks start once the half_clk domain has left reset, and every sender waits for its credits in the
+transmit framing.
 
-Transmit data and ``txN_fclk`` leave the block with aligned edges. The I/O slice shifts the clock by a quarter of
-its 2.353 ns period, 588 ps, so that the far end samples each half-word in the middle. On the receive side the block
-expects the clock edge at its pins centred in the data window as given above.
+``rxN_rst_n`` resets receive lane N alone. Its sender then holds no credits until the block returns them, and the
+lane's core side leaves reset only when no request of the lane from before the reset is left in the block. The
+Pistoia-HA interface, Resets, gives the effect of each reset at the ports.
 
-The lane sheet gives, for each of the eight lanes at the slow and the fast corner, the measured figures below. It
-is made by the project's own lane script from the routed design's sign-off timing, and no lane sheet has been made
-yet.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - Lanes
-     - Figures
-   * - Receive
-     - Setup and hold margin against the 350 ps window, capture-flop skew, capture clock insertion, and spread of
-       data-minus-clock arrival
-   * - Transmit
-     - Latest and earliest data or frame pin against the ``txN_fclk`` edge
+With ``test_mode`` high both resets bypass their synchronizers and the units' reset registers and reach the logic
+directly.
 
 Power
 -----
 
-The supply pins are the M8 and M9 straps. The block's static IR-drop limit is 3% of the supply on each rail,
-counted from those pins, and the chip's own drop up to them adds to it, so the chip's grid has to keep its share
-separately.
+The supply pins ``VDD`` and ``VSS`` are vertical M9 straps, 1.6 um wide at a 21.6 um pitch, in pairs with 0.4 um
+between the two rails. The power-grid script builds the rest of the grid below them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 26 46
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M9
+     - 1.6
+     - 21.6
+     - Supply pins
+   * - M8
+     - 1.6
+     - 10.8
+     - Straps, no signals
+   * - M7
+     - 0.544
+     - 10.8
+     - Straps between M6 and M8
+   * - M6
+     - 0.288
+     - 5.4
+     - Straps
+   * - M5
+     - 0.12
+     - 5.4, and 1.08 over each macro
+     - Straps, and the macros' feed down to their M4 supply pins
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - Rails on every cell row
+
+The LEF view obstructs every layer that the block occupies over its whole area, so plan no chip routing across it.
+
+The specification limits the static IR drop to 3% of the supply on each rail, and the chip's drop up to the block's
+pins adds to the block's own. The sign-off of run 22bcb021ba5c with the flow of 55d8fde measured 1.85% on VDD and
+1.73% on VSS inside the block, at the 0.63 V slow-corner supply and the workload's power of 51.4 mW. These are
+estimates, because the SRAM macro models are typical-only. Your grid up to the block's pins may therefore drop at
+most 1.15% on VDD and 1.27% on VSS, 7.2 mV and 8.0 mV. The analysis fed each rail at all of its M9 pins, so connect
+every strap of both rails.
+
+Scan and test
+-------------
+
+After synthesis every flop is swapped for its scan twin, except the 20 flops of the reset synchronizers, which have
+an asynchronous reset that no scan flop of the kit offers. Every clock gate takes ``scan_en`` as its test enable.
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, each through a buffer, and are stitched by location after
+global placement. Each chain stays inside one clock domain (``core_clk``, half_clk or one ``rxN_fclk``). Every
+domain gets one chain, and the remaining chains go to the domains with the longest chains. A domain's falling-edge
+flops lead its first chain, so no chain needs a lockup latch. The flow writes the domain and length of every chain
+to its chain report, ``reports/scan_chains.txt`` in the build folder.
+
+To shift:
+
+1. Set ``test_mode`` high for the whole test. It passes ``core_clk`` to half_clk and bypasses the reset
+   synchronizers.
+2. Hold ``rst_n`` and every ``rxN_rst_n`` high, as the project's shift simulation does, and set ``scan_en`` high.
+3. Clock ``core_clk`` and ``rx0_fclk`` to ``rx3_fclk`` from one 100 MHz clock, in phase, because ``scan_in`` is timed
+   against ``core_clk`` for every chain. Change ``scan_in`` no earlier than a rising edge and settle it within 3 ns,
+   so that the falling-edge flops at a chain's head take it at the falling edge. Strobe ``scan_out`` in the last
+   3 ns before the next rising edge.
+4. Shift as many cycles as the longest chain in the chain report.
+
+Each flop passes its inverted output to the next, so a chain of odd length delivers its pattern inverted. The
+project's shift simulation passed through all 16 chains of the routed netlist of the run above. Only the shift is
+constrained, so a capture cycle (``scan_en`` low, ``test_mode`` high) is not timed. In functional mode ``scan_out``
+carries nothing, and in that run's routed netlist 9 of its 16 bits stay unknown after reset, each behind a chain-end
+flop without reset.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the final database, and ``make signoff`` builds them before it runs
+the sign-off. The GDS is ``results/6_final.gds`` and the other views are in ``views/`` of the build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - View
+     - Files
+     - Contents
+   * - GDS
+     - ``6_final.gds``
+     - The final DEF streamed out with the kit's cell layouts. The four SRAM macro types stay empty cells, because
+       the kit ships no layout for them.
+   * - LEF
+     - ``pistoia_ha.lef``
+     - Abstract with the signal pins, the M9 supply pins and obstructions over every occupied layer
+   * - Liberty
+     - ``pistoia_ha_MODE_CORNER.lib`` for func and shift at slow, typical and fast (SS, TT and FF)
+     - Timing model of each mode and corner, each written in an openroad session of its own from that corner's
+       extracted wires and the mode's constraints. It has no driving cell and a zero input transition, because a
+       driving cell would be counted into every arc.
+   * - Netlist
+     - ``pistoia_ha.v``
+     - The routed netlist of the final database
+   * - SPEF
+     - ``pistoia_ha_CORNER.spef`` for slow, typical and fast
+     - Parasitics of the routed block. The kit has one set of extraction rules, so the corners share their wires
+       and differ in their cells alone.
+   * - SDC
+     - ``pistoia_ha_func.sdc``, ``pistoia_ha_shift.sdc``
+     - Each mode's constraints as read on the routed block (Port budgets, above)
+
+Every timing view rests on typical-only SRAM models, so its figures are estimates in that respect. Where a
+Liberty model times a port differently from the budgets above, the budgets and the netlist, SPEF and SDC views
+stand.
+
+``make read-views`` reads each view back in a fresh session of the tool that takes it and fails on any error, or on
+any warning that it does not name as known. It has not yet been run on a routed build.
+
+- LEF, in openroad with the kit's technology LEF. The size must equal the die of the final DEF, the supply pins
+  must be on M9, the signal pins must equal the netlist view's ports, and M1 to M7 must be obstructed.
+- GDS, in KLayout. It must hold the one top cell ``pistoia_ha`` with the LEF's size and shapes on M1 to M9, and no
+  empty cell but the SRAM macros.
+- Netlist, SPEF and SDC, in sta once for each mode at each corner, with the kit's cells and the macros. Every driver
+  with a load must be annotated, and the session reports the clocks, the constraint check and the worst setup and
+  hold paths without judging their slack.
+- Liberty, each model alone in sta. It must hold the one cell ``pistoia_ha`` with the netlist view's ports, and the
+  session lists its clock pins, the pins with arcs and the pins without.
+
+Lane sheet
+----------
+
+The lane sheet gives the I/O slice, for each of the eight lanes at the slow and the fast corner, the setup and hold
+margins against the 350 ps receive window, the capture-flop skew and insertion and the spread of data-minus-clock
+arrival, and for a transmit lane the latest and earliest data or frame pin against its ``txN_fclk`` edge.
+``make lane-sheet`` writes it from the routed database with its extracted wires. The current sheet is that of the
+run above.

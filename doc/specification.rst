@@ -6,9 +6,9 @@ Pistoia-HA is the only home agent of the emulator interface chip. A design runni
 16 KiB, 4-way, 64-set memory-side cache with pseudo-LRU replacement over a 38-bit host address. It merges requests
 to lines already in flight, fetches misses and writes back dirty victims over a 128-bit CXL.mem-style port to the
 CXL controller, and returns read data and completions over four transmit lanes. It is one flat level in ASAP7 at
-850 MHz, planned at about 50,000 cells, with ten SRAM macros in a 3:1 strip. The ports, framing, registers and
-ordering rules are given in the Pistoia-HA interface. This document is the plan of the design, with its derived sizes,
-floorplan and clocking, and it names the run behind each measured figure.
+850 MHz, planned at about 75,700 cells (Planned size, below), with ten SRAM macros in a 3:1 strip. The ports,
+framing, registers and ordering rules are given in the Pistoia-HA interface. This document is the plan of the design,
+with its derived sizes, floorplan and clocking, and it names the run behind each measured figure.
 
 .. list-table:: Main parameters
    :header-rows: 1
@@ -270,9 +270,9 @@ registers for the 512-bit fill and victim paths and the tag-to-data control. The
 
 The 314 south pins sit along the centre gap, which offers at least 1,145 M5 tracks, so they take about one M5 or
 M7 track in four. The capture flops of each receive lane sit within a few microns of their pins on a short
-branch of the lane clock. Power comes down M9 and M8 straps, which also carry the block's supply pins, to M6 and M5
-straps and the M1 rails, with M5 straps over each macro; M7 and M8 straps stand at half the M9 pitch. Signals
-route on M1 to M7.
+branch of the lane clock. Power comes from the block's supply pins on the M9 straps down M8, M7, M6 and M5 straps
+to the M1 and M2 rails, with denser M5 straps over each macro. The M7 and M8 straps stand at half the M9 pitch.
+Signals route on M1 to M7.
 
 The lane FIFO depth moves the strip more than anything else, because the FIFO storage is flops. The table counts
 each storage flop as a scan flop of 0.3645 um² (``SDFHx1``) and keeps the other cells at the 5,270 um² that the
@@ -312,8 +312,56 @@ At depth 16 the storage of two lanes needs about 12,700 um² at 53%, while an en
 therefore needs wider ends than the proportional strip gives.
 
 Trial synthesis gave 76,092 cells at depth 6 and 83,869 cells at depth 8, in run e4ab56936aa7 and its depth-6 copy.
-The depth is 6, the allowed depth nearest the 50,000 cells of the plan. Pistoia-HA runs, Trial synthesis and the FIFO
+The depth is 6, the allowed depth nearest the estimate of 50,000 cells. Pistoia-HA runs, Trial synthesis and the FIFO
 depth, gives the figures.
+
+Planned size
+~~~~~~~~~~~~
+
+The requirements estimate about 50,000 cells, with the lane FIFO depth as the figure that moves the size most. At
+depth 6, the smallest accepted, the synthesis of run 22bcb021ba5c gives 75,719 cells (Pistoia-HA runs, Placement
+repair and routing capacity), and sign-off's own count of that netlist is 75,709 (Pistoia-HA runs). The planned size
+is therefore about 75,700 cells. It is the design as synthesized, with no logic added or removed to bring it nearer
+the estimate.
+
+The table splits the synthesized count. Its flop counts are derived from the RTL, not measured, and the last part
+is the measured total less them. A lane FIFO entry is 577 bits wide, but the read side never uses header bits 42 to
+63 or bit 576. Their flops drive nothing and synthesis removes them, which leaves 554 bits an entry. The floorplan
+table above counts all 577 bits, 552 flops more than remain at depth 6.
+
+.. list-table:: Cells at FIFO depth 6
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Part
+     - Cells
+     - Derivation
+   * - Lane FIFO storage flops
+     - 13,296
+     - 4 lanes of 6 entries of 554 bits
+   * - Line buffer flops
+     - 3,584
+     - 3 response, 2 fill and 2 eviction buffers of 512 bits
+   * - Line state flops
+     - 704
+     - Valid and dirty bits for 64 sets of 4 ways, and 3 pseudo-LRU bits a set
+   * - MSHR valid flops
+     - 128
+     - One for each MSHR entry
+   * - SRAM macros
+     - 10
+     - Four data, four tag, MSHR tags and merge slots
+   * - Other cells
+     - 57,997
+     - The FIFO read multiplexers and pointers, the other flops, clock gates, logic and buffers
+   * - Total
+     - 75,719
+     - Synthesis of run 22bcb021ba5c
+
+The lane FIFOs weigh most, because every entry is flops. In the trial synthesis of run e4ab56936aa7, an earlier
+RTL, two more entries a lane added 7,777 cells (83,869 cells at depth 8 against 76,092 at depth 6), about 970 cells
+for each entry of each lane with its share of the read multiplexers. By that estimate the 24 entries at depth 6
+take about 23,300 cells, and the rest of the block about 52,400.
 
 Clocking plan
 -------------
@@ -591,15 +639,16 @@ A data macro draws 2.38 mA over 1,404 um², about 1.07 uW/um², the densest load
 supply pins to one data macro must therefore stay below 18.9 mV / 2.38 mA = 7.9 ohm, less the share taken by the
 cells that the same straps feed. The two pairs draw 4.76 mA each, so the M5 straps over the data macros and the M6
 straps that feed them are sized first. The cells' power comes from the activity of the sustained workload and is
-known only after the first synthesis. The 3% is the block's own share, counted from its M8 and M9 supply pins, and
-the chip's drop to those pins adds to it.
+known only after the first synthesis. The chip's drop to the block's M9 supply pins adds to the block's own, so
+the chip and the block share the 3%. The Pistoia-HA integration notes, Power, give
+the block's measured drop and the share left to the chip.
 
 SLVT share
 ~~~~~~~~~~
 
-At most 35% of the cells may be SLVT, about 17,500 at the plan's estimate of 50,000 cells and about 26,700 at the
-76,287 cells of run 629f7f7346b2. The first users are the clock tree buffers, the one-cycle merge decision in P2, and
-the paths from the data macro outputs, which carry the 10% derate. The share is measured on the routed design.
+At most 35% of the cells may be SLVT, about 26,500 of the 75,719 cells of the planned size. The first users are the
+clock tree buffers, the one-cycle merge decision in P2, and the paths from the data macro outputs, which carry the
+10% derate. The share is measured on the routed design.
 
 Verification
 ------------
