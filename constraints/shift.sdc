@@ -50,13 +50,13 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Resets
-# rst_n and rxN_rst_n are tester inputs in shift
-# With test_mode high the reset synchronizers are bypassed, so the reset pins
-# reach every register's reset logic, and some outputs (axil_arready,
-# host_req_valid and others), without a register between. They take the
-# tester's budget against core_clk below, like the other inputs, for setup
-# and hold both.
+# The tester holds rst_n and every rxN_rst_n high for the whole shift, as the
+# test protocol of the integration notes states, so they are constants here.
+# Timed as tester inputs against core_clk instead, the lane resets read hold
+# misses into their synchronizers' bypassed reset logic (-26.3 ps at FF in the
+# second sign-off) on transitions that never happen during shift.
 set reset_ports [get_ports {rst_n rx*_rst_n}]
+set_case_analysis 1 $reset_ports
 
 # Tester budgets, 30% of the period each way
 for {set lane 0} {$lane < 4} {incr lane} {
@@ -72,7 +72,7 @@ set_input_delay {*}$outside -max 3000 $half_inputs
 set_input_delay {*}$outside -min 0 $half_inputs
 set_output_delay {*}$outside -max 3000 $half_outputs
 set_output_delay {*}$outside -min 0 $half_outputs
-set core_inputs [concat [get_ports {host_* scan_in*} -filter "direction == input"] $reset_ports]
+set core_inputs [get_ports {host_* scan_in*} -filter "direction == input"]
 set core_outputs [get_ports {host_*} -filter "direction == output"]
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 3000 $core_inputs

@@ -97,10 +97,14 @@ report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
 
-# Record every cell's master, place and status
+# Record every cell's master, place and status, and every net's pin count
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [expr {[$net getITermCount] + [$net getBTermCount]}]
 }
 
 # Keep the global routes, so that only changed nets are routed again
@@ -182,6 +186,18 @@ foreach inst $changed {
         if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched_nets} {
             lappend touched_nets $net
         }
+    }
+}
+
+# Strip also nets that gained or lost pins, as where a removed buffer joined two nets
+foreach net [$block getNets] {
+    if {[$net isSpecial] || $net in $touched_nets} {
+        continue
+    }
+    set name [$net getName]
+    set pins [expr {[$net getITermCount] + [$net getBTermCount]}]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins} {
+        lappend touched_nets $net
     }
 }
 set stripped 0

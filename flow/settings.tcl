@@ -81,9 +81,8 @@ set eco_cap_margin 10
 # extraction and sign-off's
 set eco_hold_margin 8
 # At most this many new or resized cells by ECO on the routed block
-# The change is not yet part of make signoff: its route session has been run
-# as a trial only (runs/index.rst), so 0 passes the routed block on and the
-# stage only times it.
+# The change is not yet part of make signoff, since its route session has not
+# been measured on this block, so 0 passes the routed block on unchanged.
 set eco_max_cells 0
 # The detailed router loads every wire of the block into each worker of its
 # first iteration, whatever the change: with 14 threads and the timer in the
