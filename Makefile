@@ -23,7 +23,7 @@ export RTL_FILES
 
 include tb/bench.mk
 
-.PHONY: all model xstate xstate-netlist gray synth floorplan place cts route eco eco-report final gds views lef lib netlist spef sdc signoff congestion image image-routed early check-floorplan check-floorplan-bad parasitics-bad own-checks lane-sheet lane-sheet-bad clock-check clock-check-bad util-check util-check-bad ci clean-flow FORCE
+.PHONY: all model xstate xstate-netlist gray synth floorplan place cts route eco eco-report final gds views lef lib netlist spef sdc signoff congestion image image-routed early check-floorplan check-floorplan-bad parasitics-bad own-checks lane-sheet lane-sheet-bad clock-check clock-check-bad util-check util-check-bad read-views ci clean-flow FORCE
 
 all: gds
 
@@ -314,6 +314,7 @@ ci:
 	@mkdir -p build/ci
 	@status=0; \
 	signoff run signoff/pistoia_ha.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function > build/ci/function.log 2>&1 & function=$$!; \
+	$(MAKE) bench-all > build/ci/probe.log 2>&1 & probe=$$!; \
 	$(MAKE) xstate || status=1; \
 	$(MAKE) gray || status=1; \
 	if $(MAKE) place; then \
@@ -326,6 +327,8 @@ ci:
 	$(MAKE) check-floorplan-bad || status=1; \
 	wait $$function || status=1; \
 	cat build/ci/function.log; \
+	wait $$probe || { echo "ci: bench runs with the arbiter probe failed"; status=1; }; \
+	cat build/ci/probe.log; \
 	exit $$status
 
 clean-flow:
@@ -333,3 +336,29 @@ clean-flow:
 
 FORCE:
 
+# Hand-off views read back, each in a fresh session of the tool that takes it:
+# the LEF in openroad, the GDS in KLayout, the netlist with each corner's SPEF
+# and each mode's SDC in sta, and each timing model alone in sta
+VIEWS_BUILD ?= $(BUILD)
+VIEWS_LOGS ?= build/read_views
+read-views:
+	@mkdir -p $(VIEWS_LOGS)
+	@status=0; \
+	for session in lef gds $(foreach corner,$(CORNERS),$(foreach mode,func shift,timing-$(mode)-$(corner) model-$(mode)-$(corner))); do \
+	    set -- $$(echo $$session | tr - ' '); \
+	    case $$1 in \
+	    lef) command="openroad -exit -no_init -threads 2 flow/read_views.tcl" ;; \
+	    gds) command="klayout -b -r flow/read_views.py -rd gds_file=$(VIEWS_BUILD)/results/6_final.gds -rd lef_file=$(VIEWS_BUILD)/views/pistoia_ha.lef" ;; \
+	    *) command="sta -no_splash -exit flow/read_views.tcl" ;; \
+	    esac; \
+	    echo "read-views: $$session"; \
+	    log=$(VIEWS_LOGS)/$$session.log; \
+	    if VIEWS_BUILD=$(VIEWS_BUILD) VIEW=$$1 MODE=$$2 CORNER=$$3 $$command > $$log 2>&1; then \
+	        grep -E "^(read views|READ VIEWS)" $$log; \
+	    else \
+	        grep -E "^(read views|READ VIEWS)" $$log; grep -v -E "^(read views|READ VIEWS)" $$log | tail -2; \
+	        echo "read-views: $$session failed, see $$log"; status=1; \
+	    fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "read-views: every view of $(VIEWS_BUILD) read"; else echo "read-views: FAIL"; fi; \
+	exit $$status

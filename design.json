@@ -108,6 +108,7 @@
       "+test=lane_reset",
       "+test=hazards",
       "+test=races",
+      "+test=grant_races",
       "+test=ordering",
       "+test=config",
       "+test=random +seed=1",

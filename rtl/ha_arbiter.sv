@@ -96,11 +96,14 @@ module ha_arbiter
     assign lane_pick[lane] = lane_eligible[lane] && (lane_eligible & ahead) == '0;
 
     // Start the next search after the granted lane
+    // The distances are taken modulo four as unsigned numbers, because a 2-bit
+    // cast of the signed difference stays signed and would put the lane two
+    // after the granted one first.
     always_comb begin
       ahead_next = '0;
       for (int granted = 0; granted < LANES; granted++) begin
         for (int other = 0; other < LANES; other++) begin
-          if (lane_pick[granted] && 2'(other - granted - 1) < 2'(lane - granted - 1)) begin
+          if (lane_pick[granted] && ((other - granted - 1) & (LANES - 1)) < ((lane - granted - 1) & (LANES - 1))) begin
             ahead_next[other] = 1'b1;
           end
         end
@@ -252,6 +255,18 @@ module ha_arbiter
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_busy[lane] = outstanding[lane] != '0;
+    end
+  end
+
+  // Check each count against the sender's limit
+  // A count past 256 means a sender over its limit or a lost finish, and one
+  // below zero wraps to 511, so both fail here.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        assert (outstanding[lane] <= 9'd256)
+        else $error("lane %0d counts %0d requests outstanding, more than 256", lane, outstanding[lane]);
+      end
     end
   end
 

@@ -163,7 +163,10 @@ module ha_replay_queue
       entry_valid <= valid_next;
       waiting <= waiting_next & ~take_mask;
       ready <= ready_next & ~take_mask;
-      wake_held <= wake;
+      // A stale entry's removal frees a slot, so it wakes the queue too.
+      // Without it, a younger entry of the line that replayed behind the
+      // stale one waits until unrelated traffic wakes the queue.
+      wake_held <= wake || remove_valid;
       taken_held <= take_mask;
       request <= request_next;
       older <= older_next;

@@ -41,6 +41,28 @@ package ha_tb_pkg;
     logic [31:0] peak_slots;
   } counters_t;
 
+  // Grants logged by the arbiter probe
+  typedef struct {
+    longint      cycle;
+    bit          fill;
+    bit          replayed;
+    bit          write;
+    int          lane;
+    logic [7:0]  tag;
+    logic [31:0] line;
+  } grant_record_t;
+
+  // A lane has at most 256 requests outstanding, one for each requester tag
+  localparam int OUTSTANDING_LIMIT = 256;
+
+  // Arbiter probe state, shared with the bench
+  int arbiter_probes = 0;
+  int probe_errors = 0;
+  bit grant_logging = 0;
+  grant_record_t grant_log[$];
+  int outstanding_now[4] = '{default: 0};
+  int outstanding_peak[4] = '{default: 0};
+
   // Scramble a word
   function automatic logic [31:0] mix(input logic [31:0] value);
     logic [31:0] x;

@@ -857,6 +857,25 @@ module pistoia_ha_tb;
     end
   end
 
+  // Report what the arbiter probe saw
+  // The probe is bound into the RTL's arbiter by the builds of tb/bench.mk alone, and the other builds are judged
+  // at the pins. Once every request is answered, the arbiter must count none outstanding.
+  function automatic void probe_close();
+    if (arbiter_probes == 0) begin
+      $display("%0.3f ns: no arbiter probe in this build, outstanding counts not checked", $realtime);
+      return;
+    end
+    $display("%0.3f ns: arbiter counted at most %0d %0d %0d %0d outstanding requests on lanes 0 to 3, %0d count faults",
+             $realtime, outstanding_peak[0], outstanding_peak[1], outstanding_peak[2], outstanding_peak[3],
+             probe_errors);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (outstanding_now[lane] != 0) begin
+        fail($sformatf("arbiter counts %0d outstanding requests of lane %0d after every request was answered",
+                       outstanding_now[lane], lane));
+      end
+    end
+  endfunction
+
   // Decode one beat
   function automatic void take_beat(input logic [127:0] data, input logic [15:0] frame, input real time_ns);
     for (int lane = 0; lane < 4; lane++) begin
@@ -1284,10 +1303,55 @@ module pistoia_ha_tb;
     run_case("workload");
   endtask
 
+  // A read of another line goes ahead of requests waiting in the replay queue
+  // Nine reads of a line whose fill the host holds take its MSHR entry and three merge slots, and five wait in the
+  // replay queue. An entry is issued again only when a resource is released, not at every grant, so a read hit
+  // from the idle lane must be answered while the fill is still held, within the pin-level bound of 20 ns.
+  task automatic storm_read_passes_replays();
+    logic [31:0] held;
+    logic [31:0] resident;
+    counters_t baseline;
+    counters_t result;
+    int ids[$];
+    int reader;
+    real last_edge;
+    real latency;
+    held = line_address('h2400, 3);
+    resident = line_address('h2401, 4);
+    $display("%0.3f ns: a read hit goes ahead of five reads waiting in the replay queue", $realtime);
+    ids.push_back(send_write(3, resident));
+    wait_idle(5000.0, "replay setup");
+    read_events(baseline);
+    host.held_lines[held] = 1;
+    for (int index = 0; index < 9; index++) ids.push_back(send_read(index % 3, held));
+    wait_host_read(held);
+    #300.0;
+
+    // Read the resident line from lane 3 while the five wait
+    last_edge = lane_edge(3, $realtime + 10.0);
+    reader = send_ending(3, OPCODE_READ, resident, last_edge);
+    wait_done(reader, 1000.0);
+    check_edge(reader, last_edge);
+    if (requests[reader].state == DONE) begin
+      latency = requests[reader].first_beat - last_edge;
+      $display("%0.3f ns: the read hit's first half-word left %0.2f ns after its last half-word arrived", $realtime,
+               latency);
+      if (latency > 20.0) fail($sformatf("a read hit waited %0.2f ns behind the replay queue, more than 20 ns",
+                                         latency));
+    end
+
+    // The waiting reads hit once the fill is in
+    host.release_line(held);
+    wait_idle(5000.0, "replay release");
+    read_events(result);
+    check_events(baseline, result, 6, 3, 1, "reads waiting in the replay queue");
+  endtask
+
   // Every MSHR entry and merge slot in use, then a full replay queue
   task automatic test_merge_storm();
     watchdog_ns = 60000.0;
     run_case("merge_storm");
+    storm_read_passes_replays();
   endtask
 
   // Read-hit latency at the pins in both half_clk phases
@@ -1513,7 +1577,7 @@ module pistoia_ha_tb;
     logic [31:0] written_line;
     int id;
     real start;
-    watchdog_ns = 60000.0;
+    watchdog_ns = 150000.0;
     for (int set = 20; set < 24; set++) begin
       for (int tag = 0; tag < 5; tag++) pool.push_back(line_address('h800 + tag, set));
     end
@@ -1625,6 +1689,8 @@ module pistoia_ha_tb;
     stop_traffic();
     wait_idle(20000.0, "traffic after the lane resets");
     lane_reset_in_grants();
+    lane_reset_stale_replays(4, 40);
+    lane_reset_stale_replays(6, 40);
   endtask
 
   // Reset lane 1 while its read hits are being granted
@@ -1665,6 +1731,127 @@ module pistoia_ha_tb;
       axil.read(REG_STATUS, value);
       if (value != 0) fail($sformatf("STATUS reads %h after lane 1 restarted", value));
     end
+  endtask
+
+  // Wait until a lane has sent its queued requests and holds every credit again
+  task automatic wait_lane_granted(input int lane, input string what);
+    real start;
+    start = $realtime;
+    while ((lane_queue[lane].size() != 0 || current[lane] >= 0 || credits[lane] != fifo_depth) &&
+           $realtime - start < 2000.0) #5.0;
+    if (credits[lane] != fifo_depth) fail($sformatf("%s of lane %0d were not granted", what, lane));
+  endtask
+
+  // Reset lane 0 while its replayed reads of a line wait ahead of a lane 1 read of that line
+  // Lane 2 takes the line's MSHR entry and its three merge slots while the host holds the fill, so the reads of
+  // lane 0 and then the read of lane 1 wait in the replay queue. The fill is released, and rx0_rst_n is asserted
+  // a swept number of core cycles after the response's first beat at the host pins. Stale entries of lane 0 leave
+  // the queue one a cycle, and the lane 1 read replays while an older one is still there, so each removal frees a
+  // replay slot and must wake the queue. Nothing else runs, so a missing wake leaves the read unanswered. Whether
+  // the read met a stale entry cannot be seen at the pins. The counters show how many reads of lane 0 reached no
+  // outcome, which means that the reset found them waiting or before P2.
+  task automatic lane_reset_stale_replays(input int stale_reads, input int steps);
+    logic [31:0] line;
+    logic [31:0] other;
+    counters_t baseline;
+    counters_t result;
+    int holders[$];
+    int stale[$];
+    int reader;
+    int waker;
+    int answered;
+    int outcomes;
+    int found_waiting;
+    int late_points;
+    real start;
+    real first_beat;
+    real reset_time;
+    $display("%0.3f ns: lane 0 reset with %0d reads waiting ahead of a lane 1 read, %0d steps", $realtime,
+             stale_reads, steps);
+    host.latency_min = 8;
+    host.latency_max = 8;
+    found_waiting = 0;
+    late_points = 0;
+    for (int step = 0; step < steps; step++) begin
+      line = line_address('h1000 * stale_reads + 'h980 + step, 48 + step % 8);
+      other = line_address('h1000 * stale_reads + 'hA00 + step, 57);
+      holders.delete();
+      stale.delete();
+      read_events(baseline);
+
+      // Fill the line's MSHR entry and merge slots from lane 2
+      host.held_lines[line] = 1;
+      for (int index = 0; index < 4; index++) holders.push_back(send_read(2, line));
+      wait_lane_granted(2, "reads taking the merge slots");
+      wait_host_read(line);
+
+      // Queue the replays of lane 0, then the read of lane 1
+      for (int index = 0; index < stale_reads; index++) stale.push_back(send_read(0, line));
+      wait_lane_granted(0, "replayed reads");
+      reader = send_read(1, line);
+      wait_lane_granted(1, "the replayed read");
+      #30.0;
+
+      // Release the fill and find its first beat at the host pins
+      host.release_line(line);
+      start = $realtime;
+      do begin
+        @(posedge core_clk);
+        #(0.75 * period_ns);
+      end while (!(host_rsp_valid === 1'b1 && host_rsp_ready === 1'b1 && host_rsp_write === 1'b0) &&
+                 $realtime - start < 500.0);
+      @(posedge core_clk);
+      first_beat = $realtime;
+      repeat (step) @(posedge core_clk);
+      #0.3;
+      reset_time = $realtime;
+      lane_reset_assert(0);
+      #40.0;
+      rx_rst_n[0] = 1;
+
+      // Lane 1's read must be answered on the idle link
+      while (requests[reader].state != DONE && $realtime - reset_time < 2000.0) #5.0;
+      if (requests[reader].state != DONE) begin
+        late_points++;
+        fail($sformatf("%s not answered 2000 ns after rx0_rst_n, asserted %0d core cycles after the fill's first beat",
+                       describe(reader), step));
+
+        // Show that an unrelated miss, whose host read wakes the queue, lets it go
+        waker = send_read(3, other);
+        start = $realtime;
+        while (requests[reader].state != DONE && $realtime - start < 2000.0) #5.0;
+        if (requests[reader].state == DONE) begin
+          $display("%0.3f ns: after a read of another line from lane 3, the lane 1 read is answered", $realtime);
+        end else begin
+          $display("%0.3f ns: after a read of another line from lane 3, the lane 1 read still waits", $realtime);
+        end
+      end else begin
+        waker = -1;
+      end
+      start = $realtime;
+      while (restart_pending[0] && $realtime - start < 3000.0) #5.0;
+      if (restart_pending[0]) fail("lane 0 returned no credit after its reset");
+      wait_requests(holders, "reads of lane 2");
+      wait_idle(5000.0, "reads around the lane 0 reset");
+
+      // Count the lane 0 reads that reached an outcome
+      read_events(result);
+      answered = 0;
+      foreach (stale[index]) answered += int'(requests[stale[index]].state == DONE);
+      outcomes = int'(result.hit - baseline.hit) - 1;
+      check_events(baseline, result, outcomes + 1, 3, waker < 0 ? 1 : 2, "reads around the lane 0 reset");
+      if (outcomes < answered || outcomes > stale_reads) begin
+        fail($sformatf("%0d hits of lane 0 reads counted with %0d of %0d answered", outcomes, answered, stale_reads));
+      end
+      if (outcomes < stale_reads) found_waiting++;
+      if (requests[reader].state == DONE) begin
+        $display("%0.3f ns: step %0d, lane 0 reads %0d answered, %0d with an outcome, lane 1 read %0.1f ns after fill",
+                 $realtime, step, answered, outcomes, requests[reader].first_beat - first_beat);
+      end
+    end
+    $display("%0.3f ns: %0d of %0d steps reset lane 0 with reads waiting or before P2, %0d left lane 1 waiting",
+             $realtime, found_waiting, steps, late_points);
+    if (found_waiting == 0) fail("no step reset lane 0 while its reads were waiting");
   endtask
 
   // R1: back-to-back write hits and lookups to one set
@@ -1722,6 +1909,8 @@ module pistoia_ha_tb;
     logic [31:0] incoming;
     real start;
     int id;
+    int reader;
+    int writer;
     $display("%0.3f ns: R4, writes racing victim selection in set 21, way mask 0x1", $realtime);
     axil.write(REG_WAY_MASK, 32'h1);
     for (int trial = 0; trial < 9; trial++) begin
@@ -1729,10 +1918,14 @@ module pistoia_ha_tb;
       incoming = line_address('hB40 + trial, 21);
       id = send_write(2, victim);
       wait_idle(5000.0, "R4 setup");
+      grant_log.delete();
+      grant_logging = 1;
       start = $realtime + 20.0;
-      id = send_read(0, incoming, start);
-      id = send_write(1, victim, start + 1.25 * real'(trial - 4));
+      reader = send_read(0, incoming, start);
+      writer = send_write(1, victim, start + 1.25 * real'(trial - 4));
       wait_idle(5000.0, "R4 race");
+      grant_logging = 0;
+      void'(count_race(0, grant_cycle(writer, 0), grant_cycle(reader, 0), $sformatf("R4 trial %0d", trial)));
       id = send_read(3, victim);
       wait_idle(5000.0, "R4 read-back");
     end
@@ -1853,6 +2046,7 @@ module pistoia_ha_tb;
     hazard_same_lane();
     hazard_dirty_victim_pair();
     hazard_replay_on_write_back();
+    race_report(3'b001, 0);
   endtask
 
   // A hit read meets the write or fill beats of its own line
@@ -1860,27 +2054,42 @@ module pistoia_ha_tb;
     logic [31:0] target;
     real start;
     int id;
+    int writer;
+    int readers[2];
+    string what;
     $display("%0.3f ns: a hit read meets the write beats of its own line", $realtime);
     target = line_address('hD00, 26);
     id = send_write(0, target);
     wait_idle(5000.0, "beat order setup");
     for (int trial = 0; trial < 10; trial++) begin
+      grant_log.delete();
+      grant_logging = 1;
       start = $realtime + 20.0;
-      id = send_write(0, target, start);
-      id = send_read(1, target, start + 1.25 * real'(trial - 2));
-      id = send_read(2, target, start + 1.25 * real'(trial + 3));
+      writer = send_write(0, target, start);
+      readers[0] = send_read(1, target, start + 1.25 * real'(trial - 2));
+      readers[1] = send_read(2, target, start + 1.25 * real'(trial + 3));
       wait_idle(5000.0, "write beat trial");
+      grant_logging = 0;
+      foreach (readers[index]) begin
+        what = $sformatf("write beat trial %0d, read of lane %0d", trial, index + 1);
+        void'(count_race(1, grant_cycle(writer, 0), grant_cycle(readers[index], 0), what));
+      end
     end
 
     $display("%0.3f ns: a read meets the fill beats of its own line", $realtime);
     host.latency_min = 20;
     host.latency_max = 20;
     for (int trial = 0; trial < 12; trial++) begin
+      grant_log.delete();
+      grant_logging = 1;
       target = line_address('hD10 + trial, 27);
       start = $realtime + 20.0;
       id = send_read(0, target, start);
-      id = send_read(1, target, start + 20.0 + 2.5 * real'(trial));
+      readers[0] = send_read(1, target, start + 20.0 + 2.5 * real'(trial));
       wait_idle(5000.0, "fill beat trial");
+      grant_logging = 0;
+      what = $sformatf("fill beat trial %0d", trial);
+      void'(count_race(2, grant_cycle(readers[0], 0), fill_grant_cycle(27), what));
     end
     host.latency_min = 8;
     host.latency_max = 8;
@@ -2042,6 +2251,7 @@ module pistoia_ha_tb;
     ordering_three_reserved(4'h7);
     ordering_fill_answers();
     ordering_fill_without_room();
+    race_report(3'b110, 0);
   endtask
 
   // Check one register's value
@@ -2692,6 +2902,307 @@ module pistoia_ha_tb;
     end
   endtask
 
+  // Grant spacing of racing requests
+  // The arbiter probe logs every grant of a trial. Each pair of racing operations that the review names for R4 and
+  // R13 is counted by the core cycles from one's first grant to the other's, in both orders. Effects follow the grant
+  // order, so once the probe has seen the order the outcome is checked exactly. Without the probe, as in the
+  // sign-off's builds, the counters must show one of the two orders and the line histories are checked as always.
+  localparam int RACE_KINDS = 3;
+  int race_seen[RACE_KINDS][2][4];
+  string race_pair[RACE_KINDS] = '{"R4 write of V and miss taking V's way", "R13 write and read hit of one line",
+                                   "R13 read and fill retirement of one line"};
+  string race_leader[RACE_KINDS][2] = '{'{"write", "miss"}, '{"write", "read"}, '{"read", "fill"}};
+  logic [31:0] filler[2];
+
+  // Grant cycle of a lane request, the first or the last pass, -1 when none was logged
+  function automatic longint grant_cycle(input int id, input bit last);
+    longint found;
+    found = -1;
+    foreach (grant_log[index]) begin
+      if (grant_log[index].fill || grant_log[index].lane != requests[id].lane ||
+          grant_log[index].tag != requests[id].tag || grant_log[index].line != requests[id].address) continue;
+      if (found < 0 || last) found = grant_log[index].cycle;
+    end
+    return found;
+  endfunction
+
+  // Grant cycle of the first fill retirement of a set, -1 when none was logged
+  function automatic longint fill_grant_cycle(input int set);
+    foreach (grant_log[index]) begin
+      if (grant_log[index].fill && grant_log[index].line[5:0] == 6'(set)) return grant_log[index].cycle;
+    end
+    return -1;
+  endfunction
+
+  // Count a race by the cycles between the first grants of its two parties
+  // The result is the order, 0 when the first party was granted first and 1 when the second was, or -1 without a
+  // probe.
+  function automatic int count_race(input int kind, input longint first, input longint second, input string what);
+    longint apart;
+    int order;
+    if (arbiter_probes == 0) return -1;
+    if (first < 0 || second < 0) begin
+      fail($sformatf("%s: the probe logged no grant of the %s", what, first < 0 ? race_leader[kind][0] :
+                                                                               race_leader[kind][1]));
+      return -1;
+    end
+    if ($test$plusargs("show_grants")) begin
+      foreach (grant_log[index]) begin
+        $display("  cycle %0d: %s lane %0d tag %0d line %h%s", grant_log[index].cycle,
+                 grant_log[index].fill ? "fill" : grant_log[index].write ? "write" : "read", grant_log[index].lane,
+                 grant_log[index].tag, grant_log[index].line, grant_log[index].replayed ? ", replayed" : "");
+      end
+    end
+    order = second > first ? 0 : 1;
+    apart = second > first ? second - first : first - second;
+    if (apart >= 1 && apart <= 3) race_seen[kind][order][apart]++;
+    $display("%0.3f ns: %s, the %s granted %0d cycles ahead of the %s", $realtime, what, race_leader[kind][order],
+             apart, race_leader[kind][1 - order]);
+    return order;
+  endfunction
+
+  // Report the spacings reached, and fail where required on a race not met one and two cycles apart both ways
+  function automatic void race_report(input bit [RACE_KINDS-1:0] kinds, input bit required);
+    if (arbiter_probes == 0) begin
+      $display("%0.3f ns: no arbiter probe in this build, grant spacing not judged", $realtime);
+      return;
+    end
+    for (int kind = 0; kind < RACE_KINDS; kind++) begin
+      if (!kinds[kind]) continue;
+      for (int order = 0; order < 2; order++) begin
+        $display("%0.3f ns: %s, %s first: %0d races 1 cycle apart, %0d 2 cycles, %0d 3 cycles", $realtime,
+                 race_pair[kind], race_leader[kind][order], race_seen[kind][order][1], race_seen[kind][order][2],
+                 race_seen[kind][order][3]);
+        if (required && (race_seen[kind][order][1] == 0 || race_seen[kind][order][2] == 0)) begin
+          fail($sformatf("%s with the %s first was not met both 1 and 2 cycles apart", race_pair[kind],
+                         race_leader[kind][order]));
+        end
+      end
+    end
+  endfunction
+
+  // Parity of the core cycle that holds a time
+  function automatic int core_parity(input real time_ns);
+    return int'($floor((time_ns - period_ns / 2.0) / period_ns)) % 2;
+  endfunction
+
+  // Grant lanes in lane order
+  // The round robin searches from the lane after the last one granted, so a read of lane 3 puts lane 0 first. The
+  // lanes are then disabled while each queues one request and enabled together, so lane N is granted N cycles after
+  // lane 0.
+  task automatic hold_lanes();
+    int id;
+    id = send_read(3, filler[0]);
+    wait_idle(5000.0, "round-robin start");
+    axil.write(REG_LANE_ENABLE, 32'h0);
+    grant_log.delete();
+    grant_logging = 1;
+  endtask
+
+  task automatic release_lanes();
+    real start;
+    start = $realtime;
+    while (!lanes_sent() && $realtime - start < 1000.0) #5.0;
+
+    // Wait for the headers to reach the head registers
+    #30.0;
+    axil.write(REG_LANE_ENABLE, 32'hF);
+  endtask
+
+  // Queue reads of resident lines on the lanes between the two racers
+  function automatic void send_fillers(input int apart);
+    int id;
+    for (int lane = 1; lane < apart; lane++) id = send_read(lane, filler[lane - 1]);
+  endfunction
+
+  // Check that the released lanes were served in rotation after lane 3
+  // Lanes 0 to apart each held one header when they were enabled together, and lane 3 was the last lane granted,
+  // so the first passes must come in lane order.
+  function automatic void check_rotation(input int apart, input string what);
+    string order;
+    int seen;
+    bit wrong;
+    if (arbiter_probes == 0) return;
+    order = "";
+    seen = 0;
+    wrong = 0;
+    foreach (grant_log[index]) begin
+      if (grant_log[index].fill || grant_log[index].replayed) continue;
+      order = {order, $sformatf(" %0d", grant_log[index].lane)};
+      if (seen <= apart && grant_log[index].lane != seen) wrong = 1;
+      seen++;
+    end
+    if (wrong || seen != apart + 1) begin
+      fail($sformatf("%s: lanes 0 to %0d enabled together after a grant of lane 3 were granted in the order%s",
+                     what, apart, order));
+    end
+  endfunction
+
+  // R4: a write of V and the miss that takes V's way as its victim, with way mask 0x1
+  task automatic grant_race_victim(input int apart, input bit write_first, input int trial);
+    logic [31:0] victim;
+    logic [31:0] incoming;
+    counters_t baseline;
+    counters_t result;
+    int writer;
+    int reader;
+    int order;
+    int id;
+    string what;
+    victim = line_address('h2100 + trial, 21);
+    incoming = line_address('h2140 + trial, 21);
+    what = $sformatf("R4 trial %0d", trial);
+    id = send_write(2, victim);
+    wait_idle(5000.0, "R4 setup");
+    hold_lanes();
+    read_events(baseline);
+    if (write_first) begin
+      writer = send_write(0, victim);
+      reader = send_read(apart, incoming);
+    end else begin
+      reader = send_read(0, incoming);
+      writer = send_write(apart, victim);
+    end
+    send_fillers(apart);
+    release_lanes();
+    wait_idle(5000.0, "R4 race");
+    grant_logging = 0;
+    check_rotation(apart, what);
+    order = count_race(0, grant_cycle(writer, 0), grant_cycle(reader, 0), what);
+
+    // The write hits V ahead of the miss, or misses once the fill of the incoming line is in
+    read_events(result);
+    if (order < 0) order = result.hit - baseline.hit == apart ? 0 : 1;
+    check_events(baseline, result, apart - 1 + (order == 0 ? 1 : 0), 0, order == 0 ? 1 : 2, what);
+
+    // V comes back with the written data
+    id = send_read(3, victim);
+    wait_idle(5000.0, "R4 read-back");
+  endtask
+
+  // R13: a write hit and a read hit of one line
+  task automatic grant_race_write_read(input int apart, input bit write_first, input int trial);
+    logic [31:0] target;
+    logic [511:0] previous_line;
+    logic [511:0] expected;
+    counters_t baseline;
+    counters_t result;
+    int writer;
+    int reader;
+    int order;
+    int id;
+    string what;
+    target = line_address('h2200 + trial, 22);
+    what = $sformatf("R13 write and read trial %0d", trial);
+    id = send_write(2, target);
+    wait_idle(5000.0, "R13 setup");
+    previous_line = requests[id].line;
+    hold_lanes();
+    read_events(baseline);
+    if (write_first) begin
+      writer = send_write(0, target);
+      reader = send_read(apart, target);
+    end else begin
+      reader = send_read(0, target);
+      writer = send_write(apart, target);
+    end
+    send_fillers(apart);
+    release_lanes();
+    wait_idle(5000.0, "R13 write and read race");
+    grant_logging = 0;
+    check_rotation(apart, what);
+    order = count_race(1, grant_cycle(writer, 0), grant_cycle(reader, 0), what);
+
+    // The read returns the line as the older grant left it
+    read_events(result);
+    check_events(baseline, result, apart + 1, 0, 0, what);
+    if (order >= 0) begin
+      expected = order == 0 ? requests[writer].line : previous_line;
+      if (requests[reader].line != expected) begin
+        fail($sformatf("%s: %s returned first word %h, the %s granted first leaves %h", what, describe(reader),
+                       requests[reader].line[31:0], race_leader[1][order], expected[31:0]));
+      end
+    end
+  endtask
+
+  // R13: a read of a line meets the retirement of its fill, swept in core cycles
+  // The fill's grant moves in steps of two core cycles as its release is swept, so the read is placed in either
+  // parity of core cycles to reach every spacing.
+  task automatic grant_race_fill(input int offset, input int parity);
+    logic [31:0] target;
+    counters_t baseline;
+    counters_t result;
+    int ids[$];
+    int reader;
+    int order;
+    real last_edge;
+    string what;
+    target = line_address('h2300 + 32 * parity + offset + 16, 23);
+    what = $sformatf("R13 fill released %0d cycles from the read in a core cycle of parity %0d", offset, parity);
+    host.held_lines[target] = 1;
+    read_events(baseline);
+    ids.push_back(send_read(1, target));
+    wait_host_read(target);
+    grant_log.delete();
+    grant_logging = 1;
+    last_edge = aligned_edge(0, $realtime + 25.0);
+    for (int step = 0; step < 4 && core_parity(last_edge) != parity; step++) begin
+      last_edge = aligned_edge(0, last_edge + 1.25);
+    end
+    if (core_parity(last_edge) != parity) fail($sformatf("%s: no lane edge in a core cycle of that parity", what));
+    reader = send_ending(0, OPCODE_READ, target, last_edge);
+    ids.push_back(reader);
+    release_at(target, last_edge + period_ns * real'(offset));
+    wait_requests(ids, "R13 fill race");
+    wait_idle(5000.0, "R13 fill race");
+    grant_logging = 0;
+    check_edge(reader, last_edge);
+    order = count_race(2, grant_cycle(reader, 0), fill_grant_cycle(23), what);
+
+    // A read ahead of the fill merges, and one behind it replays and hits
+    read_events(result);
+    if (order < 0) order = result.merge - baseline.merge == 1 ? 0 : 1;
+    check_events(baseline, result, order == 1 ? 1 : 0, order == 0 ? 1 : 0, 1, what);
+  endtask
+
+  task automatic test_grant_races();
+    int id;
+    int trial;
+    watchdog_ns = 60000.0;
+    for (int index = 0; index < 2; index++) begin
+      filler[index] = line_address('h2000 + index, 60 + index);
+      id = send_write(index, filler[index]);
+    end
+    wait_idle(5000.0, "filler lines");
+
+    $display("%0.3f ns: R4, a write of V and the miss that takes its way granted 1 and 2 cycles apart, way mask 0x1",
+             $realtime);
+    axil.write(REG_WAY_MASK, 32'h1);
+    trial = 0;
+    for (int apart = 1; apart <= 2; apart++) begin
+      for (int write_first = 0; write_first < 2; write_first++) begin
+        grant_race_victim(apart, write_first, trial);
+        trial++;
+      end
+    end
+    axil.write(REG_WAY_MASK, 32'hF);
+
+    $display("%0.3f ns: R13, a write hit and a read hit of one line granted 1 and 2 cycles apart", $realtime);
+    trial = 0;
+    for (int apart = 1; apart <= 2; apart++) begin
+      for (int write_first = 0; write_first < 2; write_first++) begin
+        grant_race_write_read(apart, write_first, trial);
+        trial++;
+      end
+    end
+
+    $display("%0.3f ns: R13, a read of a line meets the retirement of its fill", $realtime);
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int offset = -8; offset <= 6; offset++) grant_race_fill(offset, parity);
+    end
+    race_report(3'b111, 1);
+  endtask
+
   // Run one test
 
   initial begin
@@ -2703,6 +3214,7 @@ module pistoia_ha_tb;
     void'($urandom(seed));
     $display("test %s, seed %0d", test_name, seed);
     power_up();
+    if ($test$plusargs("arbiter_probe") && arbiter_probes == 0) fail("run with +arbiter_probe, but no probe is bound");
     case (test_name)
       "workload": test_workload();
       "merge_storm": test_merge_storm();
@@ -2714,16 +3226,18 @@ module pistoia_ha_tb;
       "config": test_config();
       "random": test_random();
       "races": test_races();
+      "grant_races": test_grant_races();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     // Every request answered and every credit back
     wait_idle(20000.0, "final drain");
     tx_alignment_close();
+    probe_close();
     foreach (requests[id]) begin
       if (requests[id].state == DROPPED_PENDING) requests[id].state = DROPPED;
     end
-    errors += host.errors + axil.errors;
+    errors += host.errors + axil.errors + probe_errors;
     $display("%0.3f ns: %0d requests, %0d completions, %0d host reads, %0d host writes, %0d errors", $realtime,
              requests.size(), completions_total, host.reads_taken, host.writes_taken, errors);
     if (errors == 0) $display("BENCH PASS");

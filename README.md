@@ -77,14 +77,15 @@ scratch disk.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state reset and pointer-code checks, the flow through placement, the early sign-off and the floorplan check |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, every bench run again with the arbiter probe (`make bench-all`), the four-state reset and pointer-code checks, the flow through placement, the early sign-off, the floorplan check, and placement and throughput goals judged on the placed database |
 | `make place` | synthesis, floorplan, power grid and placement at 850 MHz |
 | `make cts route eco gds` | the clock trees, routing, the ECO stage on the routed block and the GDS |
 | `make views` | the hand-off views: LEF, Liberty for each mode and corner, netlist, SPEF for each corner, SDC for each mode |
 | `make image`, `make image-routed` | pictures of the placed cells and of the routed layers |
 | `make signoff` | every result from a clean checkout, then the full sign-off and the project's own checks |
 | `make model` | the two Murphi models (outside CI, about ten minutes) |
-| `make bench-all`, `make bench-depths` | every bench run, and the workload at FIFO depths 6 and 16 |
+| `make bench-all`, `make bench-depths` | every bench run with the arbiter probe, and the workload at FIFO depths 6 and 16 |
+| `make read-views` | reads each hand-off view back in a fresh session of the tool that takes it |
 
 The design is placed flat, so no flat-timing script across a hierarchy is needed.
 
@@ -122,8 +123,12 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   cross the inner data macro on M6, the only horizontal layer over it. Global routing converges only with M6 at its
   full capacity.
 - The mutant check of the sign-off run passed with three survivors. The third, survivor 96 (control),
-  `read_take != '0` stuck at 1 in job_removed (ha_data_array.sv:462), wakes held replay entries every cycle; it was
-  killed in the first sign-off, it has no better test yet, and why it survives now has not been looked into. The
+  `read_take != '0` stuck at 1 in job_removed (ha_data_array.sv:462), wakes every replay entry in every cycle, so
+  waiting entries take the grants ahead of the lanes. Applied by hand to a copy of the RTL and built with the bench in
+  Verilator, it fails the `workload` run (phase 2 counters off by three hits and three merges) and the `merge_storm`
+  run, whose read hit then waits over 1,000 ns behind five waiting replays instead of 16 ns. The RTL did not change
+  between the sign-off that killed it and the one it survived, and the bench changed only in the `lane_reset` sweep
+  and the start of the transmit checks, so why the sign-off's own mutant simulation let it survive is not known. The
   other two survived on commit 9586a08 too, and no check of the specified behaviour at the pins can catch them. The blocked flag of way 1's job queue raised by any queued hit read, not only by one that waits for an
   older job of its line, gives way 1 that priority on the victim and write paths while one of its hit reads waits
   for the response bus. This only moves a victim or write beat between ways. In a sweep of 97 timings of two write
@@ -137,15 +142,29 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   at once in P3, which still meets the 10-cycle bound, entry 5 of the replay queue toggling its ready bit, and three
   in the host port that change payload pins only while host_req_valid is low. The FIFO settle count that survived on
   0358d42 now fails the `core_reset` run, which starts one lane's clock after the reset is released.
-- The `hazards` and `ordering` runs start a write and its racing reads together, so their reads are granted 25 to
-  45 ns before the write, and the one-grant races that the review table names for R4 and R13 are probably not
-  reached there. The `races` run reaches the six model counterexamples by sweeping the spacing at the pins, but the
-  grant spacing itself is never seen.
-- The pipeline model does not follow the RTL's replay queue (age bits with wake-up bits) and has no resets or
-  epochs; a lost wake-up in the RTL scheme has not been model-checked. The `hazards` run sweeps the host's take of a
-  write-back across the replay of a read of that line, which catches a pushed entry that misses its wake-up. Livelock
-  is not checked by either model.
-- The per-lane count of outstanding requests is not checked against overflow; it relies on the sender's credits.
+- The `hazards` and `ordering` runs grant their racing reads 25 to 45 ns before the write, and the arbiter probe
+  counts no R4 race one or two cycles apart in `hazards`. The `grant_races` run puts the races of R4 and R13 one and
+  two grants apart in both orders: the lanes are disabled while each queues one header and then enabled together,
+  and a fill's release is swept across a read of its line. It fails when a pair is not met at both spacings. The
+  probe that logs the grants is bound into ha_arbiter, so only `make bench-run` and `make bench-all` build it in.
+  The sign-off builds the bench of design.json without it, and there the spacing is not judged (the run says so).
+- Two RTL faults were found after the freeze at 616babd and are fixed in the RTL, not in any routed database yet.
+  The rotation in ha_arbiter compared signed two-bit casts, so after a grant of lane 3 it served lanes 2, 1 and 0 in
+  that order, and `grant_races` failed on it in `make bench-all`. A stale entry's removal from the replay queue after a
+  lane reset freed a slot without waking the queue, so a younger read of the same line from another lane could wait
+  until unrelated traffic arrived. The `lane_reset` run's sweep of six stale reads hung at 2 of 40 reset timings.
+  Both runs pass with the fixes. The sign-off's bench has no probe and saw neither fault, and the pipeline model has
+  no lane resets.
+- The pipeline model follows the RTL's replay queue (age bits with wake-up bits) and fails on a lost wake-up. With
+  the wake of entries in flight removed it gives a counterexample in 21 s. Removing only the wake of a freed slot
+  gives none, because every request that frees a slot also starts a beat job or a fill whose end wakes the queue.
+  The model has no lane resets, no host read queue limit and no pseudo-LRU, and since its runs were split to stay
+  under five minutes, four requests with three or more outstanding at once (the sequence behind R10) are no longer
+  reached. Livelock is not checked by either model.
+- An assertion in ha_arbiter fails any run in which a lane's count of outstanding requests passes 256 (one request
+  for each requester tag) or wraps below zero, so every bench run of the sign-off checks it. With the bound lowered
+  to 20 in a copy of the RTL, the `workload` run stops on it. The probe of `make bench-all` also prints each
+  lane's peak (131 in `merge_storm`).
 - The own timing checks (lane sheet and clock check) timed pin loads alone on routed databases until 586a246,
   since extract_parasitics keeps its results in the database; their earlier routed figures, among them four
   identical receive lanes, are void. The guard that now stops them when the timer lacks the wires is seen
