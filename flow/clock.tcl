@@ -169,15 +169,22 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -balance_levels
 
-# Split the gated leaf nets that span more than $clock_leaf_max_span um
-# Behind a clock gate the tree builder clusters no sinks: each gate's 128
-# registers hang on the 16 leaves of an H-tree, and in the sign-off run of
-# run 22bcb021ba5c fill-buffer leaves of 5 to 12 registers spanned up to 71 um
-# (half perimeter) and edged at up to 199 ps at TT, over the 60 ps limit.
-# Each such leaf is cut in two halves along its longer side, again until
-# every part fits: the first half keeps the leaf buffer, the second gets a
-# buffer of the same cell on the same parent net, each at its half's centre,
-# so every register keeps its depth in the tree.
+# Regroup and split the gated leaf nets
+# The tree builder clusters the sinks of a net only when it has more than 200,
+# so behind a clock gate its H-tree leaves cut the gate's registers by region.
+# In the sign-off run of run 22bcb021ba5c fill-buffer leaves of 5 to 12
+# registers spanned up to 71 um (half perimeter) and edged at up to 199 ps at
+# TT, over the 60 ps limit. First the registers behind each gate are shared
+# out again among the same leaf buffers, nearest first with at most two over
+# an even share each, and each leaf buffer moves to its group's centre, so
+# that no level above gains a load. On the placement of the third run this
+# left 61 of 1,252 gated leaves over 30 um, against 282.
+# A leaf still longer than $clock_leaf_max_span um is then cut in two halves
+# along its longer side, again until every part fits: the first half keeps
+# the leaf buffer, the second gets a buffer of the same cell on the same
+# parent net, each at its half's centre, so every register keeps its depth in
+# the tree. Splitting every long leaf instead loaded the gates' upper tree
+# buffers and raised core_clk skew from 62.9 to 87.6 ps on that placement.
 proc sink_span {iterms} {
     set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
     foreach iterm $iterms {
@@ -216,31 +223,102 @@ proc is_leaf_sink {iterm} {
     }
     return 1
 }
-proc behind_gate {inst} {
+proc gate_of {inst} {
     set net [[$inst findITerm A] getNet]
     while {$net ne "NULL"} {
         set driver [driver_of $net]
         if {$driver eq "NULL"} {
-            return 0
+            return ""
         }
         set master [[[$driver getInst] getMaster] getName]
         if {[string match ICG* $master]} {
-            return 1
+            return [[$driver getInst] getName]
         }
         if {![string match BUF* $master]} {
-            return 0
+            return ""
         }
         set net [[[$driver getInst] findITerm A] getNet]
     }
-    return 0
+    return ""
 }
-set leaf_queue {}
+proc sink_xy {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc regroup_leaves {leaves} {
+    set sinks {}
+    foreach leaf $leaves {
+        lappend sinks {*}[loads_of [[$leaf findITerm Y] getNet]]
+    }
+    set count [llength $leaves]
+    set share [expr {([llength $sinks] + $count - 1) / $count + 2}]
+    set places {}
+    foreach iterm $sinks {
+        lappend places [sink_xy $iterm]
+    }
+    set centres {}
+    foreach leaf $leaves {
+        lappend centres [$leaf getLocation]
+    }
+    for {set round 0} {$round < 10} {incr round} {
+        set pairs {}
+        for {set i 0} {$i < [llength $places]} {incr i} {
+            lassign [lindex $places $i] x y
+            for {set j 0} {$j < $count} {incr j} {
+                lassign [lindex $centres $j] cx cy
+                lappend pairs [list [expr {abs($x - $cx) + abs($y - $cy)}] $i $j]
+            }
+        }
+        set owner [lrepeat [llength $places] -1]
+        set load [lrepeat $count 0]
+        foreach pair [lsort -integer -index 0 $pairs] {
+            lassign $pair distance i j
+            if {[lindex $owner $i] >= 0 || [lindex $load $j] >= $share} continue
+            lset owner $i $j
+            lset load $j [expr {[lindex $load $j] + 1}]
+        }
+        set sums [lrepeat $count {0 0}]
+        for {set i 0} {$i < [llength $places]} {incr i} {
+            set j [lindex $owner $i]
+            lassign [lindex $sums $j] sx sy
+            lassign [lindex $places $i] x y
+            lset sums $j [list [expr {$sx + $x}] [expr {$sy + $y}]]
+        }
+        for {set j 0} {$j < $count} {incr j} {
+            if {[lindex $load $j]} {
+                lassign [lindex $sums $j] sx sy
+                lset centres $j [list [expr {round($sx / double([lindex $load $j]))}] [expr {round($sy / double([lindex $load $j]))}]]
+            }
+        }
+    }
+    set moved 0
+    for {set i 0} {$i < [llength $sinks]} {incr i} {
+        set iterm [lindex $sinks $i]
+        set net [[[lindex $leaves [lindex $owner $i]] findITerm Y] getNet]
+        if {[$iterm getNet] ne $net} {
+            $iterm disconnect
+            $iterm connect $net
+            incr moved
+        }
+    }
+    for {set j 0} {$j < $count} {incr j} {
+        if {[lindex $load $j]} {
+            [lindex $leaves $j] setLocation {*}[lindex $centres $j]
+        }
+    }
+    return $moved
+}
+
+# Find the gated leaf buffers, by gate
+set gated_leaves [dict create]
 foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]] || ![behind_gate $inst]} continue
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set gate [gate_of $inst]
+    if {$gate eq ""} continue
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL"} continue
     set loads [loads_of $output]
-    if {[llength $loads] < 2} continue
+    if {![llength $loads]} continue
     set leaf 1
     foreach iterm $loads {
         if {![is_leaf_sink $iterm]} {
@@ -249,9 +327,21 @@ foreach inst [$block getInsts] {
         }
     }
     if {$leaf} {
-        lappend leaf_queue $inst
+        dict lappend gated_leaves $gate $inst
     }
 }
+
+# Share out each gate's registers among its leaves
+set regrouped 0
+dict for {gate leaves} $gated_leaves {
+    if {[llength $leaves] > 1} {
+        incr regrouped [regroup_leaves $leaves]
+    }
+}
+puts "clock: $regrouped registers moved between the leaves of [dict size $gated_leaves] clock gates"
+
+# Split the leaves that are still too long
+set leaf_queue [concat {*}[dict values $gated_leaves]]
 set split_limit [expr {round($clock_leaf_max_span * $dbu)}]
 set leaf_splits 0
 set split_leaves 0

@@ -2,7 +2,7 @@
 # One session for each repair, with one corner and one mode loaded as for the
 # tree and hold stages, then one session that routes every changed net:
 #   ECO_STEP=setup  slow corner, func: slew, load and setup, from 5_route.odb
-#   ECO_STEP=hold   fast corner, func: hold, scan_en free
+#   ECO_STEP=hold   fast corner, func: hold with scan_en held low
 #   ECO_STEP=shift  fast corner, shift: hold of the shift mode's own paths
 #   ECO_STEP=route  detailed route of the nets left without wires
 #   ECO_STEP=report one corner and mode (ECO_CORNER, ECO_MODE) timed on the

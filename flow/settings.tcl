@@ -102,8 +102,9 @@ set clock_cluster_size 20
 # routed block of run 22bcb021ba5c, over the 60 ps limit.
 set clock_cluster_diameter 30
 # Leaf nets behind clock gates, which the tree builder does not cluster, are
-# split until their registers span at most this, in um of half perimeter
-set clock_leaf_max_span 30
+# regrouped, then split where their registers still span more than this, in
+# um of half perimeter
+set clock_leaf_max_span 50
 # Hold repair after the tree left 20 endpoints short by up to 22 ps at FF
 # once routed (run 22bcb021ba5c) with a 5 ps margin, and 81 short by up to
 # 22.2 ps with 15 ps (flow of 55d8fde). With 25 ps and scan_en free, 26,731
