@@ -52,6 +52,9 @@ foreach inst $lane_cells {
 # Stitch the scan chains by location
 source flow/stitch.tcl
 
+# Build the scan enable tree by location
+source flow/scan_enable.tcl
+
 # Read the constraints again, so that each scan port takes the clock of its chain
 # Read before stitching, the scan ports reach no flop and take core_clk, and a
 # scan input into a falling-edge rx_fclk0 flop then read -1,066 ps across clocks.

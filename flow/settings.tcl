@@ -55,6 +55,13 @@ set lane_rows 12
 set lane_margin 2.0
 set scan_chains 16
 set scan_band 5.0
+# Scan enable tree: pins a leaf buffer, buffers an upper one, and buffers
+# left on the port's net
+set scan_enable_leaf_fanout 24
+set scan_enable_leaf_buffer BUFx4_ASAP7_75t_
+set scan_enable_upper_fanout 12
+set scan_enable_upper_buffer BUFx8_ASAP7_75t_
+set scan_enable_top_fanout 12
 
 # Repair
 set setup_repair_passes 3

@@ -1,0 +1,192 @@
+Placement density, clock leaves, hold margin and the routed-block change: trials
+================================================================================
+
+Trials that decided the flow changes of adc66d7 and d17fad5, run on the RTL of 616babd (run 22bcb021ba5c) before
+the third sign-off run. None of them is a sign-off figure. Their build folders were lost when the machine was
+restarted, so the figures below are those read from their logs while they ran, and no log lines can be quoted.
+
+Placement density
+-----------------
+
+At a target density of 0.62 the placed picture of run 22bcb021ba5c showed both south corners of the core empty and
+the cells packed in clumps between the macros. The flow of a9df20b placed the same netlist at 0.56 with the same
+outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target density
+     - WNS core_clk after placement (ps)
+     - Spread in the placed picture
+   * - 0.62 (flow 55d8fde)
+     - -34.5
+     - clumps, both south corners empty
+   * - 0.56 (flow a9df20b)
+     - -3.8
+     - even, with small empty strips left at the south of both ends
+
+After the tree the same trial read a WNS of 0.0 ps. 0.56 is the setting from adc66d7 on.
+
+Clock leaves behind the fill buffers' clock gates
+-------------------------------------------------
+
+The second sign-off read up to 199.4 ps of clock slew at TT on 210 leaf pins of the fill buffers (limit 60). Behind a
+clock gate the tree builder builds an H-tree without sink clustering (its log reports no leaf buffers there), so
+each beat gate's 128 registers hang on 16 leaf nets that span up to 71 um. flow/clock.tcl now splits a leaf net
+behind a clock gate whose registers lie more than 30 um apart (``clock_leaf_max_span``) with its own buffer. The
+tree's estimate on the placement of run 22bcb021ba5c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaves split
+     - Splits
+     - core_clk skew (ps)
+     - core_clk insertion (ps)
+   * - none
+     - 0
+     - 49.3
+     - 307.6
+   * - every long leaf
+     - 417
+     - 63.9
+     - 320.9
+   * - behind clock gates only (d17fad5)
+     - 353
+     - 62.7
+     - 320.9
+
+These are the tree builder's wire estimates, which read low against extracted wires (82.3 ps skew and 354.2 ps
+insertion at SS in the second sign-off, where the estimate had been lower). The split trades about 13 ps of
+estimated skew for the slew on the gated leaves, so d17fad5 splits only behind gates.
+
+On the placement of the third run (flow of d17fad5, density 0.56) the same comparison came out much wider.
+flow/clock.tcl was run again on that run's placed database with the split switched off
+(``clock_leaf_max_span`` 100000), and once more with every gated leaf buffer swapped to BUFx16f instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gated leaves
+     - core_clk insertion (ps)
+     - Skew (ps)
+   * - split over 30 um (the third run)
+     - 243.0 to 330.6
+     - 87.6
+   * - not split
+     - 243.0 to 305.9
+     - 62.9
+   * - not split, leaf buffers BUFx16f
+     - 243.1 to 307.4
+     - 64.3
+   * - regrouped, then split over 50 um (flow after d17fad5)
+     - 243.0 to 308.0
+     - 65.0
+
+The latest sinks of the third run are fill-buffer registers at 320 to 323 ps, 139 of them above 300 ps. Their
+clock path shows why: a gate's level-2 tree buffer now drives 15 split leaf buffers (50 fF, 51 ps of slew at SS),
+and each split buffer, with one or two registers, adds 54 ps behind it. The split keeps every register's depth but
+loads the level above, which the tree builder balanced before the split. The tree builder clusters no sinks on a
+net of 200 sinks or fewer (a fixed limit in its source), which is why a gate's 128 registers get no leaf
+clustering. At TT on the same estimates, 65 of 24,720 register clock pins read over 60 ps with or without the
+split, none of them in the fill buffers, so the estimate does not show the slew that the second sign-off measured
+on extracted wires there (199.4 ps). The length of the leaf nets is taken as the measure instead.
+
+The gated leaves can be made short without loading the levels above. flow/clock.tcl now shares each gate's
+registers out again among the gate's own leaf buffers, nearest first with at most two over an even share, moves
+each leaf buffer to its group's centre, and splits only what still spans over 50 um. On the same placement it
+moved 6,510 registers between the leaves of the 199 clock gates and split one leaf. Half perimeter of the gated
+leaves' registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gated leaves
+     - Leaves
+     - Median (um)
+     - 90th percentile (um)
+     - Longest (um)
+     - Over 30 um
+     - Over 50 um
+   * - as the tree builder leaves them
+     - 1,252
+     - 25.1
+     - 34.8
+     - 77.3
+     - 282
+     - 28
+   * - regrouped, then split over 50 um
+     - 1,264
+     - 21.0
+     - 26.1
+     - 46.5
+     - 42
+     - 0
+
+Whether this keeps the clock slew of the fill-buffer leaves under 60 ps on extracted wires has not been measured:
+it needs a routed run.
+
+Hold margin before routing
+--------------------------
+
+With the hold margin raised from 15 to 25 ps in the func session of flow/hold.tcl, the trial of a9df20b found 26,731
+endpoints to repair, against 3,709 at 15 ps in run 22bcb021ba5c (which inserted 4,606 buffers). The margin was set
+back to 15 ps in d17fad5, and the remaining hold misses are left to the change on the routed block.
+
+Change on the routed block
+--------------------------
+
+flow/eco.tcl of d17fad5 was run on the routed database of run 22bcb021ba5c, one session for each step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Result
+   * - setup, SS, func
+     - 357 s, 171 cells new or resized, setup not fully repaired
+   * - hold, FF, func, margin 25 ps, scan_en free
+     - 26,222 endpoints to repair, stopped
+   * - hold, FF, func case analysis, margin 8 ps
+     - worst -32.1 ps on 447 endpoints before repair, stopped by the restart
+   * - route
+     - not reached
+
+The setup session found TNS -30.1 ps and WNS -19.9 ps on the extracted wires and a hold minimum of 6.8 ps at SS. It
+repaired 162 slew violations with 120 buffers and 40 resized cells, so that 171 cells were new or resized, 375 nets
+touched and 255 wires stripped, and it still left setup unrepaired (RSZ-0062). With scan_en left free, the hold
+session times the shift paths as functional ones, which is why the hold step now keeps the mode's own case
+analysis and leaves shift hold to a session of its own. How long the route session takes, and how much memory it
+needs, has not been measured.
+
+Scan enable tree
+----------------
+
+The second sign-off left about 30 scan-enable pins over the 320 ps slew limit at SS. Left to repair_design at
+placement, scan_en becomes a tree of 12 levels whose buffers drive pins and further buffers at once, with leaf nets
+of up to 100 um. flow/scan_enable.tcl now builds the tree by location before repair: the pins are cut in halves
+along the longer side until a group fits one BUFx4 (24 pins), those buffers are grouped by 12 under BUFx8 cells the
+same way, and the leaf cells and every tree net are kept from later repair. flow/place.tcl of de6f69f with and
+without it, on the floorplan of run 084d46862a7e, at low priority:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan_en tree
+     - Buffers
+     - Worst slew at an SE pin, SS, placement estimate
+     - Buffers from repair_design
+     - Area added by repair_design
+   * - built by repair_design
+     - about 1,100 in 12 levels
+     - 256 ps
+     - 5,745
+     - 3.1%
+   * - built by location, 1,038 leaves, 87 and 8 above
+     - 1,133 in 3 levels and the port buffer
+     - 146 ps
+     - 4,483
+     - 2.6%
+
+Placed setup slack is unchanged (WNS -108.4 ps at the transmit pins with ideal clocks in both). Whether the tree
+keeps the SE pins under the slew limit on extracted wires has not been measured: it needs a routed run.
