@@ -215,3 +215,35 @@ first full sign-off of run 22bcb021ba5c.
      - 0 markers after seven iterations (30,579 after the first); sign-off drc passed
      - 75,709 in the sign-off count
      - 2026-12-21-second-signoff.rst
+   * - 22bcb021ba5c, flow of d17fad5
+     - the same netlist; placement density 0.56, split gated leaves, shift hold session (``make signoff`` from a
+       clean checkout, unattended)
+     - routed, 0 markers after 4 h 08 min; views being written at the landing, no sign-off verdict
+     - -3.8 placed, -0.7 at global route after repair, -4.4 extracted
+     - -6.28 placed (tx_fclk pins with ideal clocks), -0.0049 extracted
+     - -169.7 at FF func (771 endpoints), -76.0 at FF shift, extracted
+     - 0 after 17 extra iterations
+     - 0 markers after seven iterations and the stubborn-tile pass (30,238 after the first)
+     - 75,719
+     - 2026-12-21-third-signoff.rst
+   * - 22bcb021ba5c, flow of a9df20b (trial)
+     - the same netlist; placement density 0.56, long clock leaves split, hold margin 25 ps
+     - hold repair, stopped (26,731 endpoints at a 25 ps margin)
+     - -3.8 placed, 0.0 after the tree
+     - not kept
+     - stopped
+     - not run
+     - not run
+     - 75,719
+     - 2026-12-21-closure-trials.rst
+   * - 084d46862a7e (trial)
+     - 616babd with the rotation fix and the outstanding-count assertion of 3d48319 (not its replay wake fix), the
+       flow of fede735
+     - global route
+     - -4.7 placed, 0.0 at global route after repair
+     - -6.35 placed (tx_fclk pins with ideal clocks), 0.0 at global route after repair
+     - +15.0 at FF, 5,297 buffers in func and 203 in shift
+     - 0 after 13 extra iterations
+     - not run
+     - 75,625
+     - 2026-12-21-third-signoff.rst

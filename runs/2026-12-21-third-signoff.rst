@@ -1,0 +1,129 @@
+Third full sign-off, run 22bcb021ba5c with the flow of d17fad5
+===============================================================
+
+``make -j4 signoff`` in a clean checkout of d17fad5, started at 09:36 UTC and left alone to the end: no step was
+run by hand. The synthesis inputs are those of 616babd, so this is run 22bcb021ba5c again (75,719 cells). The
+flow differs from the second sign-off in the placement density (0.56), the split of long gated clock leaves, a
+hold repair session in shift beside the one in func, three delay buffers ahead of each receive capture branch,
+and the ECO stage in sessions (still passing the routed block on, with eco_max_cells 0). Figures that rest on the
+SRAM macros rest on typical-only models and are estimates.
+
+Flow
+----
+
+- Synthesis 296 s, floorplan 31 s, placement 559 s (core_clk -3.8 ps, against -34.5 ps at 0.62; tx_fclk0 to 3
+  -90.0 to -100.7 ps at the pins with ideal clocks, as before).
+- Tree 279 s: 497 leaf buffers split the gated leaves, core_clk skew 87.6 ps and insertion 243.0 to 330.6 ps on
+  placement estimates (limits 80 and 350), half_clk 285.7 to 347.6 ps.
+- Hold 200 s in func (3,760 endpoints from -151.1 ps, 4,684 buffers, +15.0 ps at FF) and 107 s in shift (105
+  endpoints from -23.5 ps, 176 buffers, +15.0 ps).
+- Routing stage 994 s: 90 buffers for 48 slew misses ahead of global routing, global routing with no overflow
+  after 17 extra iterations (1,125,711 um; M2 51.6%, M3 51.5%, M4 49.3%, M5 22.9%, M6 34.0%, M7 5.5%), setup -71.1
+  ps before repair and -0.7 ps after it.
+- Detailed routing at 14 threads, peak 39.7 GB: pin access 9 min, then markers after each iteration 30,238,
+  4,026, 2,459, 52, 16, 14 and 14, the first four taking 55, 85, 58 and 28 minutes (the second sign-off: 30,579,
+  4,233, 3,068, 89, 13, 13, 0 in 48, 68, 51 and 37). Trial sessions at the lowest priority shared the cores
+  throughout, and the second iteration used 11 of the 14 threads on average. The spread placement did not shorten
+  the first iterations. The 14 markers left after six iterations went into the router's stubborn-tile iterations,
+  which ended with none at 14:39 UTC: 4 h 08 min in all, 907,779 um and 1,109,750 vias.
+- ECO stage: skipped (eco_max_cells 0). Its report sessions, one corner and mode each, timed the routed block on
+  its extracted wires (below). Fill and the final database were written at 14:50 UTC, then the GDS and the views.
+
+The sign-off run and the own checks had not ended when this record was written, so this run has no verdict here.
+
+Timing on the extracted wires
+-----------------------------
+
+From the ECO stage's report sessions of ``make signoff`` (func at SS and FF, shift at FF), one more report session
+at TT in func, run by hand on the same routed database, and a session at FF in func that counted the endpoints and
+printed the worst paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - This run
+     - Second sign-off
+   * - setup, func, SS
+     - -4.4 ps, TNS -4.9 ps
+     - -19.9 ps, 2 endpoints
+   * - hold, func, FF
+     - -169.7 ps, TNS -24.9 ns, 771 endpoints
+     - -22.2 ps, 81 endpoints
+   * - hold, func, TT
+     - -153.5 ps, TNS -9.5 ns
+     - -9.1 ps, 2 endpoints
+   * - hold, func, SS
+     - -131.6 ps, TNS -2.7 ns
+     - no miss listed
+   * - hold, shift, FF
+     - -76.0 ps, TNS -2.9 ns
+     - -26.3 ps, 80 endpoints
+   * - slew, SS
+     - 138 nets over the limit (the ECO setup session's count)
+     - 216 pins
+
+Setup now nearly meets. Hold broke, and the worst path shows why: a data-array scan path from
+``u_data_array.pair_data[143]`` (pair 1) into the scan input of ``pair_data[27]`` (pair 0) launches at 164.0 ps
+and is captured at 373.7 ps at FF. On the capture side, the level-2 buffer behind pair 0's clock gate drives 62.6 fF
+and the split leaf buffer after it takes 145.5 ps. The split of d17fad5 moved leaf buffers to the centres of their
+halves and left their parents to drive long nets, which the extracted wires show and the tree's estimate did not.
+The 771 endpoints at FF lie in the data array (330), the host port (275), the fill buffers (122) and a few other
+units. de6f69f replaces the split by a regroup that keeps each gate's leaf buffers and parents as the tree builder
+made them.
+
+Change on the routed block, trial
+---------------------------------
+
+flow/eco.tcl of de6f69f with eco_max_cells 3000 was started on this run's routed database once detailed routing
+ended. Its setup session found 138 slew misses (109 buffers, 17 resized cells) and 4 setup endpoints to repair. Its
+hold, shift and route sessions had not ended at the landing, so the cost of routing the change again is still not
+measured.
+
+Trial of the changed RTL to global routing
+------------------------------------------
+
+While the detailed route ran, the RTL with the lane rotation fix and the outstanding-count assertion of 3d48319
+(before its replay wake fix, so not a committed state) was taken through global routing at low priority with the
+flow of fede735, which also holds the resets high in the shift constraints. It is run 084d46862a7e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 22bcb021ba5c, flow of d17fad5
+     - 084d46862a7e, flow of fede735
+   * - cells after synthesis
+     - 75,719
+     - 75,625
+   * - core_clk after placement
+     - -3.8 ps
+     - -4.7 ps
+   * - core_clk tree on estimates
+     - skew 87.6 ps, 243.0 to 330.6 ps
+     - skew 67.4 ps, 257.3 to 324.7 ps
+   * - hold in func
+     - 3,760 endpoints from -151.1 ps, 4,684 buffers
+     - 3,532 endpoints from -147.7 ps, 5,297 buffers
+   * - hold in shift
+     - 105 endpoints from -23.5 ps, 176 buffers
+     - 129 endpoints from -26.7 ps, 203 buffers
+   * - global routing
+     - no overflow after 17 extra iterations
+     - no overflow after 13 extra iterations
+   * - setup at global route after repair
+     - -0.7 ps
+     - 0.0 ps
+
+The rotation fix and the assertion cost nothing in timing. Holding the resets high in shift did not shrink the
+shift hold repair before routing, so its misses there are chain paths, not the resets. The same placement and tree
+settings gave 20 ps less skew on estimates, so a single run's skew figure carries that much noise.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in clean clones, at low priority beside the detailed route (14 threads on the 15 cores): on d17fad5
+it passed in 1,906 s, and on 3d48319, which also runs ``make bench-all`` with the arbiter probe, in 2,143 s. The
+mutant check was the longest part (1,262 and 1,714 s), with bench and coverage at 519 and 718 s and the flow
+through placement beside them. Its time on an idle machine has not been measured. On 3d48319 the mutant check
+passed with two survivors, 16 and 18, the two that earlier draws left too; survivor 96 is killed.

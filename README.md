@@ -21,7 +21,18 @@ fill-buffer leaves. Each stands in signoff/pending with its figure, and runs/202
 compares them with the first sign-off. Figures that rest on the SRAM macros rest on typical-only models and are
 estimates.
 
-The picture is the routed design of that run, drawn by the command of `make image-routed` (signal layers M2 to M7 and the M8 and
+A third `make signoff`, of a clean checkout of d17fad5 (the same RTL, the flow with a spread placement, split
+gated clock leaves, a shift-mode hold session and the ECO stage in sessions), ran unattended from 09:36 UTC.
+It routed the block with no marker in 4 h 08 min and wrote its GDS, and its sign-off had not run when this
+version landed, so it has no verdict here. On its extracted wires the ECO stage's report sessions read setup
+-4.4 ps at SS, but hold -169.7 ps at FF on 771 endpoints in func and -76.0 ps in shift: the split of the gated
+clock leaves left long parent nets behind the data array's clock gates, which the tree's estimate did not show.
+Its record is runs/2026-12-21-third-signoff.rst. Release 1.0 is not cut: the design is not signed off, and the
+RTL fixes of 3d48319 and the flow changes made since (regrouped gated leaves in de6f69f, a scan enable tree built
+by location in 863fa5b, the resets held high in the shift constraints in fede735) have not been through a full
+run. The next full run is of the current commit.
+
+The picture is the routed design of the third run, drawn by the command of `make image-routed` (signal layers M2 to M7 and the M8 and
 M9 straps): the four lane FIFOs fill the two ends, the data macros stand from the south edge as two pairs, and the
 tag, MSHR and merge macros sit in the gap between the pairs. doc/images/placed.png shows the placed cells of run
 22bcb021ba5c (`make image`).
@@ -64,9 +75,12 @@ flow of a83340d with the configuration of 4f6ee61 (runs/2026-12-20-first-signoff
 The outline that 53% starting utilization yields, from the floorplan of run 22bcb021ba5c: core 341.874 x 113.940
 um, die 344.034 x 116.100 um, die_area_um2 = 39,942 (sign-off of the routed database).
 
-**RTL freeze.** The RTL is frozen at commit 616babd, the RTL of run 22bcb021ba5c: its first full sign-off and the
-project's own checks found no miss that calls for an RTL change (the misses lie in the flow, the constraints, the
-bench and the power grid). A later RTL change needs a reason from a report, a review or a failing test.
+**RTL.** The RTL was frozen at commit 616babd, the RTL of run 22bcb021ba5c and of every routed database so far.
+Two faults found by new bench runs since then are fixed in 3d48319, with the failing runs as their reason (Known
+weaknesses below): the lane rotation of the arbiter and the replay queue's wake on a stale entry's removal. The
+same commit adds an assertion on each lane's count of outstanding requests. The bench, coverage and mutant checks
+pass on it (CI on 3d48319), and no routed database has this RTL yet. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Using the repository
 
@@ -101,35 +115,39 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
 
 ## Known weaknesses
 
-- Detailed routing takes over three hours: 3 h 24 min at 14 threads (peak 39.6 GB) for the flow of 55d8fde, whose
-  routing adjustments cut the markers after the first iteration from 38,158 to 30,579, against 3 h 43 min at 12
-  threads before. A whole `make signoff` takes about five hours, 47 minutes of it the sign-off run.
+- Detailed routing takes three to four hours: 3 h 24 min at 14 threads (peak 39.6 GB) in the second sign-off, and
+  in the third run, with trial sessions sharing the cores, four hours to reach 14 markers after six iterations
+  (30,238 after the first), after which the router's stubborn-tile iterations ran on. The spread placement of
+  d17fad5 did not shorten the first iterations. A whole `make signoff` takes five hours or more, 47 minutes of it
+  the sign-off run.
 - The repair settings of 2217396 and 7611adb (every violating endpoint, ten passes, after the tree and on the
-  global routes) and the functional-mode scan_in budget of b7bc6e2 have been run through global routing only, on
-  the placement of 2801c63 (-6.9 ps at SS there; runs/2026-12-21-grid-and-repair-trials.rst), not routed in
-  detail. The signed-off database predates them.
-- The core_clk tree, judged by the own check on global routes as a trial, reads 77.5 ps of skew and 361.2 ps of
-  insertion with the routing adjustments of 55d8fde (limit 350 ps); a change of clock layers or wire widths has
-  not been tried.
-- ECO on the routed block (flow/eco.tcl) does not work yet: with 1,947 and with 204 changed cells its detailed
-  route took the whole block again and passed 40 GB in its first iteration, and both trials were stopped. The
-  stage passes the routed database on unchanged without timing it (eco_max_cells 0), so every repair must come
-  from the stages before routing for now; the remaining hold misses of the sign-off run are of the kind it would
-  mend.
+  global routes) reached -0.7 ps at global route in the third run (-52.4 ps with the settings before them), and -4.4 ps on its
+  extracted wires at SS (-19.9 ps in the second sign-off).
+- The core_clk tree missed its skew limit on extracted wires in the second sign-off (82.3 ps, limit 80), and the
+  tree builder's estimate reads low against them. Splitting every gated leaf over 30 um (d17fad5) raised the
+  estimate on the third run's placement to 87.6 ps, from 62.9 ps unsplit, because the split buffers load the
+  gates' upper tree levels. Regrouping each gate's registers among its own leaves (de6f69f) keeps leaves under
+  50 um at 65.0 ps on the same placement. A change of clock layers or wire widths has not been tried, and the same
+  settings gave 87.6 and 67.4 ps on two placements, so one run's skew carries about 20 ps of noise.
+- ECO on the routed block is not part of `make signoff` yet (eco_max_cells 0, so the routed block is passed on
+  unchanged). flow/eco.tcl repairs in sessions of one corner and mode each (setup and slew at SS, hold in func and
+  in shift at FF, on extracted wires), strips only the wires of changed nets, and routes them in a session of its
+  own. On the routed database of the second sign-off its setup session changed 171 cells and stripped 255 wires in
+  357 s. On the third run's routed block its setup session found 138 slew misses and 4 setup endpoints; its hold,
+  shift and route sessions had not ended at the landing, so the cost of routing the change again is not measured.
 - At placement, with ideal clocks, the scan inputs into the falling-edge first flops of chains on half_clk,
   rx_fclk0 and rx_fclk1 and the transmit pins miss by up to 143.5 ps. Both are met after the tree, where the trees'
   latency counts. Functional register paths of half_clk and the receive clocks were not reported apart at placement.
 - Each data pair faces its macro pins into its 15 um channel, so the nets between the channel and the centre gap
   cross the inner data macro on M6, the only horizontal layer over it. Global routing converges only with M6 at its
   full capacity.
-- The mutant check of the sign-off run passed with three survivors. The third, survivor 96 (control),
-  `read_take != '0` stuck at 1 in job_removed (ha_data_array.sv:462), wakes every replay entry in every cycle, so
-  waiting entries take the grants ahead of the lanes. Applied by hand to a copy of the RTL and built with the bench in
-  Verilator, it fails the `workload` run (phase 2 counters off by three hits and three merges) and the `merge_storm`
-  run, whose read hit then waits over 1,000 ns behind five waiting replays instead of 16 ns. The RTL did not change
-  between the sign-off that killed it and the one it survived, and the bench changed only in the `lane_reset` sweep
-  and the start of the transmit checks, so why the sign-off's own mutant simulation let it survive is not known. The
-  other two survived on commit 9586a08 too, and no check of the specified behaviour at the pins can catch them. The blocked flag of way 1's job queue raised by any queued hit read, not only by one that waits for an
+- The mutant check passed in CI on 3d48319 with two survivors, 16 and 18 below. Survivor 96 of the second
+  sign-off, `read_take != '0` stuck at 1 in job_removed (ha_data_array.sv:462), wakes every replay entry in every
+  cycle, so waiting entries take the grants ahead of the lanes. It is killed there: `merge_storm` now checks that
+  a read hit is answered within 20 ns while five reads wait in the replay queue (over 1,000 ns with the mutation
+  applied by hand). Applied by hand, it also failed the `workload` run of the earlier bench, so why the second
+  sign-off's mutant simulation let it survive is not known. The two survivors survived on commit 9586a08 too, and
+  no check of the specified behaviour at the pins can catch them. The blocked flag of way 1's job queue raised by any queued hit read, not only by one that waits for an
   older job of its line, gives way 1 that priority on the victim and write paths while one of its hit reads waits
   for the response bus. This only moves a victim or write beat between ways. In a sweep of 97 timings of two write
   allocations with dirty victims in ways 0 and 1 and hit reads of ways 0 to 2, it delayed one write's credit by one
@@ -144,10 +162,10 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   0358d42 now fails the `core_reset` run, which starts one lane's clock after the reset is released.
 - The `hazards` and `ordering` runs grant their racing reads 25 to 45 ns before the write, and the arbiter probe
   counts no R4 race one or two cycles apart in `hazards`. The `grant_races` run puts the races of R4 and R13 one and
-  two grants apart in both orders: the lanes are disabled while each queues one header and then enabled together,
-  and a fill's release is swept across a read of its line. It fails when a pair is not met at both spacings. The
-  probe that logs the grants is bound into ha_arbiter, so only `make bench-run` and `make bench-all` build it in.
-  The sign-off builds the bench of design.json without it, and there the spacing is not judged (the run says so).
+  two grants apart in both orders and fails when a pair is not met at both spacings. The probe that logs the
+  grants is bound into ha_arbiter, so only `make bench-run` and `make bench-all` build it in, and `make ci` runs
+  `make bench-all`. The sign-off builds the bench of design.json without the probe, and there the spacing is not
+  judged (the run says so).
 - Two RTL faults were found after the freeze at 616babd and are fixed in the RTL, not in any routed database yet.
   The rotation in ha_arbiter compared signed two-bit casts, so after a grant of lane 3 it served lanes 2, 1 and 0 in
   that order, and `grant_races` failed on it in `make bench-all`. A stale entry's removal from the replay queue after a
