@@ -288,7 +288,10 @@ Liberty model times a port differently from the budgets above, the budgets and t
 stand.
 
 ``make read-views`` reads each view back in a fresh session of the tool that takes it and fails on any error, or on
-any warning that it does not name as known. It has not yet been run on a routed build.
+any warning that it does not name as known. On the views of the third run (flow of d17fad5) it passed: the LEF in
+OpenROAD and the GDS in KLayout agree with the die, and the netlist with each corner's SPEF and each mode's SDC
+times in OpenSTA as the flow's own extracted timing does. The Liberty models have no arcs for the AXI4-Lite and
+transmit pins, which half_clk and axil_aclk clock, so you time those ports with the netlist, SPEF and SDC views.
 
 - LEF, in openroad with the kit's technology LEF. The size must equal the die of the final DEF, the supply pins
   must be on M9, the signal pins must equal the netlist view's ports, and M1 to M7 must be obstructed.

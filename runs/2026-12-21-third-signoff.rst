@@ -72,6 +72,35 @@ The 771 endpoints at FF lie in the data array (330), the host port (275), the fi
 units. de6f69f replaces the split by a regroup that keeps each gate's leaf buffers and parents as the tree builder
 made them.
 
+Views read back
+---------------
+
+``make read-views VIEWS_BUILD=<this run's build>`` of d4f0583 read every view that ``make signoff`` wrote for this
+run, each in a fresh session, and passed. The LEF (611 signal pins on M4 and M5, VDD and VSS on M9) and the GDS
+(top cell 344.034 x 116.100 um, the four SRAM abstracts without layout) match the die. The netlist with each
+corner's SPEF and each mode's SDC linked 86,944 timed instances in OpenSTA, with every driver that has a load
+annotated, and read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - func setup, hold (ps)
+     - shift setup, hold (ps)
+   * - SS
+     - -4.4, -131.6
+     - +1,005.1, -36.9
+   * - TT
+     - +21.6, -153.6
+     - +1,059.0, -63.1
+   * - FF
+     - +27.2, -169.8
+     - +1,088.6, -76.0
+
+These agree with the ECO stage's report sessions above. Each Liberty model read back alone, but the func models
+have no arcs for the AXI4-Lite and transmit pins (clocked by axil_aclk and half_clk), and the shift models none for
+most host port pins either.
+
 Change on the routed block, trial
 ---------------------------------
 

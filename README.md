@@ -56,7 +56,7 @@ flow of a83340d with the configuration of 4f6ee61 (runs/2026-12-20-first-signoff
 | Transmit pins against tx_fclk | 120 ps | -90.3 to +106.8 ps at SS, -55.5 to +68.8 ps at FF (met) | same |
 | Routing | no overflow, no marker | 0 overflow, 0 markers after seven iterations of detailed routing (3 h 24 min at 14 threads); sign-off routing passed | sign-off |
 | DRC and LVS | clean | drc passed on 84 of 420 windows (73,638 markers in 20 rules that stock blocks break too are not judged); lvs passed, metal traced to the cells' pins with the macros as black boxes | sign-off |
-| Hand-off views | GDS, LEF, Liberty for each mode and corner, netlist, SPEF, SDC | all written for the routed database of the sign-off run: the GDS by `make signoff`, the rest by the recipes of the Makefile, run by hand beside the sign-off, each in a session of its own | sign-off run |
+| Hand-off views | GDS, LEF, Liberty for each mode and corner, netlist, SPEF, SDC | all written by `make signoff` itself in the third run, each in a session of its own, and read back by `make read-views` (passed); the Liberty models have no arcs for the AXI4-Lite and transmit pins | third run, d17fad5 |
 | Static IR drop | 3% per rail | 1.85% on VDD and 1.73% on VSS (met; estimate, typical-only macros); first sign-off 3.04% and 3.06% | sign-off |
 | Power | none | 51.4 mW (estimate, typical-only macros) | sign-off |
 | SLVT share of cells | 35% | 5.2% placed, 9.4% final (met) | `make util-check` on the routed database of the sign-off run |
