@@ -105,54 +105,26 @@ Change on the routed block, trial
 ---------------------------------
 
 flow/eco.tcl of de6f69f with eco_max_cells 3000 was started on this run's routed database once detailed routing
-ended. Its setup session found 138 slew misses (109 buffers, 17 resized cells) and 4 setup endpoints to repair. Its
-hold, shift and route sessions had not ended at the landing, so the cost of routing the change again is still not
-measured.
-
-Trial of the changed RTL to global routing
-------------------------------------------
-
-While the detailed route ran, the RTL with the lane rotation fix and the outstanding-count assertion of 3d48319
-(before its replay wake fix, so not a committed state) was taken through global routing at low priority with the
-flow of fede735, which also holds the resets high in the shift constraints. It is run 084d46862a7e.
+ended, beside the run's own views and sign-off.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
-     - 22bcb021ba5c, flow of d17fad5
-     - 084d46862a7e, flow of fede735
-   * - cells after synthesis
-     - 75,719
-     - 75,625
-   * - core_clk after placement
-     - -3.8 ps
-     - -4.7 ps
-   * - core_clk tree on estimates
-     - skew 87.6 ps, 243.0 to 330.6 ps
-     - skew 67.4 ps, 257.3 to 324.7 ps
-   * - hold in func
-     - 3,760 endpoints from -151.1 ps, 4,684 buffers
-     - 3,532 endpoints from -147.7 ps, 5,297 buffers
-   * - hold in shift
-     - 105 endpoints from -23.5 ps, 176 buffers
-     - 129 endpoints from -26.7 ps, 203 buffers
-   * - global routing
-     - no overflow after 17 extra iterations
-     - no overflow after 13 extra iterations
-   * - setup at global route after repair
-     - -0.7 ps
-     - 0.0 ps
+   * - Session
+     - Time
+     - Result
+   * - setup, SS, func
+     - 306 s
+     - 138 slew misses and 4 setup endpoints; 134 cells new or resized, 272 nets touched, 163 wires stripped
+   * - hold, FF, func
+     - 271 s
+     - 980 endpoints from -168.6 ps would take 4,136 hold buffers, over the 3,000 allowed, so it passed its input on
+   * - shift, FF, shift
+     - 294 s
+     - from -74.8 ps, 544 cells new or resized, 1,046 nets touched, 497 wires stripped
+   * - route
+     - not ended at the landing
+     - 1,313 nets without wires to route
 
-The rotation fix and the assertion cost nothing in timing. Holding the resets high in shift did not shrink the
-shift hold repair before routing, so its misses there are chain paths, not the resets. The same placement and tree
-settings gave 20 ps less skew on estimates, so a single run's skew figure carries that much noise.
-
-Continuous integration
-----------------------
-
-``.ci/run`` in clean clones, at low priority beside the detailed route (14 threads on the 15 cores): on d17fad5
-it passed in 1,906 s, and on 3d48319, which also runs ``make bench-all`` with the arbiter probe, in 2,143 s. The
-mutant check was the longest part (1,262 and 1,714 s), with bench and coverage at 519 and 718 s and the flow
-through placement beside them. Its time on an idle machine has not been measured. On 3d48319 the mutant check
-passed with two survivors, 16 and 18, the two that earlier draws left too; survivor 96 is killed.
+Hold of this size belongs before routing, where the tree is fixed, not in an ECO. The route session's time is still
+not measured.

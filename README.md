@@ -133,8 +133,9 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   unchanged). flow/eco.tcl repairs in sessions of one corner and mode each (setup and slew at SS, hold in func and
   in shift at FF, on extracted wires), strips only the wires of changed nets, and routes them in a session of its
   own. On the routed database of the second sign-off its setup session changed 171 cells and stripped 255 wires in
-  357 s. On the third run's routed block its setup session found 138 slew misses and 4 setup endpoints; its hold,
-  shift and route sessions had not ended at the landing, so the cost of routing the change again is not measured.
+  357 s. On the third run's routed block its sessions changed 134 cells for slew and setup and 544 for shift hold,
+  and found func hold too large for an ECO (4,136 buffers for 980 endpoints at FF); the route session, with 1,313
+  nets to route, had not ended at the landing, so the cost of routing a change again is not measured.
 - At placement, with ideal clocks, the scan inputs into the falling-edge first flops of chains on half_clk,
   rx_fclk0 and rx_fclk1 and the transmit pins miss by up to 143.5 ps. Both are met after the tree, where the trees'
   latency counts. Functional register paths of half_clk and the receive clocks were not reported apart at placement.
