@@ -270,8 +270,10 @@ the sign-off. The GDS is ``results/6_final.gds`` and the other views are in ``vi
    * - Liberty
      - ``pistoia_ha_MODE_CORNER.lib`` for func and shift at slow, typical and fast (SS, TT and FF)
      - Timing model of each mode and corner, each written in an openroad session of its own from that corner's
-       extracted wires and the mode's constraints. It has no driving cell and a zero input transition, because a
-       driving cell would be counted into every arc.
+       extracted wires and the mode's constraints read without their ``set_driving_cell`` line, and with a zero
+       input transition. A driving cell would be counted into every arc, and a zero input transition alone does
+       not remove it. On the third run's routed block at FF, the clock port's driving cell added 5.3 ps to
+       core_clk's latency at a host-port register (117.9 ps with it, 112.6 ps without).
    * - Netlist
      - ``pistoia_ha.v``
      - The routed netlist of the final database

@@ -36,11 +36,26 @@ if {$view eq "spef"} {
 }
 
 # Write the timing model without the ports' driving cell
-# A driving cell would be counted into every arc of the model.
+# A driving cell would be counted into every arc of the model, and a zero
+# input transition does not remove it, so the mode's constraints are read
+# without their set_driving_cell lines.
 set mode $::env(MODE)
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+set source [open constraints/$mode.sdc]
+set lines [split [read $source] "\n"]
+close $source
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+if {[llength $kept] == [llength $lines]} {
+    puts "views: constraints/$mode.sdc has no set_driving_cell line to leave out"
+    exit 1
+}
+set model_sdc $views/${design}_${mode}_$corner.model.sdc
+set sink [open $model_sdc w]
+puts $sink [join $kept "\n"]
+close $sink
+read_sdc $model_sdc
+file delete $model_sdc
 set_input_transition 0 [all_inputs]
 write_timing_model -library_name ${design}_${mode}_$corner $views/${design}_${mode}_$corner.lib
 file delete $spef
