@@ -53,6 +53,26 @@ estimate_parasitics -global_routing
 report_tns -digits 1
 report_wns -digits 1
 
+# Repair setup again on the routes that the first round left
+# In the fourth full run the first round ended at +14.7 ps on its own
+# estimate, and after legalizing (cells moved up to 16.7 um) and routing its
+# changes the response data into the fill buffers read -26.3 ps. A second
+# round on those routes, tried on that run's tree database, ended at no
+# negative slack with 8 buffers and 2 cells resized. Each round starts from
+# the routes it is timed on.
+for {set round 1} {$round <= $route_repair_rounds && [worst_slack -max] < 0} {incr round} {
+    puts "route: setup repair round $round from [format %.1f [worst_slack -max]] ps"
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $route_setup_margin -repair_tns $route_repair_tns -max_passes $route_repair_passes
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    global_route -end_incremental -congestion_report_file $build/reports/5_congestion_repair_$round.rpt
+    estimate_parasitics -global_routing
+    report_tns -digits 1
+    report_wns -digits 1
+}
+
 # Check antennas on the global routes
 check_antennas -report_file $build/reports/5_antenna_global.txt
 write_db $build/results/5_1_grt.odb

@@ -133,6 +133,8 @@ set route_layer_adjustments {M2 0.6 M3 0.45 M4 0.3 M5 0.15 M6 0.0 M7 0.15}
 set route_iterations 12
 set route_repair_tns 100
 set route_repair_passes 10
+# Further setup repair rounds on the routes, while setup still misses
+set route_repair_rounds 2
 # Detailed routing runs alone on the machine's 15 cores: 14 threads, one core
 # left for the session that watches it
 set route_threads 14

@@ -190,3 +190,29 @@ without it, on the floorplan of run 084d46862a7e, at low priority:
 
 Placed setup slack is unchanged (WNS -108.4 ps at the transmit pins with ideal clocks in both). Whether the tree
 keeps the SE pins under the slew limit on extracted wires has not been measured: it needs a routed run.
+
+Second setup repair round on the global routes
+----------------------------------------------
+
+In the fourth full run (clean checkout of 0e2042c) the routing stage's setup repair ended at +14.7 ps on its own
+estimate, with 8 buffers and 20 cells resized for 124 endpoints. Its changes were then legalized (one cell moved
+16.7 um) and routed again, and the stage ended at -26.3 ps (TNS -301.8 ps) on the global routes. The worst path runs
+from ``u_data_array.response_source[4]`` through a chain of fanout buffers (slews up to 150 ps) and an AND4 with a
+228.7 ps edge into the response data of the fill buffers (``u_response.g_store[1].u_store.g_beat[0].beat_data[40]``).
+
+flow/route.tcl now repairs again on the routes that the first round left, up to ``route_repair_rounds`` (2) while
+setup misses. Trial: the route stage alone on that run's tree database, 2 threads at the lowest priority beside
+the run's detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup on the global routes, SS
+   * - first round, as in the run
+     - -26.3 ps, TNS -301.8 ps, 31 endpoints (identical to the run)
+   * - second round
+     - 8 buffers, 2 cells resized, largest move 3.9 um; no negative slack (TNS 0.0)
+
+The stage took 1,107 s at 2 threads (the run's took 849 s at 8 threads on shared cores) and 2.7 GB. The fourth run
+itself was routed without the second round.
