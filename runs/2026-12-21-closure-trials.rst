@@ -216,3 +216,53 @@ the run's detailed route.
 
 The stage took 1,107 s at 2 threads (the run's took 849 s at 8 threads on shared cores) and 2.7 GB. The fourth run
 itself was routed without the second round.
+
+How the router treats a changed routed block
+--------------------------------------------
+
+The route session of flow/eco.tcl reads a database whose changed nets have lost their wires and kept their global
+routes, and calls detailed_route once. Its log on the third run's block showed track assignment over every global
+route of the design, so this was read in the router's source and tried on a small block. The installed OpenROAD
+(26Q2) names no commit, so the source read was the newest stored version of its detailed router (the parser, the
+guide processor and the search-and-repair flow), and the small trials behaved as that source says:
+
+- A net that keeps its wires is taken as routed, and the first three iterations route only the nets without wires.
+- Every iteration still builds every tile of the die and checks it for markers first, and pin access runs over the
+  whole design, so the cost follows the die and not the change.
+- From the fourth iteration on, the router may rip up any net that takes part in a marker and has a global route.
+  Track assignment works on every global route in the database.
+- The router has no separate ECO mode.
+
+Trial on a test block of 4,253 cells, built to a detailed route with the installed flow scripts, at 2 threads. The
+hold repair added 17 buffers and touched 34 nets, and the same change was then routed four ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route of the change
+     - Time
+     - Nets whose wires changed (untouched ones among them)
+     - Markers left
+   * - full detailed route from the global routes, for comparison
+     - 894 s
+     - all
+     - 0
+   * - fresh session, as flow/eco.tcl does it
+     - 483 s (pin access 130 s, iterations 147, 158, 27 and 13 s)
+     - 20 (3)
+     - 0
+   * - fresh session, global routes of every untouched net removed
+     - 1,616 s
+     - 17 (0)
+     - 5
+   * - same session as the first route, after the repair
+     - 444 s
+     - 59 (42)
+     - 0
+
+With the untouched nets' global routes removed, no untouched net moved, but the router could not move a kept wire
+to clear a marker that a new route made, and spent its iterations on stubborn tiles. The fresh session routes only
+the changed nets and moves a few neighbours, at about half the time of a full route on this block. Scaled to this
+design that would be one to two hours and most of the full route's memory; that has not been measured here.
+So hold and setup are repaired ahead of detailed routing wherever the estimate allows, and the change on the routed
+block stays for the last few cells (eco_max_cells stays 0 until its full-size cost is measured).
