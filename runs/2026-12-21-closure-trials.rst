@@ -266,3 +266,47 @@ the changed nets and moves a few neighbours, at about half the time of a full ro
 design that would be one to two hours and most of the full route's memory; that has not been measured here.
 So hold and setup are repaired ahead of detailed routing wherever the estimate allows, and the change on the routed
 block stays for the last few cells (eco_max_cells stays 0 until its full-size cost is measured).
+
+Clock latency on estimates against the extracted wires
+------------------------------------------------------
+
+The trees are built and hold is repaired on placement estimates, with ``set_wire_rc -clock -layer M5`` for the
+nets inside the tree. The third run's routed block (6_final.odb and its SS and FF parasitics) was timed both ways
+in OpenSTA, register latencies taken as the clock report takes them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock at SS
+     - Latency min, mean, max (ps), extracted
+     - Same, estimated
+     - Extracted minus estimated per register, mean (p10, p90)
+   * - core_clk, 8,674 registers
+     - 255.2, 288.3, 465.5
+     - 243.1, 283.3, 330.7
+     - +5.1 (-10.3, +16.9)
+   * - half_clk, 233
+     - 290.2, 329.4, 370.2
+     - 278.0, 312.1, 339.6
+     - +17.3 (+7.2, +28.9)
+   * - rx_fclk0 to 3
+     - 200.9 to 228.7, 212.1 to 240.8, 223.7 to 263.7
+     - 215.1 to 248.9, 224.2 to 256.1, 237.6 to 272.4
+     - -9.0 to -19.1
+
+The mean agrees within 5 ps on core_clk; the tail does not. 641 core_clk registers arrive more than 30 ps later than
+estimated, in the host port (257), receive lane 0 (128), the data array (128) and the fill buffers (107), the
+same units as the 771 hold misses at FF. Cell delays agree at every level of the tree; the difference is wire delay
+on about 25 tree nets that route 1.4 to 3.7 times their estimated length around or over the macros (nets whose
+pins lie mostly over macro area route 1.36 times their estimate, the rest 1.01 times), with the slew that follows
+(worst clknet_2_0_0 on a data-array pair's clock, 39.9 fF extracted against 10.9 fF estimated, 122 ps of wire delay).
+Measured on the routed clock nets: 27.0 ohm/um and 0.181 fF/um on tree nets, 49.0 ohm/um and 0.176 fF/um on leaf
+nets, vias included.
+
+No single wire RC fixes this. Settings that match the mean stay 105 to 128 ps short at the maximum (M5 as in the
+flow: +134.8 ps; 25 ohm/um: +120.8; the M3 preset: +105.1), and one that reaches the maximum (50 ohm/um, 0.23 fF/um)
+reads the mean 47 ps late. Two properties of the estimator were seen on the way: leaf clock nets take the signal
+wire values whatever ``-clock`` says, and each ``-layer`` call adds its layer to the session's clock layers. The
+fix belongs in the tree's topology: keep tree nets from crossing the macros, or time the tree on its global routes
+before hold repair. Neither has been tried. These figures come from the block whose gated leaves were split
+(d17fad5); the fourth run's regrouped leaves have not been compared this way.
