@@ -70,7 +70,7 @@ $(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan.key
 
 # Global and detailed placement at the core period
 $(BUILD)/place.key: $(RESULTS)/2_floorplan.odb FORCE
-	$(call key,$< flow/setup.tcl flow/place.tcl flow/lanes.tcl flow/stitch.tcl flow/scan_enable.tcl flow/report_place.tcl constraints/func.sdc,Design Synthesis Macros Layers Placement Repair)
+	$(call key,$< flow/setup.tcl flow/place.tcl flow/lanes.tcl flow/stitch.tcl flow/scan_enable.tcl flow/supply_check.tcl flow/report_place.tcl constraints/func.sdc,Design Synthesis Macros Layers Placement Repair)
 
 $(RESULTS)/3_place.odb: $(BUILD)/place.key
 	$(TIME) openroad -exit -no_init -threads $(NUM_CORES) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || (tail -20 $(LOGS)/3_place.log; exit 1)
@@ -130,7 +130,7 @@ $(BUILD)/reports/5_4_eco_report_%.done: $(RESULTS)/5_4_eco.odb
 
 # Fill and the final database
 $(BUILD)/final.key: $(RESULTS)/5_4_eco.odb $(ECO_REPORTS) FORCE
-	$(call key,$< flow/setup.tcl flow/finish.tcl,Design Layers)
+	$(call key,$< flow/setup.tcl flow/finish.tcl flow/supply_check.tcl,Design Layers)
 
 $(RESULTS)/6_final.odb: $(BUILD)/final.key
 	$(TIME) openroad -exit -no_init -threads $(NUM_CORES) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)

@@ -13,6 +13,8 @@ check_placement -verbose
 
 # Connect the fill to both supplies
 global_connect
+source flow/supply_check.tcl
+check_supply_pins finish
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -84,6 +84,8 @@ check_placement -verbose
 
 # Connect the new cells and check both supplies
 global_connect
+source flow/supply_check.tcl
+check_supply_pins place
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $build/results/3_place.odb

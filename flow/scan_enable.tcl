@@ -99,6 +99,10 @@ while {[llength $points] > $scan_enable_top_fanout} {
     set master [[ord::get_db] findMaster $scan_enable_upper_buffer$tag]
     incr level
 }
+# Connect the new buffers' supplies
+# global_connect leaves dont-touch cells alone, so it runs before they are kept.
+global_connect
+
 # Keep the leaf buffers and every tree net from repair
 # The upper buffers stay free, so that repair can buffer the port's net ahead
 # of them.
