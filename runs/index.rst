@@ -247,3 +247,25 @@ first full sign-off of run 22bcb021ba5c.
      - not run
      - 75,625
      - 2026-12-21-third-signoff.rst
+   * - 970bafc56195, flow of 0e2042c
+     - RTL of 3d48319; regrouped gated leaves, scan enable tree by location, resets held high in shift (``make
+       signoff`` from a clean checkout, unattended)
+     - GDS and views; ``SIGNOFF FAIL`` (22 checks passed; grid, ir and record failed on open supply pins of the
+       scan enable buffers and stale recorded figures; slack, clocks and electrical open)
+     - -1.1 placed, -26.3 at global route after repair, -46.0 extracted (50 endpoints)
+     - -6.32 placed (tx_fclk pins with ideal clocks), -0.302 at global route after repair, -0.687 extracted
+     - -57.7 at FF func (339 endpoints), -57.7 at FF shift (348), extracted
+     - 0 after 16 extra iterations
+     - 0 markers in 3 h 25 min (29,911 after the first iteration); sign-off drc passed
+     - 75,652
+     - 2026-12-21-fourth-signoff.rst
+   * - 970bafc56195, flow of 0e2042c, route stage of 4cd9dbb (trial)
+     - the fourth run's tree database; a second setup repair round on the global routes
+     - global route
+     - -26.3 after the first round, 0.0 after the second
+     - -0.302 after the first round, 0.0 after the second
+     - +15.0 at FF, 4,167 buffers in func and 338 in shift
+     - 0 after 16 extra iterations
+     - not run
+     - 75,652
+     - 2026-12-21-closure-trials.rst

@@ -9,59 +9,57 @@ SRAM macros, in a 3:1 strip between the emulator-link I/O slice (north) and the 
 
 ![Routed layout](doc/images/routed.png)
 
-**The design is not signed off.** The latest `make signoff` from a clean checkout (run 22bcb021ba5c with the flow
-of 55d8fde, in runs/index.rst; its last steps were run by hand in the same checkout once the GDS was written)
-routed the block with no marker, wrote its GDS, and its full sign-off in modes func and shift at SS, TT
-and FF ended with `SIGNOFF FAIL`: 23 checks passed, among them drc, lvs, equiv, crossings, gatesim, mutants, sdc,
-constrained and exceptions; ir measured 1.85% and 1.73% (limit 3%) and failed only because its pending row had
-nothing left to hold open (the row is gone); slack, clocks and electrical stay open. The misses are setup -19.9 ps
-on two tag-pipeline endpoints, hold -22.2 ps at FF in func and -26.3 ps at FF in shift, 216 pins over the slew
-limit at SS, lane 1's capture flops 1.1 ps outside their port-skew window and clock slew of up to 199 ps at TT on
-fill-buffer leaves. Each stands in signoff/pending with its figure, and runs/2026-12-21-second-signoff.rst
-compares them with the first sign-off. Figures that rest on the SRAM macros rest on typical-only models and are
-estimates.
+**The design is not signed off.** The latest `make signoff`, the fourth, ran unattended from a clean checkout of
+0e2042c (run 970bafc56195, the RTL of 3d48319 with its two fixes, gated clock leaves regrouped, a scan enable tree
+built by location, and the resets held high in shift). It routed the block with no marker in 3 h 25 min and
+wrote its GDS and views, and its sign-off in modes func and shift at SS, TT and FF ended with `SIGNOFF FAIL`: 22 checks passed (drc, lvs,
+equiv, crossings, gatesim, mutants, routing, sdc, constrained, exceptions and goals among them), grid, ir and record
+failed, and slack, clocks and electrical stay open. Lane 1's capture window now passes, and clock slew is over its
+limit on 44 pins (210 before).
+Setup misses by 46.0 ps at SS on 50 endpoints, from the data array's response source into the fill buffers'
+response data; hold misses by 57.7 ps at FF on 339 endpoints in func and 348 in shift, mostly in the data array,
+whose clock arrives later on the extracted wires than on the estimate that hold was repaired on; 167 pins are over
+the slew limit at SS (worst 536.7 ps), none of them scan-enable pins. Grid failed and ir could not run because the
+1,038 scan enable leaf buffers had open supply pins (global_connect leaves dont-touch cells alone); d4b763b fixes
+that and stops the flow on any open supply pin. Its record is runs/2026-12-21-fourth-signoff.rst. Figures that
+rest on the SRAM macros rest on typical-only models and are estimates.
 
-A third `make signoff`, of a clean checkout of d17fad5 (the same RTL, the flow with a spread placement, split
-gated clock leaves, a shift-mode hold session and the ECO stage in sessions), ran unattended from 09:36 UTC.
-It routed the block with no marker in 4 h 08 min and wrote its GDS, and its sign-off had not run when this
-version landed, so it has no verdict here. On its extracted wires the ECO stage's report sessions read setup
--4.4 ps at SS, but hold -169.7 ps at FF on 771 endpoints in func and -76.0 ps in shift: the split of the gated
-clock leaves left long parent nets behind the data array's clock gates, which the tree's estimate did not show.
-Its record is runs/2026-12-21-third-signoff.rst. Release 1.0 is not cut: the design is not signed off, and the
-RTL fixes of 3d48319 and the flow changes made since (regrouped gated leaves in de6f69f, a scan enable tree built
-by location in 863fa5b, the resets held high in the shift constraints in fede735) have not been through a full
-run. The next full run is of the current commit.
+Changes since that run, each judged short of a detailed route: a second setup repair round on the global routes
+(4cd9dbb; no negative slack at global route on the fourth run's tree database, from -26.3 ps), the supply
+connection of the scan enable buffers (d4b763b; checked on a placement), and timing models written without the
+ports' driving cell (54ebee7). Release 1.0 is not cut: the design is not signed off.
 
-The picture is the routed design of the third run, drawn by the command of `make image-routed` (signal layers M2 to M7 and the M8 and
+The picture is the routed design of the fourth run, drawn by the command of `make image-routed` (signal layers M2 to M7 and the M8 and
 M9 straps): the four lane FIFOs fill the two ends, the data macros stand from the south edge as two pairs, and the
 tag, MSHR and merge macros sit in the gap between the pairs. doc/images/placed.png shows the placed cells of run
 22bcb021ba5c (`make image`).
 
 Run 22bcb021ba5c is the RTL of 616babd. "Sign-off" below is the full `signoff run` of the flow of 55d8fde with the
 constraints and configuration of b7bc6e2 (runs/2026-12-21-second-signoff.rst); "first sign-off" is that of the
-flow of a83340d with the configuration of 4f6ee61 (runs/2026-12-20-first-signoff.rst).
+flow of a83340d with the configuration of 4f6ee61 (runs/2026-12-20-first-signoff.rst); "fourth sign-off" is run
+970bafc56195 with the flow of 0e2042c (runs/2026-12-21-fourth-signoff.rst).
 
 | Target (Pistoia-HA requirements) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Setup at SS, core_clk, placed | about -59 ps at most | -34.5 ps (met) | 22bcb021ba5c, flow of a83340d |
 | Setup at SS, other clocks, placed | about -59 ps at most | rx_fclk2, rx_fclk3, axil_aclk +203.7 to +330.0 ps; half_clk -72.3, rx_fclk0 -143.5, rx_fclk1 -43.8 ps on scan inputs into a falling-edge first flop, and tx_fclk0-3 -90.5 to -100.6 ps at the tx pins, both with ideal clocks (miss) | same |
-| Setup after routing, func, SS | no negative slack | -19.9 ps, 2 endpoints, u_tag_pipe.p2 to p3 (miss); first sign-off -24.0 ps, and -84.3 ps on a scan input once the scan budgets counted from the mean arrival | sign-off |
-| Hold after routing, func | no negative slack | -22.2 ps at FF, 81 endpoints; -9.1 ps at TT, 2 endpoints (miss) | sign-off |
-| Setup and hold after routing, shift | no negative slack | hold -26.3 ps at FF, 80 endpoints, worst rx2_rst_n into its lane's reset synchronizer (miss); setup, removal and output hold met; first sign-off -407 ps from the half_clk test leg | sign-off |
-| Slew and load | Liberty limits | 216 pins over 320 ps at SS, worst 427 ps; 7 at TT, worst 329.7 ps; loads met (miss; first sign-off 1,959 pins, worst 509 ps) | sign-off |
-| core_clk skew and insertion | 80 ps, 350 ps | 82.3 ps and 354.2 ps at SS with the extracted wires (miss); 74.2 and 252.2 ps at FF | `make clock-check` on the routed database of the sign-off run |
-| half_clk insertion from the core_clk pin | 420 ps | 378.8 ps at SS (met) | same |
-| Sign-off clock checks | lock limits | lane 1's capture flops up to 126.1 ps from rx_fclk1's mean arrival (limit 125; lanes 0, 2 and 3 met); clock slew up to 199.4 ps at TT on 210 fill-buffer leaf pins (limit 60); divider met (miss) | sign-off |
-| Receive lanes: capture skew, insertion, spread | 20, 200, 100 ps | 5.1 to 7.7, 121.3 to 138.4, 13.6 to 17.5 ps at SS (met; met at FF) | `make lane-sheet` on the routed database of the sign-off run |
-| Transmit pins against tx_fclk | 120 ps | -90.3 to +106.8 ps at SS, -55.5 to +68.8 ps at FF (met) | same |
-| Routing | no overflow, no marker | 0 overflow, 0 markers after seven iterations of detailed routing (3 h 24 min at 14 threads); sign-off routing passed | sign-off |
-| DRC and LVS | clean | drc passed on 84 of 420 windows (73,638 markers in 20 rules that stock blocks break too are not judged); lvs passed, metal traced to the cells' pins with the macros as black boxes | sign-off |
+| Setup after routing, func, SS | no negative slack | -19.9 ps, 2 endpoints, u_tag_pipe.p2 to p3 (miss); fourth sign-off -46.0 ps, 50 endpoints, data array response source into the fill buffers' response data; first sign-off -24.0 ps, and -84.3 ps on a scan input once the scan budgets counted from the mean arrival | sign-off |
+| Hold after routing, func | no negative slack | -22.2 ps at FF, 81 endpoints; -9.1 ps at TT, 2 endpoints (miss); fourth sign-off -57.7 ps at FF (339 endpoints), -48.3 ps at TT (35), -31.2 ps at SS (9) | sign-off |
+| Setup and hold after routing, shift | no negative slack | hold -26.3 ps at FF, 80 endpoints, worst rx2_rst_n into its lane's reset synchronizer (miss); fourth sign-off hold -57.7 ps at FF (348 endpoints); setup, removal and output hold met; first sign-off -407 ps from the half_clk test leg | sign-off |
+| Slew and load | Liberty limits | 216 pins over 320 ps at SS, worst 427 ps; 7 at TT, worst 329.7 ps; loads met (miss; fourth sign-off 167 pins at SS, worst 536.7 ps, none on scan enable, and 1 to 2 pins over the load limit; first sign-off 1,959 pins, worst 509 ps) | sign-off |
+| core_clk skew and insertion | 80 ps, 350 ps | 82.3 ps and 354.2 ps at SS with the extracted wires (miss); 74.2 and 252.2 ps at FF; fourth sign-off 120.2 ps and 401.9 ps at SS (miss), 103.1 and 286.7 ps at FF | `make clock-check` on the routed database of the sign-off run |
+| half_clk insertion from the core_clk pin | 420 ps | 378.8 ps at SS (met); 374.9 ps in the fourth sign-off | same |
+| Sign-off clock checks | lock limits | lane 1's capture flops up to 126.1 ps from rx_fclk1's mean arrival (limit 125; lanes 0, 2 and 3 met); clock slew up to 199.4 ps at TT on 210 fill-buffer leaf pins (limit 60); divider met (miss); fourth sign-off: every capture window met, clock slew up to 199.0 ps at TT on 44 pins (miss) | sign-off |
+| Receive lanes: capture skew, insertion, spread | 20, 200, 100 ps | 5.1 to 7.7, 121.3 to 138.4, 13.6 to 17.5 ps at SS (met; met at FF); fourth sign-off 3.8 to 6.2, 145.2 to 158.0, 11.6 to 16.0 ps (met) | `make lane-sheet` on the routed database of the sign-off run |
+| Transmit pins against tx_fclk | 120 ps | -90.3 to +106.8 ps at SS, -55.5 to +68.8 ps at FF (met); fourth sign-off -89.4 to +99.6 ps at SS (met) | same |
+| Routing | no overflow, no marker | 0 overflow, 0 markers after seven iterations of detailed routing (3 h 24 min at 14 threads); sign-off routing passed; fourth sign-off 0 markers in 3 h 25 min, sign-off routing passed | sign-off |
+| DRC and LVS | clean | drc passed on 84 of 420 windows (73,638 markers in 20 rules that stock blocks break too are not judged); lvs passed, metal traced to the cells' pins with the macros as black boxes; both passed in the fourth sign-off (69,542 unjudged markers) | sign-off, fourth sign-off |
 | Hand-off views | GDS, LEF, Liberty for each mode and corner, netlist, SPEF, SDC | all written by `make signoff` itself in the third run, each in a session of its own, and read back by `make read-views` (passed); the Liberty models have no arcs for the AXI4-Lite and transmit pins | third run, d17fad5 |
-| Static IR drop | 3% per rail | 1.85% on VDD and 1.73% on VSS (met; estimate, typical-only macros); first sign-off 3.04% and 3.06% | sign-off |
+| Static IR drop | 3% per rail | 1.85% on VDD and 1.73% on VSS (met; estimate, typical-only macros); first sign-off 3.04% and 3.06%; not computed in the fourth sign-off (open supply pins) | sign-off |
 | Power | none | 51.4 mW (estimate, typical-only macros) | sign-off |
 | SLVT share of cells | 35% | 5.2% placed, 9.4% final (met) | `make util-check` on the routed database of the sign-off run |
 | Starting utilization | 53% | 53.5% placed, 57.6% final | same |
-| Cells | about 50,000 (ceiling 100,000) | 75,719 after synthesis at FIFO depth 6 (75,709 in sign-off's count) | 22bcb021ba5c |
+| Cells | about 50,000 (ceiling 100,000) | 75,719 after synthesis at FIFO depth 6 (75,709 in sign-off's count); 75,652 with the RTL of 3d48319 | 22bcb021ba5c, 970bafc56195 |
 | Gate-level simulation | every bench test | passed on the synthesized and routed netlists | sign-off |
 | Scan shift through all 16 chains | every chain | passed | `make -C tests/scan check` on the routed netlist of the sign-off run |
 | Four-state reset, control outputs after reset | none unknown | none unknown on the routed netlist (passed); 9 of the 16 scan_out bits stay unknown, each behind a chain-end flop without reset, and scan_out carries nothing in functional mode | `make -C tests/xstate netlist` on the routed netlist of the sign-off run |
@@ -69,7 +67,7 @@ flow of a83340d with the configuration of 4f6ee61 (runs/2026-12-20-first-signoff
 | Transmit rate, read-hit phase | 53.8 Gb/s | 54.42 Gb/s (met) | same |
 | Hit, merge and miss counters against the reference model | equal | equal in every phase (met) | bench test=workload, sign-off |
 | Read-hit latency | 10 core cycles | RTL assertion holds in every run | bench test=latency, sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | passed, 3 survivors listed below | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | passed, 3 survivors listed below; passed in the fourth sign-off with survivors 16 and 18 | sign-off, fourth sign-off |
 | Coverage of lines and branches | 90% | passed (100% and 100% on 9586a08) | sign-off |
 
 The outline that 53% starting utilization yields, from the floorplan of run 22bcb021ba5c: core 341.874 x 113.940
@@ -115,27 +113,33 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
 
 ## Known weaknesses
 
-- Detailed routing takes three to four hours: 3 h 24 min at 14 threads (peak 39.6 GB) in the second sign-off, and
-  in the third run, with trial sessions sharing the cores, four hours to reach 14 markers after six iterations
-  (30,238 after the first), after which the router's stubborn-tile iterations ran on. The spread placement of
-  d17fad5 did not shorten the first iterations. A whole `make signoff` takes five hours or more, 47 minutes of it
-  the sign-off run.
-- The repair settings of 2217396 and 7611adb (every violating endpoint, ten passes, after the tree and on the
-  global routes) reached -0.7 ps at global route in the third run (-52.4 ps with the settings before them), and -4.4 ps on its
-  extracted wires at SS (-19.9 ps in the second sign-off).
-- The core_clk tree missed its skew limit on extracted wires in the second sign-off (82.3 ps, limit 80), and the
-  tree builder's estimate reads low against them. Splitting every gated leaf over 30 um (d17fad5) raised the
-  estimate on the third run's placement to 87.6 ps, from 62.9 ps unsplit, because the split buffers load the
-  gates' upper tree levels. Regrouping each gate's registers among its own leaves (de6f69f) keeps leaves under
-  50 um at 65.0 ps on the same placement. A change of clock layers or wire widths has not been tried, and the same
-  settings gave 87.6 and 67.4 ps on two placements, so one run's skew carries about 20 ps of noise.
+- Detailed routing takes three to four hours: 3 h 24 min at 14 threads (peak 39.6 GB) in the second sign-off, 4 h
+  08 min in the third run and 3 h 25 min in the fourth (29,911 markers after the first iteration, 0 after three
+  stubborn-tile iterations), with trial sessions sharing the cores. The spread placement of d17fad5 did not shorten
+  the first iterations, and the macro and channel arrangement has not been redesigned. A whole `make signoff` takes
+  five hours or more, about 45 minutes of it the sign-off run.
+- Setup on the routed block: -4.4 ps on the third run's extracted wires at SS, and -46.0 ps on the fourth run's
+  (-61.5 ps in its ECO report session), where the routing stage's first repair ended at +14.7 ps on its own
+  estimate and at -26.3 ps once its changes were legalized and routed. 4cd9dbb repairs again on those routes (no
+  negative slack at global route in a trial on the fourth run's tree database); it has not been routed in detail.
+- The core_clk tree: skew 54.5 ps and insertion up to 307.1 ps on the tree estimate in the fourth run, with the
+  gated leaves regrouped (de6f69f); 82.3 ps and 354.2 ps on the extracted wires of the second sign-off (limits 80
+  and 350). On the third run's routed block the extracted latency agrees with the estimate on average (+5.1 ps) but
+  641 registers arrive over 30 ps later, behind about 25 tree nets that route 1.4 to 3.7 times their estimated
+  length around the macros; no wire RC setting matches both the mean and the tail
+  (runs/2026-12-21-closure-trials.rst). Hold repaired on the estimate therefore falls short on those registers.
+  A tree that keeps its nets off the macros, or hold repair timed on global routes, has not been tried.
 - ECO on the routed block is not part of `make signoff` yet (eco_max_cells 0, so the routed block is passed on
   unchanged). flow/eco.tcl repairs in sessions of one corner and mode each (setup and slew at SS, hold in func and
   in shift at FF, on extracted wires), strips only the wires of changed nets, and routes them in a session of its
-  own. On the routed database of the second sign-off its setup session changed 171 cells and stripped 255 wires in
-  357 s. On the third run's routed block its sessions changed 134 cells for slew and setup and 544 for shift hold,
-  and found func hold too large for an ECO (4,136 buffers for 980 endpoints at FF); the route session, with 1,313
-  nets to route, had not ended at the landing, so the cost of routing a change again is not measured.
+  own. The installed detailed router routes only the nets without wires in that session, but its pin access and
+  every iteration cover the whole die: on a 4,253-cell test block the change took 483 s against 894 s for a full
+  route. Its cost on this block has not been measured.
+- The fourth run's scan enable leaf buffers (863fa5b) had open supply pins, which failed sign-off's grid check;
+  d4b763b connects them and stops placement and finishing on any open supply pin.
+- The timing models of the third and fourth runs were written with the ports' driving cell still applied (a zero
+  input transition did not remove it), which adds 5.3 ps to core_clk's latency at a host-port register at FF.
+  54ebee7 leaves the driving cell out of the model sessions.
 - At placement, with ideal clocks, the scan inputs into the falling-edge first flops of chains on half_clk,
   rx_fclk0 and rx_fclk1 and the transmit pins miss by up to 143.5 ps. Both are met after the tree, where the trees'
   latency counts. Functional register paths of half_clk and the receive clocks were not reported apart at placement.
@@ -167,7 +171,7 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   grants is bound into ha_arbiter, so only `make bench-run` and `make bench-all` build it in, and `make ci` runs
   `make bench-all`. The sign-off builds the bench of design.json without the probe, and there the spacing is not
   judged (the run says so).
-- Two RTL faults were found after the freeze at 616babd and are fixed in the RTL, not in any routed database yet.
+- Two RTL faults were found after the freeze at 616babd and are fixed in 3d48319, the RTL of the fourth run.
   The rotation in ha_arbiter compared signed two-bit casts, so after a grant of lane 3 it served lanes 2, 1 and 0 in
   that order, and `grant_races` failed on it in `make bench-all`. A stale entry's removal from the replay queue after a
   lane reset freed a slot without waking the queue, so a younger read of the same line from another lane could wait
