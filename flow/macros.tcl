@@ -61,10 +61,11 @@ foreach {index pair orient offset} [list \
 set gap_left [expr {$west_pair + $pair_width}]
 set gap_right $east_pair
 
-# Tag macros: a column on the gap's west side, pins facing east into the pipeline
+# Tag macros: a column on the gap's west side, pins facing east into the
+# pipeline, with room west of it for the nets that cross the inner data macro
 set tag_width [macro_size $tag_macro width]
 set tag_height [macro_size $tag_macro height]
-set tag_left [snap [expr {$gap_left + $gap_macro_spacing}] 0.054]
+set tag_left [snap [expr {$gap_left + $tag_spacing}] 0.054]
 set row_step 2.16
 set y $data_top
 foreach tag [macros_of $tag_macro] {

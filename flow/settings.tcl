@@ -26,6 +26,12 @@ set core_margin 1.08
 set data_channel 15.0
 set data_gap 57.0
 set gap_macro_spacing 3.0
+# The tag column stands this far, in um, from the west pair's inner macro.
+# At 3 um (run of d6df8d9) the nets that cross that macro on M6 could drop to
+# the lower layers only in the 3 um strip or below the tags, and detailed
+# routing stopped with 314 markers at x 127 to 161 um, y 30 to 57 um, at the
+# tags' south edge.
+set tag_spacing 12.0
 set north_band_min 20.0
 set macro_halo 2.0
 
