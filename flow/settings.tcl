@@ -85,6 +85,15 @@ set route_setup_margin 15
 # Placement repairs every violating endpoint: with the worst alone it stopped
 # on a scan input path that the tree, not resizing, mends.
 set place_repair_tns 100
+# LVT buffers, about 30 ps each at SS, ahead of each receive capture branch
+# Two left lane 1's capture flops up to 126.1 ps before the lane's mean
+# arrival at SS in the sign-off run of run 22bcb021ba5c (limit 125).
+set capture_delay_master BUFx2_ASAP7_75t_L
+set capture_delay_stages 3
+
+# ECO
+# Only the ECO stage (eco.tcl) reads these, so that a change here restarts
+# the flow from the routed block.
 # The change on the routed block repairs setup to this margin, in ps, since
 # its new wires are timed as pin loads until they are routed.
 set eco_setup_margin 10
@@ -93,20 +102,15 @@ set eco_cap_margin 10
 # Hold margin on the extracted wires, in ps, for the spread between this
 # extraction and sign-off's
 set eco_hold_margin 8
-# At most this many new or resized cells by ECO on the routed block
-# The change is not yet part of make signoff, since its route session has not
-# been measured on this block, so 0 passes the routed block on unchanged.
-set eco_max_cells 0
+# At most this many new or resized cells by ECO on the routed block; 0 passes
+# the routed block on unchanged. The seventh run missed on 7 setup and 8 shift
+# hold endpoints, 1 slew and 1 load pin.
+set eco_max_cells 500
 # The detailed router loads every wire of the block into each worker of its
 # first iteration, whatever the change: with 14 threads and the timer in the
 # same session a trial passed 40 GB (run 22bcb021ba5c), so the change is
 # routed in a session of its own with fewer threads.
 set eco_route_threads 10
-# LVT buffers, about 30 ps each at SS, ahead of each receive capture branch
-# Two left lane 1's capture flops up to 126.1 ps before the lane's mean
-# arrival at SS in the sign-off run of run 22bcb021ba5c (limit 125).
-set capture_delay_master BUFx2_ASAP7_75t_L
-set capture_delay_stages 3
 
 # Clock
 set clock_vt SLVT
