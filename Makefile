@@ -23,7 +23,7 @@ export RTL_FILES
 
 include tb/bench.mk
 
-.PHONY: all model xstate xstate-netlist gray synth floorplan place cts route eco eco-report final gds views lef lib netlist spef sdc signoff congestion image image-routed early check-floorplan check-floorplan-bad parasitics-bad own-checks lane-sheet lane-sheet-bad clock-check clock-check-bad util-check util-check-bad read-views ci clean-flow FORCE
+.PHONY: all model xstate xstate-netlist gray synth floorplan place cts route eco eco-report final gds views lef lib netlist spef sdc signoff congestion m6-demand image image-routed early check-floorplan check-floorplan-bad parasitics-bad own-checks lane-sheet lane-sheet-bad clock-check clock-check-bad util-check util-check-bad read-views ci clean-flow FORCE
 
 all: gds
 
@@ -209,6 +209,12 @@ own-checks:
 congestion: $(RESULTS)/3_place.odb
 	$(TIME) openroad -exit -no_init -threads $(NUM_CORES) flow/congestion.tcl > $(LOGS)/3_congestion.log 2>&1 || (tail -20 $(LOGS)/3_congestion.log; exit 1)
 	@grep -E "Total|overflow" $(LOGS)/3_congestion.log | tail -12
+
+# M6 demand over each macro on the stored global routes (flow/m6_demand.tcl)
+M6_DB ?= 5_1_grt
+m6-demand:
+	M6_DB=$(M6_DB) openroad -exit -no_init flow/m6_demand.tcl > $(LOGS)/m6_demand_$(M6_DB).log 2>&1 || (tail -3 $(LOGS)/m6_demand_$(M6_DB).log; exit 1)
+	@grep -E "^m6 demand: [^ ]|worst" $(LOGS)/m6_demand_$(M6_DB).log | grep -v "rows (y"
 
 IMAGE_STAGE ?= 3_place
 image: $(RESULTS)/$(IMAGE_STAGE).odb
