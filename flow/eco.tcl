@@ -48,6 +48,20 @@ if {$step eq "route"} {
         file copy -force $build/results/$input.odb $build/results/$output.odb
         exit
     }
+    # Route every signal net again from its global route. Routed in place,
+    # with the other wires kept, the router of the eighth run's ECO (600 nets
+    # without wires) read 3,216,052 markers 80% through its first iteration
+    # at 43 GB and was stopped: it took up the guides of every net beside the
+    # kept wires. With every wire stripped it routes the block as the routing
+    # stage does, from the guides that the repair sessions kept up to date.
+    set stripped 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr stripped
+        }
+    }
+    puts "eco: every signal wire stripped ($stripped nets), routed again from the guides"
     set_thread_count $eco_route_threads
     set_routing_layers -signal $route_bottom-[lindex $signal_layers 1] -clock [lindex $clock_layers 0]-[lindex $clock_layers 1]
     set start [clock seconds]
@@ -55,7 +69,7 @@ if {$step eq "route"} {
         -output_drc $build/reports/5_4_eco_drc.rpt \
         -droute_end_iter $route_iterations \
         -verbose 1
-    puts "eco: $unrouted nets routed in [expr {[clock seconds] - $start}] s"
+    puts "eco: $stripped nets routed in [expr {[clock seconds] - $start}] s, $unrouted of them changed by the repairs"
     check_antennas -report_file $build/reports/5_4_eco_antenna.txt
     write_db $build/results/$output.odb
     exit

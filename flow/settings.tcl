@@ -106,11 +106,10 @@ set eco_hold_margin 8
 # the routed block on unchanged. The seventh run missed on 7 setup and 8 shift
 # hold endpoints, 1 slew and 1 load pin.
 set eco_max_cells 500
-# The detailed router loads every wire of the block into each worker of its
-# first iteration, whatever the change: with 14 threads and the timer in the
-# same session a trial passed 40 GB (run 22bcb021ba5c), so the change is
-# routed in a session of its own with fewer threads.
-set eco_route_threads 10
+# The change is routed in a session of its own, without the timer, as the
+# routing stage routes the block: its detailed routing of the eighth run took
+# 39.8 GB at its peak with 14 threads (droute.tcl).
+set eco_route_threads 14
 
 # Clock
 set clock_vt SLVT
