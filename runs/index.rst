@@ -347,3 +347,24 @@ first full sign-off of run 22bcb021ba5c.
      - not run
      - 75,642
      - 2026-12-22-seventh-signoff.rst
+   * - seventh run's placement and tree, rebuilt to global route (measure)
+     - tags 3 um from data macro 1, as in the seventh run; ``make m6-demand``
+     - global route
+     - -1.1 placed, 0.0 at global route after repair
+     - 0.0
+     - +15.0 at FF after the tree
+     - 0
+     - not run; M6 over data macro 1 at 84.6% of its free tracks, 27 rows over 90%
+     - 75,642
+     - 2026-12-22-eighth-signoff.rst
+   * - eighth run, clean checkout of 9b14745, continued from its ECO stage with 48bfe88
+     - RTL of 3d48319; tag column 12 um from data macro 1, ECO stage on (every wire routed again from the guides)
+     - GDS and views; ``SIGNOFF FAIL`` (25 checks passed; slack passed on every item and failed only on its stale
+       pending row, record on stale figures; clocks and electrical open)
+     - +13.2 placed, +12.8 at global route after repair, -21.3 extracted before the ECO, met after it (+11.5)
+     - 0.0 after the ECO
+     - +4.6 at worst over func and shift at every corner, extracted
+     - 0 after 14 extra iterations
+     - 0 markers after 1 h 03 min (29,072 after the first iteration), and 0 after the ECO's route of 73 min
+     - 75,642
+     - 2026-12-22-eighth-signoff.rst

@@ -9,21 +9,21 @@ SRAM macros, in a 3:1 strip between the emulator-link I/O slice (north) and the 
 
 ![Routed layout](doc/images/routed.png)
 
-**The design is not signed off.** The latest `make signoff`, the seventh, ran unattended from a clean checkout of
-d6df8d9 (the RTL of 3d48319; repair on the stored global routes, a clock tree that drives each clock gate's leaves
-from one buffer on each side of the data macro columns, and the slew split). Its sign-off in modes func and shift at
-SS, TT and FF ended with `SIGNOFF FAIL`: 21 checks passed; routing, drc and lvs failed on one place, the crossing of
-data macro 1 on M6, where detailed routing ended at its iteration cap with 314 markers after 3 h 06 min; record
-failed on stale recorded figures; slack, clocks and electrical stay open but near: setup -4.7 ps at SS on 7
-endpoints, shift hold -15.1 ps at FF on 8, func hold met at every corner, one pin over the slew limit (323.8 ps) and
-one over the load limit, clock slew 62.1 ps at TT on two pins. The own clock check fails (core_clk skew 126.8 ps,
-insertion 389.4 ps at SS); the lane sheet and utilization pass; scan shift and the four-state reset stopped on a
-clock gate cell without a simulation model and passed once the model was added (run by hand on the same netlist,
-not by the unattended run). Its record is runs/2026-12-22-seventh-signoff.rst. The sixth run (bc8a07d) was lost
-with the machine during its detailed route. Figures that rest on the SRAM macros rest on typical-only models and
-are estimates. Release 1.0 is not cut: the design is not signed off.
+**The design is not signed off.** The latest `make signoff`, the eighth, started from a clean checkout of 9b14745
+(the RTL of 3d48319; the tag column 12 um from data macro 1, and the ECO stage on the routed block). Its ECO route
+session was stopped and replaced (48bfe88), and make continued in the same build from the ECO stage, so it is not
+one unattended run of one commit. Its sign-off in modes func and shift at SS, TT and FF ended with `SIGNOFF FAIL`:
+25 checks passed, among them routing (0 markers), drc, lvs, IR drop, goals and every timing item of slack (setup
++11.5 ps, hold +4.6 ps at worst over both modes and all corners). slack failed only because its pending row had no
+miss left under it (the row is gone since 37a1701), and record failed on the figures recorded from an older run.
+Two items stay open: clocks, with core_clk port skew of 77.1 ps at SS (limit 58.8) on 24 of 337 host port
+registers, and electrical, with two scan enable buffer inputs at 325.4 and 321.0 ps (limit 320). Of the own checks,
+scan shift through all 16 chains, the lane sheet and utilization pass; the clock check fails (core_clk skew
+113.4 ps, insertion 368.3 ps at SS); the four-state reset passes on the RTL and fails on the routed netlist on one
+scan_out bit. Its record is runs/2026-12-22-eighth-signoff.rst. Figures that rest on the SRAM macros rest on
+typical-only models and are estimates. Release 1.0 is not cut: the design is not signed off.
 
-The picture is the routed design of the seventh run, drawn by `make image-routed` (signal layers M2 to M7 and the
+The picture is the routed design of the eighth run, drawn by `make image-routed` (signal layers M2 to M7 and the
 M8 and M9 straps): the four lane FIFOs fill the two ends, the data macros stand from the south edge as two pairs,
 and the tag, MSHR and merge macros sit in the gap between the pairs. doc/images/placed.png shows the placed cells
 of run 22bcb021ba5c (`make image`).
@@ -33,32 +33,33 @@ constraints and configuration of b7bc6e2 (runs/2026-12-21-second-signoff.rst); "
 flow of a83340d with the configuration of 4f6ee61 (runs/2026-12-20-first-signoff.rst); "fourth sign-off" is run
 970bafc56195 with the flow of 0e2042c (runs/2026-12-21-fourth-signoff.rst); "fifth sign-off" is the clean checkout
 of 08401bc (runs/2026-12-22-fifth-signoff.rst); "seventh sign-off" is the clean checkout of d6df8d9
-(runs/2026-12-22-seventh-signoff.rst).
+(runs/2026-12-22-seventh-signoff.rst); "eighth sign-off" is the checkout of 9b14745 continued from its ECO stage
+with 48bfe88 (runs/2026-12-22-eighth-signoff.rst).
 
 | Target (Pistoia-HA requirements) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Setup at SS, core_clk, placed | about -59 ps at most | -34.5 ps (met) | 22bcb021ba5c, flow of a83340d |
 | Setup at SS, other clocks, placed | about -59 ps at most | rx_fclk2, rx_fclk3, axil_aclk +203.7 to +330.0 ps; half_clk -72.3, rx_fclk0 -143.5, rx_fclk1 -43.8 ps on scan inputs into a falling-edge first flop, and tx_fclk0-3 -90.5 to -100.6 ps at the tx pins, both with ideal clocks (miss) | same |
-| Setup after routing, func, SS | no negative slack | seventh sign-off -4.7 ps, 7 endpoints, data array response source into the fill buffers' beat data (miss); -19.9 ps, 2 endpoints, u_tag_pipe.p2 to p3 (miss); fifth sign-off -14.3 ps, 12 endpoints, data array victim way into the eviction buffers; fourth sign-off -46.0 ps, 50 endpoints, data array response source into the fill buffers' response data; first sign-off -24.0 ps, and -84.3 ps on a scan input once the scan budgets counted from the mean arrival | sign-off |
-| Hold after routing, func | no negative slack | seventh sign-off met at SS, TT and FF; -22.2 ps at FF, 81 endpoints; -9.1 ps at TT, 2 endpoints (miss); fifth sign-off -56.5 ps at FF (335 endpoints), -47.0 ps at TT (36), -30.0 ps at SS (8); fourth sign-off -57.7 ps at FF (339 endpoints), -48.3 ps at TT (35), -31.2 ps at SS (9) | sign-off |
-| Setup and hold after routing, shift | no negative slack | seventh sign-off hold -15.1 ps at FF, 8 endpoints, response store beat data into transmit lane 3's DDR flops (miss); hold -26.3 ps at FF, 80 endpoints, worst rx2_rst_n into its lane's reset synchronizer (miss); fifth sign-off hold -56.5 ps at FF (353 endpoints); fourth sign-off hold -57.7 ps at FF (348 endpoints); setup, removal and output hold met; first sign-off -407 ps from the half_clk test leg | sign-off |
-| Slew and load | Liberty limits | seventh sign-off 1 pin over the slew limit at SS (323.8 ps) and 1 over the load limit (25.9 fF) (miss); 216 pins over 320 ps at SS, worst 427 ps; 7 at TT, worst 329.7 ps; loads met (miss; fifth sign-off 156 pins at SS, worst 552.2 ps, and 1 pin over the load limit; fourth sign-off 167 pins at SS, worst 536.7 ps, none on scan enable, and 1 to 2 pins over the load limit; first sign-off 1,959 pins, worst 509 ps) | sign-off |
-| core_clk skew and insertion | 80 ps, 350 ps | seventh sign-off 126.8 ps and 389.4 ps at SS (miss), 111.1 and 285.0 ps at FF; 82.3 ps and 354.2 ps at SS with the extracted wires (miss); 74.2 and 252.2 ps at FF; fifth sign-off 119.4 ps and 401.7 ps at SS (miss), 102.1 and 286.6 ps at FF; fourth sign-off 120.2 ps and 401.9 ps at SS (miss), 103.1 and 286.7 ps at FF | `make clock-check` on the routed database of the sign-off run |
-| half_clk insertion from the core_clk pin | 420 ps | seventh sign-off 381.0 ps at SS (met); 378.8 ps at SS (met); 374.9 ps in the fourth sign-off, 376.1 ps in the fifth | same |
-| Sign-off clock checks | lock limits | seventh sign-off: clock slew 62.1 ps at TT on 2 pins (miss), every capture window, the divider and the test leg met; lane 1's capture flops up to 126.1 ps from rx_fclk1's mean arrival (limit 125; lanes 0, 2 and 3 met); clock slew up to 199.4 ps at TT on 210 fill-buffer leaf pins (limit 60); divider met (miss); fourth sign-off: every capture window met, clock slew up to 199.0 ps at TT on 44 pins (miss); fifth sign-off the same, 195.6 ps on 44 pins (miss) | sign-off |
-| Receive lanes: capture skew, insertion, spread | 20, 200, 100 ps | seventh sign-off 3.8 to 6.4, 146.1 to 158.6, 13.5 to 17.7 ps at SS (met; doc/lane_sheet.rst, clean checkout of d6df8d9); 5.1 to 7.7, 121.3 to 138.4, 13.6 to 17.5 ps at SS (met; met at FF); fourth sign-off 3.8 to 6.2, 145.2 to 158.0, 11.6 to 16.0 ps (met); fifth sign-off 3.4 to 6.2, 145.4 to 157.8 ps (met; doc/lane_sheet.rst, clean checkout of 08401bc) | `make lane-sheet` on the routed database of the sign-off run |
-| Transmit pins against tx_fclk | 120 ps | seventh sign-off -88.2 to +98.7 ps at SS (met); -90.3 to +106.8 ps at SS, -55.5 to +68.8 ps at FF (met); fourth sign-off -89.4 to +99.6 ps at SS (met) | same |
-| Routing | no overflow, no marker | seventh sign-off 314 markers at the iteration cap after 3 h 06 min at 14 threads, all over data macro 1 (fail); 0 overflow, 0 markers after seven iterations of detailed routing (3 h 24 min at 14 threads); sign-off routing passed; fourth and fifth sign-off 0 markers in 3 h 25 min each, sign-off routing passed | sign-off |
-| DRC and LVS | clean | seventh sign-off drc failed (11 judged markers over data macro 1) and lvs failed (21 shorts there); drc passed on 84 of 420 windows (73,638 markers in 20 rules that stock blocks break too are not judged); lvs passed, metal traced to the cells' pins with the macros as black boxes; both passed in the fourth sign-off (69,542 unjudged markers) | sign-off, fourth sign-off |
+| Setup after routing, func, SS | no negative slack | eighth sign-off +11.5 ps after the ECO (met; -21.3 ps on the routed block before it); seventh sign-off -4.7 ps, 7 endpoints, data array response source into the fill buffers' beat data (miss); -19.9 ps, 2 endpoints, u_tag_pipe.p2 to p3 (miss); fifth sign-off -14.3 ps, 12 endpoints, data array victim way into the eviction buffers; fourth sign-off -46.0 ps, 50 endpoints, data array response source into the fill buffers' response data; first sign-off -24.0 ps, and -84.3 ps on a scan input once the scan budgets counted from the mean arrival | sign-off |
+| Hold after routing, func | no negative slack | eighth sign-off met at SS, TT and FF (+4.6 ps at worst over both modes); seventh sign-off met at SS, TT and FF; -22.2 ps at FF, 81 endpoints; -9.1 ps at TT, 2 endpoints (miss); fifth sign-off -56.5 ps at FF (335 endpoints), -47.0 ps at TT (36), -30.0 ps at SS (8); fourth sign-off -57.7 ps at FF (339 endpoints), -48.3 ps at TT (35), -31.2 ps at SS (9) | sign-off |
+| Setup and hold after routing, shift | no negative slack | eighth sign-off met at SS, TT and FF; seventh sign-off hold -15.1 ps at FF, 8 endpoints, response store beat data into transmit lane 3's DDR flops (miss); hold -26.3 ps at FF, 80 endpoints, worst rx2_rst_n into its lane's reset synchronizer (miss); fifth sign-off hold -56.5 ps at FF (353 endpoints); fourth sign-off hold -57.7 ps at FF (348 endpoints); setup, removal and output hold met; first sign-off -407 ps from the half_clk test leg | sign-off |
+| Slew and load | Liberty limits | eighth sign-off 2 pins over the slew limit at SS, scan enable buffer inputs at 325.4 and 321.0 ps (miss), loads met; seventh sign-off 1 pin over the slew limit at SS (323.8 ps) and 1 over the load limit (25.9 fF) (miss); 216 pins over 320 ps at SS, worst 427 ps; 7 at TT, worst 329.7 ps; loads met (miss; fifth sign-off 156 pins at SS, worst 552.2 ps, and 1 pin over the load limit; fourth sign-off 167 pins at SS, worst 536.7 ps, none on scan enable, and 1 to 2 pins over the load limit; first sign-off 1,959 pins, worst 509 ps) | sign-off |
+| core_clk skew and insertion | 80 ps, 350 ps | eighth sign-off 113.4 ps and 368.3 ps at SS (miss), 98.2 and 268.0 ps at FF; seventh sign-off 126.8 ps and 389.4 ps at SS (miss), 111.1 and 285.0 ps at FF; 82.3 ps and 354.2 ps at SS with the extracted wires (miss); 74.2 and 252.2 ps at FF; fifth sign-off 119.4 ps and 401.7 ps at SS (miss), 102.1 and 286.6 ps at FF; fourth sign-off 120.2 ps and 401.9 ps at SS (miss), 103.1 and 286.7 ps at FF | `make clock-check` on the routed database of the sign-off run |
+| half_clk insertion from the core_clk pin | 420 ps | eighth sign-off 345.3 ps at SS (met); seventh sign-off 381.0 ps at SS (met); 378.8 ps at SS (met); 374.9 ps in the fourth sign-off, 376.1 ps in the fifth | same |
+| Sign-off clock checks | lock limits | eighth sign-off: core_clk port skew 77.1 ps at SS (limit 58.8) on 24 of 337 host port registers (miss); clock slew, capture windows, divider and test leg met; seventh sign-off: clock slew 62.1 ps at TT on 2 pins (miss), every capture window, the divider and the test leg met; lane 1's capture flops up to 126.1 ps from rx_fclk1's mean arrival (limit 125; lanes 0, 2 and 3 met); clock slew up to 199.4 ps at TT on 210 fill-buffer leaf pins (limit 60); divider met (miss); fourth sign-off: every capture window met, clock slew up to 199.0 ps at TT on 44 pins (miss); fifth sign-off the same, 195.6 ps on 44 pins (miss) | sign-off |
+| Receive lanes: capture skew, insertion, spread | 20, 200, 100 ps | eighth sign-off 4.5 to 5.7, 144.6 to 156.4 ps at SS (met; doc/lane_sheet.rst, checkout at 48bfe88); seventh sign-off 3.8 to 6.4, 146.1 to 158.6, 13.5 to 17.7 ps at SS (met; doc/lane_sheet.rst, clean checkout of d6df8d9); 5.1 to 7.7, 121.3 to 138.4, 13.6 to 17.5 ps at SS (met; met at FF); fourth sign-off 3.8 to 6.2, 145.2 to 158.0, 11.6 to 16.0 ps (met); fifth sign-off 3.4 to 6.2, 145.4 to 157.8 ps (met; doc/lane_sheet.rst, clean checkout of 08401bc) | `make lane-sheet` on the routed database of the sign-off run |
+| Transmit pins against tx_fclk | 120 ps | eighth sign-off -81.9 to +91.8 ps at SS, -49.6 to +58.0 ps at FF (met); seventh sign-off -88.2 to +98.7 ps at SS (met); -90.3 to +106.8 ps at SS, -55.5 to +68.8 ps at FF (met); fourth sign-off -89.4 to +99.6 ps at SS (met) | same |
+| Routing | no overflow, no marker | eighth sign-off 0 overflow, 0 markers after nine iterations (1 h 03 min at 14 threads), and 0 after the ECO's route of every net (73 min) (met); seventh sign-off 314 markers at the iteration cap after 3 h 06 min at 14 threads, all over data macro 1 (fail); 0 overflow, 0 markers after seven iterations of detailed routing (3 h 24 min at 14 threads); sign-off routing passed; fourth and fifth sign-off 0 markers in 3 h 25 min each, sign-off routing passed | sign-off |
+| DRC and LVS | clean | eighth sign-off both passed (drc on 84 of 420 windows, 69,093 markers in 21 rules that stock blocks break too not judged); seventh sign-off drc failed (11 judged markers over data macro 1) and lvs failed (21 shorts there); drc passed on 84 of 420 windows (73,638 markers in 20 rules that stock blocks break too are not judged); lvs passed, metal traced to the cells' pins with the macros as black boxes; both passed in the fourth sign-off (69,542 unjudged markers) | sign-off, fourth sign-off |
 | Hand-off views | GDS, LEF, Liberty for each mode and corner, netlist, SPEF, SDC | all written by `make signoff` itself in the third run, each in a session of its own, and read back by `make read-views` (passed); the Liberty models have no arcs for the AXI4-Lite and transmit pins | third run, d17fad5 |
-| Static IR drop | 3% per rail | 1.85% on VDD and 1.73% on VSS (met; estimate, typical-only macros); first sign-off 3.04% and 3.06%; not computed in the fourth sign-off (open supply pins); fifth sign-off 1.85% and 1.73% (met, estimate) | sign-off |
-| Power | none | 51.4 mW (estimate, typical-only macros) | sign-off |
-| SLVT share of cells | 35% | 5.2% placed, 9.4% final (met) | `make util-check` on the routed database of the sign-off run |
-| Starting utilization | 53% | 53.5% placed, 57.6% final | same |
+| Static IR drop | 3% per rail | eighth sign-off 2.06% (met; estimate, typical-only macros); 1.85% on VDD and 1.73% on VSS (met; estimate, typical-only macros); first sign-off 3.04% and 3.06%; not computed in the fourth sign-off (open supply pins); fifth sign-off 1.85% and 1.73% (met, estimate) | sign-off |
+| Power | none | eighth sign-off 51.7 mW; 51.4 mW (estimates, typical-only macros) | sign-off |
+| SLVT share of cells | 35% | eighth sign-off 6.2% placed, 9.7% final (met); 5.2% placed, 9.4% final (met) | `make util-check` on the routed database of the sign-off run |
+| Starting utilization | 53% | eighth sign-off 53.7% placed, 58.2% final; 53.5% placed, 57.6% final | same |
 | Cells | about 50,000 (ceiling 100,000) | 75,719 after synthesis at FIFO depth 6 (75,709 in sign-off's count); 75,652 with the RTL of 3d48319 | 22bcb021ba5c, 970bafc56195 |
 | Gate-level simulation | every bench test | passed on the synthesized and routed netlists | sign-off |
-| Scan shift through all 16 chains | every chain | seventh sign-off: stopped on the ICGx4 clock gate without a model (fail); passed with the model added, run by hand on its routed netlist; passed | `make -C tests/scan check` on the routed netlist of the sign-off run |
-| Four-state reset, control outputs after reset | none unknown | seventh sign-off: stopped on the same missing model (fail); passed with it, run by hand; none unknown on the routed netlist (passed); 9 of the 16 scan_out bits stay unknown, each behind a chain-end flop without reset, and scan_out carries nothing in functional mode | `make -C tests/xstate netlist` on the routed netlist of the sign-off run |
+| Scan shift through all 16 chains | every chain | eighth sign-off passed (140 s, inside `make signoff`); seventh sign-off: stopped on the ICGx4 clock gate without a model (fail); passed with the model added, run by hand on its routed netlist; passed | `make -C tests/scan check` on the routed netlist of the sign-off run |
+| Four-state reset, control outputs after reset | none unknown | eighth sign-off: passed on the RTL; on the routed netlist every control output known, but scan_out[2] unknown at the end behind u_tag_pipe.p3[137], a chain-end flop with a synchronous reset, which the check fails (miss, not traced); seventh sign-off: stopped on the same missing model (fail); passed with it, run by hand; none unknown on the routed netlist (passed); 9 of the 16 scan_out bits stay unknown, each behind a chain-end flop without reset, and scan_out carries nothing in functional mode | `make -C tests/xstate netlist` on the routed netlist of the sign-off run |
 | Receive rate, write-heavy phase | 50.6 Gb/s | 51.05 Gb/s (met) | sign-off goals |
 | Transmit rate, read-hit phase | 53.8 Gb/s | 54.42 Gb/s (met) | same |
 | Hit, merge and miss counters against the reference model | equal | equal in every phase (met) | bench test=workload, sign-off |
@@ -85,7 +86,7 @@ scratch disk.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, every bench run again with the arbiter probe (`make bench-all`), the four-state reset and pointer-code checks, the flow through placement, then the early sign-off, the floorplan check, and placement and throughput goals judged on the placed database side by side (1,449 s for a clean clone of bc8a07d with a full run beside it; the function checks are the longest part) |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, every bench run again with the arbiter probe (`make bench-all`), the four-state reset and pointer-code checks, the flow through placement, then the early sign-off, the floorplan check, and placement and throughput goals judged on the placed database side by side (1,495 s in its last run on a clean checkout of 8e78958, about 25 minutes against the 20 aimed at; the function checks are the longest part) |
 | `make place` | synthesis, floorplan, power grid and placement at 850 MHz |
 | `make cts route eco gds` | the clock trees, routing, the ECO stage on the routed block and the GDS |
 | `make views` | the hand-off views: LEF, Liberty for each mode and corner, netlist, SPEF for each corner, SDC for each mode |
@@ -109,22 +110,21 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
 
 ## Known weaknesses
 
-- Detailed routing of the seventh run (d6df8d9) ended at its iteration cap with 314 markers, all over data macro 1
-  where the nets between the west pair's channel and the centre gap cross it on M6 alone (3 h 06 min at 14
-  threads, peak 40.4 GB); the sixth run stood at 42 markers after 4 h 09 min when the machine stopped, and the fifth
-  routed clean. Turning the inner data macros to face the centre gap took 13% of the nets off that crossing in a
-  trial at global route (runs/2026-12-22-seventh-signoff.rst); nothing that removes the crossing has been routed.
-- Detailed routing takes three to four hours: 3 h 24 min at 14 threads (peak 39.6 GB) in the second sign-off, 4 h
-  08 min in the third run and 3 h 25 min in the fourth (29,911 markers after the first iteration, 0 after three
-  stubborn-tile iterations), with trial sessions sharing the cores. The spread placement of d17fad5 did not shorten
-  the first iterations, and the macro and channel arrangement has not been redesigned. A whole `make signoff` takes
-  five hours or more, about 45 minutes of it the sign-off run.
-- Setup on the routed block: -4.4 ps on the third run's extracted wires at SS, and -46.0 ps on the fourth run's
-  (-61.5 ps in its ECO report session), where the routing stage's first repair ended at +14.7 ps on its own
-  estimate and at -26.3 ps once its changes were legalized and routed. flow/route_setup.tcl repairs again on
-  those routes (+13.7 ps at global route on the fourth run's routing database); it has not been routed in detail.
-- The core_clk tree misses its limits (80 ps of skew, 350 ps of insertion at SS): 119.4 and 401.7 ps on the fifth
-  run's extracted wires (the sixth run was lost in detailed routing). The macros block M1 to M4 and only M6 crosses them east to west, so tree nets
+- Detailed routing of the seventh run (d6df8d9) ended at its iteration cap with 314 markers over data macro 1,
+  where the nets between the west pair's channel and the centre gap cross it on M6 alone, the only horizontal layer
+  over it. The tags stood 3 um east of that macro, so those nets could drop to the lower layers only in that strip
+  or below the tags. With the tag column 12 um away (4def6dc) the M6 demand over the macro fell from 84.6% to 75.6%
+  of its free tracks (`make m6-demand`), and the eighth run routed clean in 1 h 03 min at 14 threads (peak
+  39.8 GB). The crossing itself remains, at 75.6%, the fullest M6 over any macro
+  (runs/2026-12-22-eighth-signoff.rst).
+- A whole `make signoff` now takes about four hours on this machine: about 20 minutes to the global routes, 63
+  minutes of detailed routing, about 80 minutes of ECO (73 of them its detailed route) and about 50 minutes of
+  sign-off. Earlier runs took three to four hours of detailed routing alone.
+- Setup on the routed block read -21.3 ps at SS in the eighth run before its ECO, after +12.8 ps on the global
+  routes: the repair sessions on the global routes (route_setup.tcl) do not see all that the extracted wires add,
+  and the ECO makes up the rest.
+- The core_clk tree misses its limits (80 ps of skew, 350 ps of insertion at SS): 113.4 and 368.3 ps on the eighth
+  run's extracted wires, 126.8 and 389.4 ps on the seventh's, 119.4 and 401.7 ps on the fifth's. The macros block M1 to M4 and only M6 crosses them east to west, so tree nets
   that cross a data macro column run round its north end, and the tree builder places its branch buffers by
   geometry alone: each ungated register sits twelve stages below the pin, behind a chain of delay buffers that
   balances it against the clock gates' H-trees, whose branch nets crossed the columns
@@ -138,17 +138,22 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   north band has not been built. Hold repaired on the estimate falls short where the routed clock arrives later;
   flow/route_hold.tcl repairs hold again on the stored global routes, which read the fourth run's hold misses
   within a few ps of the extracted wires.
-- One net kept its slew miss on the global routes: net3205, 24 loads of the repair buffer fanout3207 (BUFx3) from x
-  85 to 227 um, 383.6 ps at its far loads at SS on the fourth run's global routes (536.7 ps extracted, 552.2 ps in
-  the fifth run). repair_design leaves it with or without a margin. flow/route_setup.tcl now splits a net still
-  over the limit by side of the data macro columns (adb097e): on the trial tree's global routes net3205 took three
-  buffers and no pin was left over the limit; not yet routed in detail.
-- ECO on the routed block is not part of `make signoff` yet (eco_max_cells 0, so the routed block is passed on
-  unchanged). flow/eco.tcl repairs in sessions of one corner and mode each (setup and slew at SS, hold in func and
-  in shift at FF, on extracted wires), strips only the wires of changed nets, and routes them in a session of its
-  own. The installed detailed router routes only the nets without wires in that session, but its pin access and
-  every iteration cover the whole die: on a 4,253-cell test block the change took 483 s against 894 s for a full
-  route. Its cost on this block has not been measured.
+- One net kept its slew miss on the global routes until adb097e: net3205, 24 loads of the repair buffer fanout3207
+  (BUFx3) from x 85 to 227 um (552.2 ps extracted in the fifth run). flow/route_setup.tcl splits a net still over
+  the limit by side of the data macro columns; the seventh and eighth runs routed the split.
+- The ECO stage (flow/eco.tcl) repairs in sessions of one corner and mode each (setup and slew at SS, hold in func
+  and in shift at FF, on extracted wires) and legalizes only the changed cells. Routing only the changed nets did
+  not work on this block: with the other wires kept, the router took up the guides of every net beside them and read
+  3.2 million markers in its first iteration, so since 48bfe88 it strips every signal wire and routes the block
+  again from the guides (73 min in the eighth run, 0 markers). The repairs are timed on the wires that this route
+  replaces: in the eighth run setup went from -21.3 to +11.5 ps and hold to +4.6 ps at worst, but two scan enable
+  buffer inputs, repaired on the old wires, came out 1.0 and 5.4 ps over the slew limit.
+- Port skew of core_clk misses on 24 of 337 host port registers in the eighth run (77.1 ps at SS, limit 58.8),
+  where the seventh run met it but left two of the same registers' clock pins over the clock slew limit. The branch
+  that clocks them has not been read yet.
+- On the eighth run's routed netlist the four-state reset run ends with scan_out[2] unknown behind
+  u_tag_pipe.p3[137], a chain-end flop with a synchronous reset; the check fails it, and where the unknown comes
+  from has not been traced. Every control output is known after reset.
 - The fourth run's scan enable leaf buffers (863fa5b) had open supply pins, which failed sign-off's grid check;
   d4b763b connects them and stops placement and finishing on any open supply pin.
 - The timing models of the third and fourth runs were written with the ports' driving cell still applied (a zero
@@ -157,9 +162,6 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
 - At placement, with ideal clocks, the scan inputs into the falling-edge first flops of chains on half_clk,
   rx_fclk0 and rx_fclk1 and the transmit pins miss by up to 143.5 ps. Both are met after the tree, where the trees'
   latency counts. Functional register paths of half_clk and the receive clocks were not reported apart at placement.
-- Each data pair faces its macro pins into its 15 um channel, so the nets between the channel and the centre gap
-  cross the inner data macro on M6, the only horizontal layer over it. Global routing converges only with M6 at its
-  full capacity.
 - The mutant check passed in CI on 3d48319 with two survivors, 16 and 18 below. Survivor 96 of the second
   sign-off, `read_take != '0` stuck at 1 in job_removed (ha_data_array.sv:462), wakes every replay entry in every
   cycle, so waiting entries take the grants ahead of the lanes. It is killed there: `merge_storm` now checks that
