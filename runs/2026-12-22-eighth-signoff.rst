@@ -120,9 +120,13 @@ Own checks on the same database (``make own-checks``, inside ``make signoff``):
 Open after this run
 -------------------
 
-- Port skew of the host port registers: 24 registers of one branch arrive late. In the seventh run port skew passed
-  and clock slew failed on two pins of the same registers (u_host_port.response_data[70]). Not yet read on the
-  tree.
+- Port skew of the host port registers: read on the routed database with the slow SPEF of the views, the worst
+  register, u_host_port.response_data[81], hangs on clkbuf_leaf_137_core_clk_regs (BUFx8 at x 229.5 um, y 1.1 um),
+  whose 20 loads stand in two groups, 12 in the east pair's channel (x 221.7 to 228.8 um) and 8 east of data macro
+  3 (x 251.2 to 252.9 um). The leaf net crosses that macro, and at SS it takes 122.9 ps from the buffer's output to
+  the far register. The tree builder clustered the ungated register tree's leaves across the macro; the leaf
+  split by side of the macros (b16e233) covers the gated leaves only. In the seventh run port skew passed and clock
+  slew failed on two pins of the same registers (u_host_port.response_data[70]).
 - Two scan enable leaf buffers' inputs over the slew limit by up to 5.4 ps: the ECO repaired slew on the wires
   that its full route then replaced.
 - The clock check's skew and insertion, and the routed four-state reset's scan_out[2].

@@ -149,8 +149,10 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   replaces: in the eighth run setup went from -21.3 to +11.5 ps and hold to +4.6 ps at worst, but two scan enable
   buffer inputs, repaired on the old wires, came out 1.0 and 5.4 ps over the slew limit.
 - Port skew of core_clk misses on 24 of 337 host port registers in the eighth run (77.1 ps at SS, limit 58.8),
-  where the seventh run met it but left two of the same registers' clock pins over the clock slew limit. The branch
-  that clocks them has not been read yet.
+  where the seventh run met it but left two of the same registers' clock pins over the clock slew limit. The worst
+  register's leaf buffer drives 20 registers on both sides of data macro 3, and the leaf net that crosses the macro
+  takes 122.9 ps at SS: the ungated register tree's leaves are not split by side of the macros as the gated ones
+  are (b16e233).
 - On the eighth run's routed netlist the four-state reset run ends with scan_out[2] unknown behind
   u_tag_pipe.p3[137], a chain-end flop with a synchronous reset; the check fails it, and where the unknown comes
   from has not been traced. Every control output is known after reset.
