@@ -117,6 +117,16 @@ Own checks on the same database (``make own-checks``, inside ``make signoff``):
   scan_out[2] is unknown at the end behind u_tag_pipe.p3[137], a chain-end flop with a synchronous reset. The source
   of the unknown value has not been traced.
 
+Views read back
+---------------
+
+``make read-views`` on the run's build, in fresh sessions of each consuming tool, passed: the LEF (344.034 x
+116.100 um, equal to the die; VDD and VSS on M9 with 16 shapes each; 611 signal pins on M4 and M5, equal to the
+netlist's ports) in OpenROAD, the GDS in KLayout (same box; the four SRAM abstracts without layout), and in OpenSTA
+the netlist with the SPEF and SDC of each corner and mode: func setup +11.5, +22.4 and +27.4 ps and hold +30.8,
++21.3 and +6.0 ps at SS, TT and FF; shift hold +35.8, +22.7 and +6.4 ps. Each Liberty model linked with the
+netlist's ports; the AXI4-Lite and transmit pins have no arcs in the models, as before.
+
 Open after this run
 -------------------
 

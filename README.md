@@ -51,7 +51,7 @@ with 48bfe88 (runs/2026-12-22-eighth-signoff.rst).
 | Transmit pins against tx_fclk | 120 ps | eighth sign-off -81.9 to +91.8 ps at SS, -49.6 to +58.0 ps at FF (met); seventh sign-off -88.2 to +98.7 ps at SS (met); -90.3 to +106.8 ps at SS, -55.5 to +68.8 ps at FF (met); fourth sign-off -89.4 to +99.6 ps at SS (met) | same |
 | Routing | no overflow, no marker | eighth sign-off 0 overflow, 0 markers after nine iterations (1 h 03 min at 14 threads), and 0 after the ECO's route of every net (73 min) (met); seventh sign-off 314 markers at the iteration cap after 3 h 06 min at 14 threads, all over data macro 1 (fail); 0 overflow, 0 markers after seven iterations of detailed routing (3 h 24 min at 14 threads); sign-off routing passed; fourth and fifth sign-off 0 markers in 3 h 25 min each, sign-off routing passed | sign-off |
 | DRC and LVS | clean | eighth sign-off both passed (drc on 84 of 420 windows, 69,093 markers in 21 rules that stock blocks break too not judged); seventh sign-off drc failed (11 judged markers over data macro 1) and lvs failed (21 shorts there); drc passed on 84 of 420 windows (73,638 markers in 20 rules that stock blocks break too are not judged); lvs passed, metal traced to the cells' pins with the macros as black boxes; both passed in the fourth sign-off (69,542 unjudged markers) | sign-off, fourth sign-off |
-| Hand-off views | GDS, LEF, Liberty for each mode and corner, netlist, SPEF, SDC | all written by `make signoff` itself in the third run, each in a session of its own, and read back by `make read-views` (passed); the Liberty models have no arcs for the AXI4-Lite and transmit pins | third run, d17fad5 |
+| Hand-off views | GDS, LEF, Liberty for each mode and corner, netlist, SPEF, SDC | eighth sign-off: all written by `make signoff` in its build, and read back by `make read-views` in fresh sessions (passed: LEF and GDS sizes equal the die, 611 signal pins equal the netlist's ports; OpenSTA with the netlist, SPEF and SDC of each corner and mode read setup +11.5 ps at SS and hold +6.0 ps at FF in func); all written by `make signoff` itself in the third run, each in a session of its own, and read back by `make read-views` (passed); the Liberty models have no arcs for the AXI4-Lite and transmit pins | third run, d17fad5 |
 | Static IR drop | 3% per rail | eighth sign-off 2.06% (met; estimate, typical-only macros); 1.85% on VDD and 1.73% on VSS (met; estimate, typical-only macros); first sign-off 3.04% and 3.06%; not computed in the fourth sign-off (open supply pins); fifth sign-off 1.85% and 1.73% (met, estimate) | sign-off |
 | Power | none | eighth sign-off 51.7 mW; 51.4 mW (estimates, typical-only macros) | sign-off |
 | SLVT share of cells | 35% | eighth sign-off 6.2% placed, 9.7% final (met); 5.2% placed, 9.4% final (met) | `make util-check` on the routed database of the sign-off run |
