@@ -117,6 +117,19 @@ Own checks on the same database (``make own-checks``, inside ``make signoff``):
   scan_out[2] is unknown at the end behind u_tag_pipe.p3[137], a chain-end flop with a synchronous reset. The source
   of the unknown value has not been traced.
 
+Recording run
+-------------
+
+``signoff run signoff/pistoia_ha.toml -D flow=build/flow --record`` on the same build, with the pending list of
+37a1701 (the slack row gone), from 23:51 to about 00:33 UTC, wrote runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF OPEN pistoia_ha (not signed off): 26 passed; open: clocks, electrical; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+Every check but clocks (port skew) and electrical (two slew pins) passed, each open item under its pending row.
+
 Views read back
 ---------------
 

@@ -7,7 +7,7 @@ the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertai
 clocks are ideal.
 
 runs/signoff.csv is generated: ``signoff run --record`` writes it with the figures of the recorded run, here the
-first full sign-off of run 22bcb021ba5c.
+recording sign-off run on the eighth run's build (pending list of 37a1701; 2026-12-22-eighth-signoff.rst).
 
 .. list-table:: Runs
    :header-rows: 1

@@ -15,7 +15,9 @@ session was stopped and replaced (48bfe88), and make continued in the same build
 one unattended run of one commit. Its sign-off in modes func and shift at SS, TT and FF ended with `SIGNOFF FAIL`:
 25 checks passed, among them routing (0 markers), drc, lvs, IR drop, goals and every timing item of slack (setup
 +11.5 ps, hold +4.6 ps at worst over both modes and all corners). slack failed only because its pending row had no
-miss left under it (the row is gone since 37a1701), and record failed on the figures recorded from an older run.
+miss left under it, and record failed on the figures recorded from an older run. With the slack row gone
+(37a1701), a recording sign-off run on the same build gave `SIGNOFF OPEN` (26 passed, no check failed) and wrote
+runs/signoff.csv.
 Two items stay open: clocks, with core_clk port skew of 77.1 ps at SS (limit 58.8) on 24 of 337 host port
 registers, and electrical, with two scan enable buffer inputs at 325.4 and 321.0 ps (limit 320). Of the own checks,
 scan shift through all 16 chains, the lane sheet and utilization pass; the clock check fails (core_clk skew
