@@ -14,7 +14,7 @@ SRAM macros, in a 3:1 strip between the emulator-link I/O slice (north) and the 
 session was stopped and replaced (48bfe88), and make continued in the same build from the ECO stage, so it is not
 one unattended run of one commit. Its sign-off in modes func and shift at SS, TT and FF ended with `SIGNOFF FAIL`:
 25 checks passed, among them routing (0 markers), drc, lvs, IR drop, goals and every timing item of slack (setup
-+11.5 ps, hold +4.6 ps at worst over both modes and all corners). slack failed only because its pending row had no
++11.5 ps, hold +4.6 ps at worst over both modes and all corners). The slack check failed only because its pending row had no
 miss left under it, and record failed on the figures recorded from an older run. With the slack row gone
 (37a1701), a recording sign-off run on the same build gave `SIGNOFF OPEN` (26 passed, no check failed) and wrote
 runs/signoff.csv.
