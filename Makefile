@@ -109,7 +109,7 @@ $(RESULTS)/5_route.odb: $(BUILD)/route.key
 # Engineering change on the routed block: the shift clock leg, slew, load and
 # setup at the slow corner, hold at the fast corner in func, then in shift
 $(BUILD)/eco.key: $(RESULTS)/5_route.odb FORCE
-	$(call key,$< flow/setup.tcl flow/parasitics.tcl flow/route_layers.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc,Design Synthesis Macros Layers Repair Clock Routing ECO)
+	$(call key,$< flow/setup.tcl flow/parasitics.tcl flow/route_layers.tcl flow/eco.tcl flow/port_hold.tcl constraints/func.sdc constraints/shift.sdc,Design Synthesis Macros Layers Repair Clock Routing ECO)
 
 $(RESULTS)/5_2_eco_setup.odb: $(BUILD)/eco.key
 	ECO_STEP=setup $(TIME) openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl > $(LOGS)/5_2_eco_setup.log 2>&1 || (tail -20 $(LOGS)/5_2_eco_setup.log; exit 1)

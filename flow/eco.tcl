@@ -149,6 +149,9 @@ if {$step eq "setup"} {
     # block of run 22bcb021ba5c, nearly all of them shift paths that the
     # shift session times with their own clocking.
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_pct
+    # Paths from input ports go on to the wider port margin (port_hold.tcl)
+    source flow/port_hold.tcl
+    port_hold_repair $eco_port_hold_margin $eco_port_hold_buffer $eco_port_hold_passes $eco_port_hold_max_cells $eco_port_hold_setup_floor
 }
 
 # Find the new, resized and removed cells

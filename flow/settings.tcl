@@ -102,10 +102,21 @@ set eco_cap_margin 10
 # Hold margin on the extracted wires, in ps, for the spread between this
 # extraction and sign-off's
 set eco_hold_margin 8
+# Paths from input ports then go on to a wider hold margin, in ps, by delay
+# buffers ahead of their endpoints (port_hold.tcl): the ninth run's scan input
+# read 19.5 ps more hold slack here than in sign-off. At most this many
+# buffers a session, in at most this many passes, and only where the endpoint
+# keeps this much setup slack, in ps, at the fast corner.
+set eco_port_hold_margin 30
+set eco_port_hold_buffer BUFx2_ASAP7_75t_R
+set eco_port_hold_passes 4
+set eco_port_hold_max_cells 200
+set eco_port_hold_setup_floor 100
 # At most this many new or resized cells by ECO on the routed block; 0 passes
 # the routed block on unchanged. The seventh run missed on 7 setup and 8 shift
-# hold endpoints, 1 slew and 1 load pin.
-set eco_max_cells 500
+# hold endpoints, 1 slew and 1 load pin; the ninth run's hold session changed
+# 393 cells, to which the port buffers add up to their own limit.
+set eco_max_cells 700
 # The change is routed in a session of its own, without the timer, as the
 # routing stage routes the block: its detailed routing of the eighth run took
 # 39.8 GB at its peak with 14 threads (droute.tcl).
