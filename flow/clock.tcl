@@ -1102,10 +1102,10 @@ write_db $build/results/4_1_tree.odb
 
 # Read the constraints again with the tree built
 # The port budgets then count from the registers' mean clock arrival.
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 
 # Report the trees
 source flow/report_clock.tcl

@@ -22,6 +22,7 @@ set corners {fast}
 source flow/stage.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+read_constraints
 
 # Repair hold with a margin
 # In func, scan_en is left free, so that the chains' short flop-to-flop paths

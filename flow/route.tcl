@@ -13,6 +13,7 @@ source flow/route_layers.tcl
 # with these margins, so only the remaining violations are left for it.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+read_constraints
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 detailed_placement
 check_placement -verbose

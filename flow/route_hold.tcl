@@ -27,6 +27,7 @@ set corners {fast}
 source flow/stage.tcl
 source flow/route_layers.tcl
 estimate_parasitics -global_routing
+read_constraints
 
 # In func, scan_en is left free, as in hold.tcl
 if {$mode eq "func"} {

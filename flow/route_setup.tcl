@@ -15,6 +15,7 @@ set mode func
 source flow/stage.tcl
 source flow/route_layers.tcl
 estimate_parasitics -global_routing
+read_constraints
 puts "route setup: slow corner on the global routes, before repair"
 report_tns -digits 1
 report_wns -digits 1
