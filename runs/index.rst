@@ -390,3 +390,15 @@ recording sign-off run on the eighth run's build (pending list of 37a1701; 2026-
      - as the ninth run (no wire changed)
      - 75,642
      - 2026-12-23-ninth-signoff.rst
+   * - tenth run, clean checkout of e401cf1
+     - RTL of 3d48319; ECO and Vt sessions read the constraints after the extracted wires; ECO hold to a 30 ps
+       margin on paths from input ports
+     - ECO repair sessions; stopped at the ECO's detailed route (machine about twice as slow), no sign-off
+     - +13.0 placed, +9.8 at global route after repair, -20.3 extracted before the ECO
+     - -0.026 extracted before the ECO
+     - -9.9 at FF in func before the ECO (-10.5 with the constraints read before the wires); 270 hold and 88 port
+       buffers in func, 24 port buffers in shift
+     - 0 after the routing stage's extra iterations
+     - 0 markers after 2 h 19 min (29,099 after the first iteration)
+     - 75,642
+     - 2026-12-23-tenth-run.rst

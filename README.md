@@ -18,7 +18,9 @@ checks, scan shift through all 16 chains, the lane sheet, utilization and the fo
 netlist pass; the clock check fails on core_clk skew (94.9 ps at SS, limit 80; insertion 349.4 ps, limit 350,
 met). Since then a threshold-voltage stage after the ECO (flow/eco_vt.tcl, ad7df28) swaps cells of paths under
 margin to their SLVT or RVT twin, which needs no routing. On the ninth run's build, continued with that stage (621b99f), `signoff run --only slack,electrical` passed electrical and met setup at every corner (+16.6 ps in func at SS); hold still misses by 0.6 ps at FF on one scan input, scan_in[4], whose input budget the flow counts from a reference register 40.9 ps later than sign-off's, so the flow times it at +75.9 ps and no repair reaches it. No other check ran on that database. Its record is
-runs/2026-12-23-ninth-signoff.rst. Figures that rest on the SRAM macros rest on typical-only models and are
+runs/2026-12-23-ninth-signoff.rst. The tenth run, a clean checkout of e401cf1 with a 30 ps hold margin for paths
+from input ports in the ECO, was stopped after the ECO's repair sessions, since on its slower machine it could
+not reach sign-off within the working session; it has no sign-off figure (runs/2026-12-23-tenth-run.rst). Figures that rest on the SRAM macros rest on typical-only models and are
 estimates. Release 1.0 is not cut: the design is not signed off from one unattended run of one commit.
 
 The picture is the routed design of the ninth run (clean checkout of b5d23f0), drawn by `make image-routed` (signal layers M2 to M7 and the
@@ -116,7 +118,10 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   of its free tracks (`make m6-demand`), and the eighth run routed clean in 1 h 03 min at 14 threads (peak
   39.8 GB). The crossing itself remains, at 75.6%, the fullest M6 over any macro
   (runs/2026-12-22-eighth-signoff.rst).
-- A whole `make signoff` takes about four hours on this machine: the ninth took 3 h 49 min, with about 20 minutes
+- A whole `make signoff` took about four hours on the machine of the ninth run and would take about eight on
+  that of the tenth, whose synthesis, placement and routing ran 1.6 to 2.5 times as long (detailed routing
+  2 h 19 min against 54 min); the tenth run was stopped at its ECO's route for that reason
+  (runs/2026-12-23-tenth-run.rst). The ninth took 3 h 49 min, with about 20 minutes
   to the global routes, 54 minutes of detailed routing, about 90 minutes of ECO (85 of them its detailed route) and
   51 minutes of sign-off. Earlier runs took three to four hours of detailed routing alone.
 - Setup on the routed block read -21.3 ps at SS in the eighth run before its ECO, after +12.8 ps on the global
@@ -157,9 +162,15 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   at 164.9 ps. Part of the gap is the order of reading: the flow's sessions read the SDC before the
   extracted wires, so the budget's register is chosen on timing without wires; read after them, the path reads
   +18.9 ps. The rest, about 19.5 ps, is a later capture clock in sign-off (209.2 ps required against 173.5 ps) that
-  has not been traced, and no margin of the flow's hold repair reaches the path; it stays open. The ECO and
-  Vt sessions now read the constraints after the extracted wires; the routing stage's sessions still read them
-  before any wire estimate.
+  has not been traced; it stays open. The ECO and Vt sessions now read the constraints after the extracted wires,
+  and the ECO's hold sessions take every path from an input port to a 30 ps margin with delay buffers
+  (flow/port_hold.tcl, e401cf1): in the tenth run they added 88 buffers in func and 24 in shift and left no port
+  path under 30 ps at FF on the flow's extraction, but that run was stopped before its ECO's route and has no
+  sign-off, so whether 30 ps covers the gap after the route is not known. Read before the wires, the routing
+  stage's sessions aimed hold repair of port paths at budgets that the routed block does not keep: on the tenth
+  run's routed block the host request outputs missed hold by up to 10.5 ps with the constraints read first and
+  not at all with them read after the wires. Since then every session before routing reads them after its wire
+  estimate (runs/2026-12-23-tenth-run.rst); no detailed route of that flow has ended yet.
 - Port skew of core_clk met in the ninth run by 1.0 ps (57.8 ps at SS, limit 58.8; 77.1 ps in the eighth). The
   eighth run's late host port registers hung on a leaf net that crossed data macro 3 and on a branch net that
   crossed data macros 2 and 3; the tree stage now splits such leaves by side and moves tree buffers across the
