@@ -5,7 +5,7 @@ Tenth full run: port hold margin in the ECO, stopped at the ECO's detailed route
 Its RTL is that of 3d48319, as in the fourth to ninth runs. Changes since the ninth run (b5d23f0): the
 threshold-voltage stage after the ECO (a060e1c, ad7df28, 621b99f), the ECO and Vt sessions reading the constraints
 after the extracted wires (ba95024), and the ECO's hold sessions taking paths from input ports to a 30 ps margin
-with delay buffers (e401cf1, flow/port_hold.tcl). The run was stopped by hand at 12:45 UTC, after the ECO's repair
+with delay buffers (e401cf1, flow/port_hold.tcl). The run was stopped by hand at 12:42 UTC, after the ECO's repair
 sessions and 15 minutes into the ECO's detailed route, because on this machine it could not have reached
 sign-off within the working session (below). It gives no sign-off figure. Figures that rest on the SRAM macros rest
 on typical-only models and are estimates.
@@ -43,7 +43,7 @@ after the repair on the global routes, 29,099 markers after the first detailed r
    * - ECO hold (FF, shift)
      - +8.3 ps before; 24 port buffers (22 and 2 endpoints), no endpoint from an input port left under 30 ps
    * - ECO detailed route
-     - started at 12:30 UTC, stopped by hand at 12:45 UTC, 20% through its first iteration
+     - started at 12:30 UTC, stopped by hand at 12:42 UTC, 20% through its first iteration
 
 Run times on this machine
 -------------------------
@@ -133,7 +133,7 @@ of that change from this run's placement, run up to the global routes at 4 threa
      - +8.7 ps; 22 buffers, ending at +12.9 ps
      - -23.6 ps; 118 and 6 buffers, ending at +15.0 ps
 
-The trial's detailed route was started at 12:45 UTC; whether its extracted block misses hold on fewer endpoints is
+The trial's detailed route was started at 12:42 UTC; whether its extracted block misses hold on fewer endpoints is
 not known at this record's writing.
 
 What is open
