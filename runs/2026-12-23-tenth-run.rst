@@ -133,8 +133,27 @@ of that change from this run's placement, run up to the global routes at 4 threa
      - +8.7 ps; 22 buffers, ending at +12.9 ps
      - -23.6 ps; 118 and 6 buffers, ending at +15.0 ps
 
-The trial's detailed route was started at 12:42 UTC; whether its extracted block misses hold on fewer endpoints is
-not known at this record's writing.
+The trial's detailed route was started at 12:42 UTC and stopped 20 minutes later, at its first iteration, to give
+the machine to the routing probe below; whether the extracted block of this flow misses hold on fewer endpoints
+is not known.
+
+Repair on the routed block without the ECO's route
+--------------------------------------------------
+
+Two probes on this run's stored databases asked whether the ECO's route of the whole block, its longest part, can
+be left out.
+
+- Threshold voltage alone: flow/eco_vt.tcl run on the routed block before the ECO (5_route.odb, 2 threads beside
+  the trial above). Setup at SS went from -20.3 ps to +13.3 ps with 18 cells to SLVT. Hold at FF in func stayed at
+  -9.9 ps (TNS -145.0 to -105.6 ps, 85 cells to RVT): the worst paths join a register's output straight to the next
+  register's scan input, with no cell to slow. Shift stayed at -0.3 ps, 9 endpoints under the margin and no cell
+  that could change. So hold needs new cells, and new cells need routing.
+- Routing only the changed nets: on the database after the ECO's three repair sessions (813 nets without wires,
+  87,627 with), the guides of every net that kept its wires were cleared, so that only the 813 had guides, and
+  ``detailed_route`` was run with 14 threads. Pin access and track assignment handled about 5,700 wires, but the
+  first iteration read 1,466,818 markers 30% of the way through at 33 GB, as the eighth run's attempt with the
+  guides kept had read 3.2 million, and it was stopped. Clearing the other nets' guides does not make the router
+  leave their wires alone.
 
 What is open
 ------------
