@@ -50,6 +50,20 @@ $(BUILD)/lib/.done:
 	    case $$file in *.gz) zcat $$file > $(BUILD)/lib/$$(basename $$file .gz) ;; *) cp $$file $(BUILD)/lib/ ;; esac; \
 	done
 	cp $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram7_64x28.lib $(KIT_LIB)/fakeregfile_64x64.lib $(KIT_LIB)/fakeregfile_128x64.lib $(BUILD)/lib/
+	@# The clock gates' CLK to GCLK arcs carry the condition (ENA) + (!ENA * SE).
+	@# With scan_en held at 1 in shift mode, OpenSTA then times no path through
+	@# a gate, so every register behind a clock gate went untimed in the flow's
+	@# shift sessions, and the shift budgets' reference registers were chosen
+	@# among the ungated ones; sign-off times them. On the tenth run's routed
+	@# block sign-off read 44 shift hold misses at FF (worst -9.9 ps, between
+	@# gated receive lane registers) where the flow read one (-3.3 ps). The
+	@# flow's copies drop the condition; the gates' functions are unchanged.
+	for file in $(BUILD)/lib/asap7sc7p5t_SEQ_*VT_*_nldm_*.lib; do \
+	    before=$$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $$file); \
+	    sed -i '/when : "(ENA) + (!ENA \* SE)";/d' $$file; \
+	    after=$$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $$file); \
+	    if [ "$$before" -eq 0 ] || [ "$$after" -ne 0 ]; then echo "lib: clock gate arcs of $$file not found or not freed ($$before, $$after)"; exit 1; fi; \
+	done
 	touch $@
 
 # Synthesis

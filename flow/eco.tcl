@@ -1,18 +1,17 @@
 # Pistoia-HA engineering change on the routed block
 # One session for each repair, with one corner and one mode loaded as for the
-# tree and hold stages, then one session that routes every changed net:
+# tree and hold stages, then one session that routes the block to the end:
 #   ECO_STEP=setup  slow corner, func: slew, load and setup, from 5_route.odb
 #   ECO_STEP=hold   fast corner, func: hold with scan_en held low
 #   ECO_STEP=shift  fast corner, shift: hold of the shift mode's own paths
-#   ECO_STEP=route  detailed route of the nets left without wires
+#   ECO_STEP=route  detailed route of every signal net from the global routes
 #   ECO_STEP=report one corner and mode (ECO_CORNER, ECO_MODE) timed on the
 #                   extracted wires of the result
 # A repair session times the extracted wires, changes cells, legalizes only
 # the changed cells, strips the wires of the nets whose pins changed or moved
-# and gives them global routes, and leaves them unrouted. The detailed router
-# treats every net that still has its wires as routed and routes only the
-# others, but it runs pin access and its first iteration over the whole die
-# whatever the change, so it runs once, in a session without the timer.
+# and gives them global routes, and leaves them unrouted. The route session
+# then strips every signal wire and routes the block to the end from the global
+# routes, once, in a session without the timer.
 set step $::env(ECO_STEP)
 set steps {
     setup {slow func 5_route 5_2_eco_setup}
@@ -33,7 +32,7 @@ lassign [dict get $steps $step] corner mode input output
 set corners [list $corner]
 source flow/setup.tcl
 
-# Route the stripped nets in detail
+# Route the block in detail
 if {$step eq "route"} {
     read_db $build/results/$input.odb
     set unrouted 0
@@ -43,17 +42,15 @@ if {$step eq "route"} {
         }
     }
     puts "eco: $unrouted nets without wires"
-    if {!$unrouted} {
-        puts "eco: nothing to route, $input.odb passed on"
-        file copy -force $build/results/$input.odb $build/results/$output.odb
-        exit
-    }
-    # Route every signal net again from its global route. Routed in place,
-    # with the other wires kept, the router of the eighth run's ECO (600 nets
-    # without wires) read 3,216,052 markers 80% through its first iteration
-    # at 43 GB and was stopped: it took up the guides of every net beside the
-    # kept wires. With every wire stripped it routes the block as the routing
-    # stage does, from the guides that the repair sessions kept up to date.
+    # Route every signal net again from its global route, whatever the
+    # repairs changed: the routing stage's detailed route stops early
+    # (route_timing_iterations), so its wires are not finished. Routed in
+    # place, with the other wires kept, the router of the eighth run's ECO
+    # (600 nets without wires) read 3,216,052 markers 80% through its first
+    # iteration at 43 GB and was stopped: it took up the guides of every net
+    # beside the kept wires. With every wire stripped it routes the block as
+    # a routing stage would, from the guides that the repair sessions kept up
+    # to date.
     set stripped 0
     foreach net [[ord::get_db_block] getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -180,6 +180,16 @@ set route_adjustment 0.25
 # where the cells' pins are reached, and took 3 h 43 min at 12 threads.
 set route_layer_adjustments {M2 0.6 M3 0.45 M4 0.3 M5 0.15 M6 0.0 M7 0.15}
 set route_iterations 12
+# The routing stage's detailed route stops after the iteration of this number
+# (the router counts from 0, so 1 gives two iterations). Its wires only give
+# the ECO's repair sessions their extracted timing: the ECO strips every signal
+# wire and routes the block again from the global routes, to the end
+# (eco.tcl). In the tenth run the first two iterations left 3,973 markers and a
+# wire length within 0.04% of the final one (885,737 against 885,376 um), and
+# the later iterations took another 47 minutes. Stopping after the first
+# iteration alone (29,099 markers) would save about 44 minutes more; its wires
+# have not been timed.
+set route_timing_iterations 1
 set route_repair_tns 100
 set route_repair_passes 10
 # Repair rounds on the global routes while setup or slew still misses
