@@ -402,3 +402,14 @@ recording sign-off run on the eighth run's build (pending list of 37a1701; 2026-
      - 0 markers after 2 h 19 min (29,099 after the first iteration)
      - 75,642
      - 2026-12-23-tenth-run.rst
+   * - tenth run's global routes, trials of fe9e46f
+     - as the tenth run; routing stage's detailed route stopped after two iterations; clock gate arcs freed in the
+       flow's shift sessions
+     - ECO on the two-iteration wires and its route; no sign-off of the whole block
+     - -27.3 on the two-iteration wires before the ECO (-20.3 on the finished ones, sign-off the same)
+     - -0.039 before the ECO
+     - -10.0 at FF in func, -7.2 in shift before the ECO; 383 cells in func, 68 in shift
+     - 0 (the tenth run's global routes)
+     - 3,973 after two iterations in 91 min (139 min to the end)
+     - 75,642
+     - 2026-12-23-route-time-and-shift-gates.rst

@@ -20,7 +20,11 @@ met). Since then a threshold-voltage stage after the ECO (flow/eco_vt.tcl, ad7df
 margin to their SLVT or RVT twin, which needs no routing. On the ninth run's build, continued with that stage (621b99f), `signoff run --only slack,electrical` passed electrical and met setup at every corner (+16.6 ps in func at SS); hold still misses by 0.6 ps at FF on one scan input, scan_in[4], whose input budget the flow counts from a reference register 40.9 ps later than sign-off's, so the flow times it at +75.9 ps and no repair reaches it. No other check ran on that database. Its record is
 runs/2026-12-23-ninth-signoff.rst. The tenth run, a clean checkout of e401cf1 with a 30 ps hold margin for paths
 from input ports in the ECO, was stopped after the ECO's repair sessions, since on its slower machine it could
-not reach sign-off within the working session; it has no sign-off figure (runs/2026-12-23-tenth-run.rst). Figures that rest on the SRAM macros rest on typical-only models and are
+not reach sign-off within the working session; it has no sign-off figure (runs/2026-12-23-tenth-run.rst). Trials on
+that run's blocks showed the flow timing as sign-off does in func and leaving gated registers untimed in shift, and
+led to fe9e46f, which frees the clock gates' arcs in the flow's shift sessions and stops the routing stage's detailed
+route after two iterations, since the ECO routes the block again (runs/2026-12-23-route-time-and-shift-gates.rst);
+no whole run of it has been made. Figures that rest on the SRAM macros rest on typical-only models and are
 estimates. Release 1.0 is not cut: the design is not signed off from one unattended run of one commit.
 
 The picture is the routed design of the ninth run (clean checkout of b5d23f0), drawn by `make image-routed` (signal layers M2 to M7 and the
@@ -123,7 +127,11 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   2 h 19 min against 54 min); the tenth run was stopped at its ECO's route for that reason
   (runs/2026-12-23-tenth-run.rst). The ninth took 3 h 49 min, with about 20 minutes
   to the global routes, 54 minutes of detailed routing, about 90 minutes of ECO (85 of them its detailed route) and
-  51 minutes of sign-off. Earlier runs took three to four hours of detailed routing alone.
+  51 minutes of sign-off. Earlier runs took three to four hours of detailed routing alone. Since fe9e46f the
+  routing stage's detailed route, whose wires only serve the ECO's timing, stops after two iterations: 91 minutes
+  against 139 on the tenth run's global routes on the slower machine, with timing within 0.4 ps at FF and 0.9 ps
+  at SS of the finished wires' for 80% of the endpoints under 40 ps (runs/2026-12-23-route-time-and-shift-gates.rst).
+  On that machine a whole run would still take about seven hours.
 - Setup on the routed block read -21.3 ps at SS in the eighth run before its ECO, after +12.8 ps on the global
   routes, and -20.3 ps in the ninth after +9.8 ps: the repair sessions on the global routes (route_setup.tcl) do not
   see all that the extracted wires add, and the ECO makes up the rest. The ECO's own full route then moved the ninth
@@ -157,20 +165,19 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   now kept on one side of the columns, and the ninth run met every slew limit); in the ninth, setup came out -8.0 ps
   at SS. Sign-off timed a scan input at -0.6 ps of hold at FF (scan_in[4] into
   g_rx[3].u_fifo.data_beat_out[41]/SI) that the flow's own FF session timed at +75.9 ps on its extracted wires: the
-  input budget counts from a reference register's clock arrival, and the flow's session took
-  u_host_port.response_data[102] at 205.8 ps where sign-off took u_response.g_store[0].u_store.g_beat[1].beat_data[36]
-  at 164.9 ps. Part of the gap is the order of reading: the flow's sessions read the SDC before the
-  extracted wires, so the budget's register is chosen on timing without wires; read after them, the path reads
-  +18.9 ps. The rest, about 19.5 ps, is a later capture clock in sign-off (209.2 ps required against 173.5 ps) that
-  has not been traced; it stays open. The ECO and Vt sessions now read the constraints after the extracted wires,
-  and the ECO's hold sessions take every path from an input port to a 30 ps margin with delay buffers
-  (flow/port_hold.tcl, e401cf1): in the tenth run they added 88 buffers in func and 24 in shift and left no port
-  path under 30 ps at FF on the flow's extraction, but that run was stopped before its ECO's route and has no
-  sign-off, so whether 30 ps covers the gap after the route is not known. Read before the wires, the routing
-  stage's sessions aimed hold repair of port paths at budgets that the routed block does not keep: on the tenth
-  run's routed block the host request outputs missed hold by up to 10.5 ps with the constraints read first and
-  not at all with them read after the wires. Since then every session before routing reads them after its wire
-  estimate (runs/2026-12-23-tenth-run.rst); no detailed route of that flow has ended yet.
+  input budget counts from a reference register's clock arrival, and the flow's session, which read the SDC before
+  the extracted wires, took u_host_port.response_data[102] at 205.8 ps where sign-off took
+  u_response.g_store[0].u_store.g_beat[1].beat_data[36] at 164.9 ps; read after them, the path read +18.9 ps, and
+  the remaining 19.5 ps were not traced on that database. The ECO and Vt sessions, and since 01856d8 every session
+  before routing, read the constraints after their wires. On the tenth run's routed block, sign-off's slack run and
+  the flow's one-corner session agree in func to the tenth of a ps (setup -20.3 ps at SS; hold -9.9 ps at FF on the
+  same 44 endpoints, TNS -145.0 ps), but not in shift: the kit's clock gate arcs carry the condition
+  (ENA) + (!ENA * SE), under which OpenSTA in the flow timed no path through a gate with scan_en held at 1, so every
+  register behind a clock gate went untimed in the flow's shift sessions (one shift miss read against sign-off's 44).
+  Since fe9e46f the flow's Liberty copies drop that condition
+  (runs/2026-12-23-route-time-and-shift-gates.rst). The ECO's hold sessions also take every path from an input
+  port to a 30 ps margin with delay buffers (flow/port_hold.tcl, e401cf1); none of these changes has been through a
+  whole run with sign-off.
 - Port skew of core_clk met in the ninth run by 1.0 ps (57.8 ps at SS, limit 58.8; 77.1 ps in the eighth). The
   eighth run's late host port registers hung on a leaf net that crossed data macro 3 and on a branch net that
   crossed data macros 2 and 3; the tree stage now splits such leaves by side and moves tree buffers across the
