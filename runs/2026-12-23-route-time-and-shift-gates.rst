@@ -108,5 +108,63 @@ The ECO's repair sessions of fe9e46f (with the clock gate arcs freed) on the two
      - -7.2 ps before, 68 cells (45 port buffers)
      - -3.3 ps before, 24 port buffers
 
-The ECO's route of this trial (every signal wire stripped and routed again from the global routes) read 30,167
-markers after iteration 0 and 3,897 after iteration 1, against 29,973 and 4,059 in the ninth run's ECO.
+The ECO's route of this trial (every signal wire stripped and routed again from the global routes, 14 threads)
+ended with 0 markers after ten iterations (30,167, 3,897, 2,561, 83, 38, 38, 9, 9, 2 and 0) in 10,391 s (173 min),
+with 915 of its 87,591 nets changed by the repairs.
+
+On the ECO's routed block, ``signoff run --only slack,electrical,clocks -D layout=5_4_eco`` (``-j 4``) gave:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 714 s
+   PASS  slack        48 of 48 items passed, 718 s
+
+.. list-table:: Worst slack in sign-off on the ECO's routed block (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +0.1
+     - +25.7
+     - +31.6
+     - +30.0
+     - +17.3
+     - +7.5
+   * - shift
+     - +695.6
+     - +857.8
+     - +938.7
+     - +30.0
+     - +17.3
+     - +7.5
+
+The flow's own report sessions on the same block read the same: setup +0.1 ps at SS, hold +7.5 ps at FF in func
+and in shift. This is the first sign-off slack run of this block without a miss. The Vt stage then swapped 5 cells
+to SLVT (setup +13.7 ps at SS on the flow's extraction) and 2 to RVT (hold stays +7.5 ps at FF); shift had no cell
+to swap.
+
+The clocks check of that run failed on core_clk's port skew, 37 of 40 items passed, 1,812 s:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/core_clk: 0.067664 ns (at most 0.0588), u_host_port.response_data[107]$_DFF_P_/CLK at 0.3121, mean 0.2444; 24 of 336 port registers over
+   fail port_skew/func/TT/core_clk: 0.062776 ns (at most 0.0588), ...; 24 of 336 port registers over
+   fail port_skew/func/FF/core_clk: 0.060654 ns (at most 0.0588), ...; 14 of 336 port registers over
+
+The ninth run, with the same tree, read 57.8 ps at SS on its final block; the ECO's route routes the clock nets
+again too, and the same register, u_host_port.response_data[107], which hangs on a branch buffer that reaches it
+across data macro 3, came out 9.9 ps later. The margin that the README calls thin is gone on this route.
+
+The same sign-off run on the Vt stage's result (``-D layout=5_5_eco_vt``, ``-j 6``) passed slack (48 of 48, 710 s;
+setup +13.7 ps at SS in func, the rest as above) and electrical (13 of 13); its clocks check was stopped unfinished
+at the end of the working session.
+
+Not run on these blocks: the finishing stage, the GDS, the views, every other sign-off check and the own checks.
+The trial is a continuation of the tenth run's global routes by hand, not a clean run, and the routing stage
+before it was that of e401cf1 (constraints read before the wire estimate in the sessions before routing).

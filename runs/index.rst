@@ -405,11 +405,13 @@ recording sign-off run on the eighth run's build (pending list of 37a1701; 2026-
    * - tenth run's global routes, trials of fe9e46f
      - as the tenth run; routing stage's detailed route stopped after two iterations; clock gate arcs freed in the
        flow's shift sessions
-     - ECO on the two-iteration wires and its route; no sign-off of the whole block
-     - -27.3 on the two-iteration wires before the ECO (-20.3 on the finished ones, sign-off the same)
-     - -0.039 before the ECO
-     - -10.0 at FF in func, -7.2 in shift before the ECO; 383 cells in func, 68 in shift
+     - ECO, its route and the Vt stage; ``signoff run --only slack,electrical,clocks``: slack and electrical
+       passed, clocks failed on core_clk port skew (67.7 ps at SS, limit 58.8); nothing else judged
+     - -27.3 on the two-iteration wires before the ECO; +0.1 in sign-off after the ECO's route, +13.7 after the Vt
+       stage
+     - 0.0 in sign-off
+     - +7.5 at FF in func and shift in sign-off (-10.0 and -7.2 before the ECO; 383 and 68 cells)
      - 0 (the tenth run's global routes)
-     - 3,973 after two iterations in 91 min (139 min to the end)
+     - 3,973 after two iterations in 91 min (139 min to the end); ECO route 0 markers in 173 min
      - 75,642
      - 2026-12-23-route-time-and-shift-gates.rst

@@ -23,8 +23,11 @@ from input ports in the ECO, was stopped after the ECO's repair sessions, since 
 not reach sign-off within the working session; it has no sign-off figure (runs/2026-12-23-tenth-run.rst). Trials on
 that run's blocks showed the flow timing as sign-off does in func and leaving gated registers untimed in shift, and
 led to fe9e46f, which frees the clock gates' arcs in the flow's shift sessions and stops the routing stage's detailed
-route after two iterations, since the ECO routes the block again (runs/2026-12-23-route-time-and-shift-gates.rst);
-no whole run of it has been made. Figures that rest on the SRAM macros rest on typical-only models and are
+route after two iterations, since the ECO routes the block again (runs/2026-12-23-route-time-and-shift-gates.rst).
+Continued by hand from the tenth run's global routes with fe9e46f's routing, ECO and Vt stages, the block passed
+sign-off's slack (48 of 48: setup +13.7 ps at SS, hold +7.5 ps at FF in both modes) and electrical checks, and
+failed clocks on core_clk port skew (67.7 ps at SS, limit 58.8, 24 of 336 host port registers); nothing else was
+judged, and no whole run of fe9e46f has been made. Figures that rest on the SRAM macros rest on typical-only models and are
 estimates. Release 1.0 is not cut: the design is not signed off from one unattended run of one commit.
 
 The picture is the routed design of the ninth run (clean checkout of b5d23f0), drawn by `make image-routed` (signal layers M2 to M7 and the
@@ -183,7 +186,9 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   crossed data macros 2 and 3; the tree stage now splits such leaves by side and moves tree buffers across the
   macros again once the leaves stand at their registers (8b4eaa3, b5d23f0). The worst register,
   u_host_port.response_data[107], still hangs on a branch buffer in the east pair's channel that reaches it across
-  data macro 3, so the margin is thin.
+  data macro 3, so the margin is thin. On the route of the trials of fe9e46f, whose ECO routed the clock nets again,
+  it read 67.7 ps at SS (24 of 336 registers over), with response_data[107] again the worst
+  (runs/2026-12-23-route-time-and-shift-gates.rst).
 - On the eighth run's routed netlist the four-state reset run ended with scan_out[2] unknown behind
   u_tag_pipe.p3[137], a chain-end flop with a synchronous reset. The flop takes its reset and holds 0 at the end of
   each core reset; five core cycles after release it loads an MSHR row tag bit from the MSHR register file macro,
