@@ -336,7 +336,8 @@ Every control flop of the core takes a synchronous reset from the core_clk reset
 of the line, fill and eviction buffers, the write data at the macro pairs and the registered response data have no
 reset, because nothing reads them before they are loaded. After a core reset every line and MSHR entry is invalid,
 the replay queue, way queues and buffers are empty, the host port drives no valid and no ready, and the transmit
-pins carry idle beats. A reset of one lane bumps its epoch, so its requests in P0 to P2 and its waiting replay
+pins carry idle beats. A reset of one lane bumps its epoch, once for each time its core side enters reset and not
+again while it drains, so its requests in P0 to P2 and its waiting replay
 entries are dropped, and its answers and completions are skipped by the frame engine. Its committed writes still
 copy their data, and its reads that wait for a fill keep waiting for it. The arbiter counts each lane's requests from
 the grant until they are completed, skipped or dropped. The lane's core side stays in reset until that count is

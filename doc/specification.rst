@@ -103,15 +103,17 @@ each period and hold uncertainty is 8 ps.
    * - ``rxN_rst_n``
      - Lane N alone. In rx_fclkN it resets capture and assembly, asserted asynchronously and released synchronously, but
        never the FIFO write pointer. Into core_clk it is synchronized on both assertion and release and applied
-       synchronously. The core side then blocks the lane's grants, advances the lane's reset epoch and waits for the
+       synchronously. The core side then blocks the lane's grants, advances the lane's reset epoch if it was out of
+       reset, and waits for the
        synchronized write pointer to settle. It also waits until the lane has no operation of an older epoch left in the
        pipeline, replay queue, merge slots, beat queues of the data macros or line buffers, and only then sets its read
        and free pointers equal to the write pointer.
 
 The core keeps a count for each lane of the operations that are granted and not yet completed or dropped, and the
 lane's core side waits for it to reach zero. Operations of an older epoch are dropped in P2 or at framing, and a
-merged read waits for its fill, so the count drains. The reset epoch is 2 bits wide, and because no operation of an
-older epoch is left when the lane's core side leaves reset, it cannot alias.
+merged read waits for its fill, so the count drains. The reset epoch is 2 bits wide. It advances once for each time
+the lane's core side enters reset, and not for further resets while it drains, since no request of the lane is
+granted then. Because no operation of an older epoch is left when the lane's core side leaves reset, it cannot alias.
 
 Valid and dirty for every line (64 x 4 x 2 bits) and valid for every MSHR entry (128 bits) are reset flops, so a
 reset needs no pass over the macros. The effect of each reset at the ports is given in the Pistoia-HA interface,

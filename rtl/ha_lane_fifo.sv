@@ -276,19 +276,20 @@ module ha_lane_fifo #(
     end
   end
 
-  // Start a new epoch at each lane reset
+  // Start a new epoch at a lane reset that finds the core side out of reset
+  // A reset that arrives while the core side still drains an earlier one
+  // keeps the epoch: no request was granted since, so every operation left
+  // carries an older epoch, and one advance per drain keeps the 2-bit epoch
+  // from coming back to the value of an operation still waiting. The reset
+  // sets in_reset at the next edge, so a held reset advances it once.
   // The next epoch is given out too, so that a unit far from the lane can
   // keep a register of its own that follows epoch exactly.
-  logic lane_reset_seen;
-
-  assign epoch_next = epoch + EPOCH_WIDTH'(lane_reset && !lane_reset_seen);
+  assign epoch_next = epoch + EPOCH_WIDTH'(lane_reset && !in_reset);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_reset_seen <= 1'b0;
       epoch <= '0;
     end else begin
-      lane_reset_seen <= lane_reset;
       epoch <= epoch_next;
     end
   end
