@@ -395,8 +395,11 @@ FORCE:
 # Hand-off views read back, each in a fresh session of the tool that takes it:
 # the LEF in openroad, the GDS in KLayout, the netlist with each corner's SPEF
 # and each mode's SDC in sta, and each timing model alone in sta
+# The SDC views must count their port budgets from the registers that
+# sign-off chose in SIGNOFF_OUT at the same corner.
 VIEWS_BUILD ?= $(BUILD)
 VIEWS_LOGS ?= build/read_views
+SIGNOFF_OUT ?= build/signoff/full
 read-views:
 	@mkdir -p $(VIEWS_LOGS)
 	@status=0; \
@@ -409,7 +412,7 @@ read-views:
 	    esac; \
 	    echo "read-views: $$session"; \
 	    log=$(VIEWS_LOGS)/$$session.log; \
-	    if VIEWS_BUILD=$(VIEWS_BUILD) VIEW=$$1 MODE=$$2 CORNER=$$3 $$command > $$log 2>&1; then \
+	    if VIEWS_BUILD=$(VIEWS_BUILD) SIGNOFF_OUT=$(SIGNOFF_OUT) VIEW=$$1 MODE=$$2 CORNER=$$3 $$command > $$log 2>&1; then \
 	        grep -E "^(read views|READ VIEWS)" $$log; \
 	    else \
 	        grep -E "^(read views|READ VIEWS)" $$log; grep -v -E "^(read views|READ VIEWS)" $$log | tail -2; \

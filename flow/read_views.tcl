@@ -179,6 +179,32 @@ proc read_lef_view {} {
     puts "READ VIEWS PASS: LEF"
 }
 
+# Return each clock's reference registers in the port budgets of an SDC
+# write_sdc braces a name that holds brackets, and splits long lines.
+proc budget_references {path} {
+    set channel [open [need $path]]
+    set text [string map [list "\\\n" " "] [read $channel]]
+    close $channel
+    set found [dict create]
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*set_(input|output)_delay\s} $line]} continue
+        if {![regexp -- {-reference_pin\s+\[get_pins\s+(?:\{([^\}]*)\}|([^\s\]]+))\]} $line -> braced plain]} continue
+        if {![regexp -- {-clock\s+\[get_clocks\s+(?:\{([^\}]*)\}|([^\s\]]+))\]} $line -> clock_braced clock_plain]} {
+            fail "a budget with a reference pin and no clock in $path: [string range $line 0 120]"
+        }
+        set pin [string map {\\ {}} "$braced$plain"]
+        dict set found "$clock_braced$clock_plain" $pin 1
+    }
+    if {![dict size $found]} {
+        fail "no port budget with a reference pin in $path"
+    }
+    set references [dict create]
+    dict for {clock pins} $found {
+        dict set references $clock [lsort [dict keys $pins]]
+    }
+    return $references
+}
+
 # Read the netlist, one corner's parasitics and one mode's constraints in sta
 proc read_timing_view {} {
     global build views design vt_list data_macro tag_macro mshr_macro merge_macro
@@ -270,6 +296,18 @@ proc read_timing_view {} {
         fail "$unannotated unannotated drivers reported, $floating read"
     }
     puts "read views: SPEF $corner annotates every driver with a load; $unannotated drivers without loads have none"
+
+    # Compare the budgets' reference registers with sign-off's at this corner
+    set written [budget_references $views/${design}_$mode.sdc]
+    set signed [budget_references $::env(SIGNOFF_OUT)/timing/$mode/$tag/effective.sdc]
+    foreach clock [lsort -unique [concat [dict keys $written] [dict keys $signed]]] {
+        set ours [expr {[dict exists $written $clock] ? [dict get $written $clock] : "none"}]
+        set theirs [expr {[dict exists $signed $clock] ? [dict get $signed $clock] : "none"}]
+        if {$ours ne $theirs} {
+            fail "$clock budgets count from $ours in the SDC view and from $theirs in sign-off at $tag"
+        }
+        puts "read views: $clock budgets count from $ours, as in sign-off at $tag"
+    }
 
     # Read the mode's constraints and report them once
     step "SDC $mode" {read_sdc [need $views/${design}_$mode.sdc]}

@@ -13,25 +13,31 @@ if {$view eq "lef"} {
     exit
 }
 
-# Write the mode's constraints as read with the tree built
-if {$view eq "sdc"} {
-    set mode $::env(MODE)
-    set ::clock_tree_built 1
-    read_sdc constraints/$mode.sdc
-    write_sdc -no_timestamp $views/${design}_$mode.sdc
-    exit
-}
-
 # Extract this corner's parasitics
 # The kit has one set of extraction rules, so the corners differ in their cells alone.
+# The rules hold no via resistance, which the platform's layer settings give.
+source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set spef $views/${design}_$corner.spef
-if {$view eq "lib"} {
-    set spef $views/${design}_$::env(MODE)_$corner.lib.spef
+if {$view in {lib sdc}} {
+    set spef $views/${design}_$::env(MODE)_$corner.$view.spef
 }
 write_spef $spef
 if {$view eq "spef"} {
+    exit
+}
+
+# Write the mode's constraints as read with the tree built
+# The port budgets count from the register nearest the mean clock arrival,
+# which moves with the wires, so the parasitics are read first, as sign-off does.
+if {$view eq "sdc"} {
+    set mode $::env(MODE)
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc constraints/$mode.sdc
+    write_sdc -no_timestamp $views/${design}_$mode.sdc
+    file delete $spef
     exit
 }
 
