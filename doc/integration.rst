@@ -153,20 +153,24 @@ shift both at 1, so they are static pins. The budgets below are what the block l
 Resets
 ------
 
-``rst_n`` is active low and asserted asynchronously, so you may assert and release it at any time. Each clock
-domain releases it through a synchronizer of its own. Keep ``core_clk`` running while it is asserted, because every
-unit takes the reset through a register on ``core_clk``. The units enter reset at the second rising edge, and from
-the fourth the forwarded clocks are held low and every transmit data and frame pin is 0.
+``rst_n`` is active low and asserted asynchronously, and each clock domain releases it through a synchronizer of
+its own. Keep ``core_clk`` running while it is asserted, because every unit takes the reset through a register on
+``core_clk``. The units enter reset at the second rising edge, and from the fourth the forwarded clocks are held low
+and every transmit data and frame pin is 0. Hold ``rst_n`` low for at least four rising edges of ``core_clk``,
+because beats and AXI4-Lite responses from before the reset can leave the block until then.
 
 ``rst_n`` must also reset the CXL controller's side of the host port, because outstanding responses and partly sent
-writes are discarded on both sides. While it is asserted the block holds ``host_req_valid``, ``host_rsp_ready`` and
-the AXI4-Lite readies low and its lanes accept nothing. After the release a ready can stay low for a few cycles, the
-forwarded clocks start once the half_clk domain has left reset, and every sender waits for its credits in the
-transmit framing.
+writes are discarded on both sides. It must reset the configuration hub's side of the AXI4-Lite port too, because a
+transfer in flight when it is asserted is abandoned and never answered. While it is asserted the block holds
+``host_req_valid``, ``host_rsp_ready`` and the AXI4-Lite readies low and its lanes accept nothing. After the release
+a ready can stay low for a few cycles, the forwarded clocks start once the half_clk domain has left reset, and every
+sender waits for its credits in the transmit framing.
 
-``rxN_rst_n`` resets receive lane N alone. Its sender then holds no credits until the block returns them, and the
-lane's core side leaves reset only when no request of the lane from before the reset is left in the block. The
-Pistoia-HA interface, Resets, gives the effect of each reset at the ports.
+``rxN_rst_n`` resets receive lane N alone. Hold it low for at least 10 ns (four ``rxN_fclk`` cycles), because
+``core_clk`` can miss a shorter pulse, or credits from before the reset can reach the sender after the release. Its
+sender then holds no credits until the block returns them, and the lane's core side leaves reset only when no
+request of the lane from before the reset is left in the block. The Pistoia-HA interface, Resets, gives the effect of
+each reset at the ports.
 
 With ``test_mode`` high both resets bypass their synchronizers and the units' reset registers and reach the logic
 directly.

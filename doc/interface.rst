@@ -272,8 +272,8 @@ half-words, header bits 15 to 0 first. A write follows its header with the 512-b
 
 A dropped request frees its FIFO entry and returns its credit, and it gets no completion. Its requester tag can be
 reused at once. A first half-word that arrives while a request is still incomplete starts a new request at that
-edge, and the incomplete request is dropped. Valid half-words without frame[1] that follow a complete request are
-ignored until the next first half-word.
+edge, and the incomplete request is dropped. Valid half-words without frame[1] outside a request are ignored until
+the next first half-word.
 
 Credits
 ~~~~~~~
@@ -400,10 +400,12 @@ can separate the beats of a write and the beats of a read response.
      - Accepts and discards it
 
 Responses to different tags can return in any order, but the four beats of one response are never interleaved with
-another response. A response whose tag is not outstanding is a controller error, and the block's behaviour is then
-undefined. The controller keeps requests to one line in order, so a read issued after a write of the same line returns
-the written data. The block has at most one read of a line outstanding, because a request to a line already in flight
-merges with it or waits, and it issues a read of a line only after any write-back of that line has been sent.
+another response. A write's tag is used again as soon as the controller has taken its last beat, which can be before
+its write done returns. Read data whose tag has no read outstanding is a controller error, and the block's behaviour
+is then undefined. The controller keeps requests to one line in order, so a read issued after a write of the same
+line returns the written data. The block has at most one read of a line outstanding, because a request to a line
+already in flight merges with it or waits, and it issues a read of a line only after any write-back of that line has
+been sent.
 
 ``rst_n`` also resets the controller's side of the port. Outstanding responses and partially sent writes are
 discarded on both sides. While ``rst_n`` is asserted the block holds ``host_req_valid`` and ``host_rsp_ready`` low.
@@ -412,10 +414,11 @@ Registers
 ---------
 
 The register block is an AXI4-Lite slave with a 12-bit address and 32-bit data on ``axil_aclk``, which is half_clk
-forwarded. Every response is OKAY. Offsets not listed read as 0 and ignore writes. ``axil_wstrb`` is ignored, so
-every write is a full-word write. Bits outside a register's listed width read as 0, writes to RO registers are
-ignored, and ``COUNTER_CLEAR`` reads as 0. One read and one write can be outstanding together, and their order is
-free. While ``rst_n`` is asserted the port gives no ready.
+forwarded. Every response is OKAY. Address bits 1 and 0 are ignored, and the words at offsets not listed read as 0
+and ignore writes. ``axil_wstrb`` is ignored, so every write is a full-word write. Bits outside a register's listed
+width read as 0, writes to RO registers are ignored, and ``COUNTER_CLEAR`` reads as 0. One read and one write can be
+outstanding together, and their order is free. ``rst_n`` also resets the configuration hub's side of the port, and a
+transfer in flight when it is asserted is abandoned. While ``rst_n`` is asserted the port gives no ready.
 
 .. list-table::
    :header-rows: 1
@@ -489,8 +492,8 @@ Counters
 Each request is counted once, at its final outcome in the tag pipeline. A request that replays is not counted until its
 final pass. A read that finds its line in a fill that is being retired replays and is then counted as a hit. A write to
 a line in flight replays until the fill has been retired and then counts as a hit. Requests dropped by a lane reset are
-not counted. The three event counters wrap at 2\ :sup:`32`. Each counter read returns the counter's value from a single
-core cycle.
+not counted, but a request counted before its lane is reset stays counted. The three event counters wrap at
+2\ :sup:`32`. Each counter read returns the counter's value from a single core cycle.
 
 A write that misses allocates a data way directly and takes no MSHR entry, so only read misses raise
 ``PEAK_MSHR``. A clear wins over an event in the same cycle, which is then not counted. ``PEAK_MSHR`` and
@@ -564,9 +567,10 @@ assertion in the RTL at the boundary from the grant to the output flop, and the 
 Resets
 ------
 
-Both resets are asserted asynchronously. No port accepts a transfer while the logic behind it is in reset. Each
-clock domain leaves reset through its own synchronizer, so a ready can stay low for a few cycles after the reset pin
-is released, and your logic waits for it as usual.
+Both resets are asserted asynchronously. Hold ``rst_n`` low for at least four rising edges of ``core_clk``, and
+``rxN_rst_n`` for at least 10 ns (four ``rxN_fclk`` cycles). No port accepts a transfer while the logic behind it is
+in reset. Each clock domain leaves reset through its own synchronizer, so a ready can stay low for a few cycles after
+the reset pin is released, and your logic waits for it as usual.
 
 .. list-table::
    :header-rows: 1
@@ -576,19 +580,22 @@ is released, and your logic waits for it as usual.
      - While asserted
      - After release
    * - ``rst_n`` alone
-     - The whole block restarts, every lane and its FIFO pointers, the registers and the controller's side of the
-       host port included. All cache contents are discarded, dirty lines too. ``host_req_valid``,
-       ``host_rsp_ready`` and the AXI4-Lite readies drop as soon as ``rst_n`` is asserted and stay low, and no lane
-       accepts a half-word. From the fourth rising edge of ``core_clk`` after ``rst_n`` is asserted, ``txN_fclk``
-       and ``axil_aclk`` are held low and every transmit data and frame pin is 0.
+     - The whole block restarts, every lane and its FIFO pointers, the registers, the controller's side of the host
+       port and the hub's side of the AXI4-Lite port included. All cache contents are discarded, dirty lines too.
+       ``host_req_valid``, ``host_rsp_ready`` and the AXI4-Lite readies drop as soon as ``rst_n`` is asserted and
+       stay low, and no lane accepts a half-word. From the fourth rising edge of ``core_clk`` after ``rst_n`` is
+       asserted, ``txN_fclk`` and ``axil_aclk`` are held low and every transmit data and frame pin is 0.
      - ``txN_fclk`` and ``axil_aclk`` start toggling once the half_clk domain has left reset. The senders hold no
-       credits, and the block returns one credit for each FIFO entry of every lane. The registers hold their reset
-       values.
+       credits, and the block returns one credit for each FIFO entry of every lane. A lane whose ``rxN_fclk`` has
+       not run since the release stays in reset, with its ``STATUS`` bit set and no credits, until its clock runs.
+       The other lanes are unaffected. The registers hold their reset values.
    * - ``rxN_rst_n`` alone
-     - Lane N accepts nothing and returns no credit, and bit N of ``STATUS`` is set while the lane's core side is in
-       reset. Requests of lane N that are not yet committed are dropped. Committed writes still copy their data
-       into the cache, but their completions are not sent. The lane's core side leaves reset only when no request
-       of the lane from before the reset is left in the block, reads that wait for a fill included. Other lanes,
-       the host port and the register settings and counters are unaffected.
+     - Lane N accepts nothing, and bit N of ``STATUS`` is set while the lane's core side is in reset. Completions
+       and credits framed before the reset reached the core side still leave for up to 7 ``core_clk`` cycles after
+       the pin falls, and none leave later. Requests of lane N that are not yet committed are dropped. Committed
+       writes still copy their data into the cache, but their completions are not sent unless already framed. The
+       lane's core side leaves reset only when no request of the lane from before the reset is left in the block,
+       reads that wait for a fill included. Other lanes, the host port and the register settings and counters are
+       unaffected.
      - No completion of a request sent before the reset leaves the block once the lane's core side has left reset.
        The sender holds no credits, and the block returns one for each free entry of the lane.

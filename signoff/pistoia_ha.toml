@@ -86,12 +86,12 @@ from = ["g_rx[*].u_fifo.g_entry[*].entry_data"]
 to = ["g_rx[*].u_fifo.data_beat_out", "g_rx[*].u_fifo.hdr_read", "g_rx[*].u_fifo.hdr_write", "g_rx[*].u_fifo.head"]
 reason = "an entry is written on the lane clock and read on core_clk only once the synchronised Gray write pointer has passed it, and it is not written again before the read and free pointers return it"
 
-# Lane resets, asserted at once and released through chains on their clocks
+# Lane resets, asserted at once on their clocks and synchronized both ways on core_clk
 [[crossing]]
 scheme = "reset"
 from = ["rx*_rst_n"]
 to = ["u_clock_reset.g_lane[*].u_lane_reset_sync.first_stage", "u_clock_reset.g_lane[*].assembly_reset_stages"]
-reason = "each lane reset is asserted asynchronously and released through two-stage chains on its lane clock and on core_clk"
+reason = "each lane reset is asserted asynchronously on its lane clock and released there through a two-stage chain, and core_clk takes both its assertion and its release through a two-stage synchronizer, which sees every pulse of the minimum width (Pistoia-HA interface, Resets)"
 
 # Core reset, asserted at once and released through chains on core_clk and the lane clocks
 [[crossing]]
