@@ -217,6 +217,7 @@ module pistoia_ha_tb;
   int next_tag[4];
   int silent_tag[4];
   bit restart_pending[4];
+  bit completion_barred[4];
   real credit_grace_until[4];
   bit garbage_in_reset = 0;
   int gap_percent = 0;
@@ -597,6 +598,7 @@ module pistoia_ha_tb;
     int dropped;
     int reuse_tag;
     restart_pending[lane] = 0;
+    completion_barred[lane] = 0;
     dropped = 0;
     reuse_tag = next_tag[lane];
     foreach (requests[id]) begin
@@ -625,6 +627,7 @@ module pistoia_ha_tb;
       position[lane] = 0;
       lane_complete[lane] = 0;
       restart_pending[lane] = 0;
+      completion_barred[lane] = 0;
       for (int tag = 0; tag < 256; tag++) tag_owner[lane][tag] = -1;
       next_tag[lane] = (next_tag[lane] + 120) % 240;
     end
@@ -876,8 +879,19 @@ module pistoia_ha_tb;
     end
   endfunction
 
+  // Fail a completion of a lane that has not restarted from its reset
+  function automatic void check_barred(input logic [1:0] lane, input logic [7:0] tag, input bit read);
+    string kind;
+    if (!completion_barred[lane]) return;
+    kind = read ? "read" : "write";
+    fail($sformatf("%s completion for lane %0d tag %0d before the lane restarted from its reset", kind, lane, tag));
+  endfunction
+
   // Decode one beat
+  // A read completes at its frame's first beat, and the lane's first credit after a reset may come in the same
+  // beat, so completions are judged before the beat's credits are counted.
   function automatic void take_beat(input logic [127:0] data, input logic [15:0] frame, input real time_ns);
+    if (frame[1]) check_barred(frame[3:2], frame[11:4], frame_left == 0 && frame[0]);
     for (int lane = 0; lane < 4; lane++) begin
       if (frame[12 + lane]) credit_return(lane, time_ns);
     end
@@ -1100,6 +1114,7 @@ module pistoia_ha_tb;
       next_tag[lane] = 0;
       silent_tag[lane] = 0;
       restart_pending[lane] = 0;
+      completion_barred[lane] = 0;
       traffic_pause[lane] = 0;
       completions[lane] = 0;
       unknown_opcodes[lane] = 0;
@@ -1691,6 +1706,8 @@ module pistoia_ha_tb;
     lane_reset_in_grants();
     lane_reset_stale_replays(4, 40);
     lane_reset_stale_replays(6, 40);
+    lane_reset_repeated(4, 32'h2975D4D1);
+    lane_reset_repeated(8, 32'h2975D4D2);
   endtask
 
   // Reset lane 1 while its read hits are being granted
@@ -1740,6 +1757,52 @@ module pistoia_ha_tb;
     while ((lane_queue[lane].size() != 0 || current[lane] >= 0 || credits[lane] != fifo_depth) &&
            $realtime - start < 2000.0) #5.0;
     if (credits[lane] != fifo_depth) fail($sformatf("%s of lane %0d were not granted", what, lane));
+  endtask
+
+  // Pulse rx0_rst_n several times while a read miss of lane 0 waits for its fill
+  // The lane's core side stays in reset from the first pulse until the fill returns, so the pulses after the first
+  // find it still draining. The read's answer must be skipped, and lane 0 may send no completion at all until its
+  // first credit comes back. The 2-bit reset epoch comes back to the read's value after four advances, so runs of
+  // four and eight pulses show an epoch that advances at every pulse.
+  task automatic lane_reset_repeated(input int pulses, input logic [31:0] line);
+    logic [31:0] value;
+    int id;
+    real start;
+    $display("%0.3f ns: rx0_rst_n pulsed %0d times while the read of line %h waits for its fill", $realtime, pulses,
+             line);
+
+    // Hold the read miss at the host
+    host.held_lines[line] = 1;
+    id = send_read(0, line);
+    wait_host_read(line);
+
+    // Pulse the lane reset, 30 core cycles low and 30 high
+    completion_barred[0] = 1;
+    for (int pulse = 0; pulse < pulses; pulse++) begin
+      lane_reset_assert(0);
+      #(30.0 * period_ns);
+      rx_rst_n[0] = 1;
+      #(30.0 * period_ns);
+    end
+
+    // Check the core side still waits for the read
+    axil.read(REG_STATUS, value);
+    if (value != 32'h1) fail($sformatf("STATUS reads %h after %0d lane 0 resets, with its read waiting", value, pulses));
+    if (!restart_pending[0]) fail($sformatf("lane 0 left reset while %s waited for its fill", describe(id)));
+
+    // Release the fill and wait for the lane to restart
+    host.release_line(line);
+    start = $realtime;
+    while (restart_pending[0] && $realtime - start < 3000.0) #5.0;
+    if (restart_pending[0]) fail($sformatf("lane 0 returned no credit after %0d resets", pulses));
+    $display("%0.3f ns: lane 0 restarted after %0d resets", $realtime, pulses);
+
+    // Read the line again from the restarted lane
+    id = send_read(0, line);
+    wait_done(id, 2000.0);
+    wait_idle(5000.0, "lane 0 read after its resets");
+    axil.read(REG_STATUS, value);
+    if (value != 0) fail($sformatf("STATUS reads %h after lane 0 restarted", value));
   endtask
 
   // Reset lane 0 while its replayed reads of a line wait ahead of a lane 1 read of that line
