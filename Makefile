@@ -185,6 +185,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/gds.py
 	@tail -1 $(LOGS)/6_gds.log
 
 # Hand-off views, one openroad session for each mode and corner
+# Each port budget counts from the register nearest the clock's mean arrival,
+# which differs between corners, so the constraints are written for each.
 VIEWS := $(BUILD)/views
 CORNERS := slow typical fast
 views: gds lef lib netlist spef sdc
@@ -192,7 +194,7 @@ lef: $(VIEWS)/pistoia_ha.lef
 lib: $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(VIEWS)/pistoia_ha_$(mode)_$(corner).lib))
 netlist: $(VIEWS)/pistoia_ha.v
 spef: $(foreach corner,$(CORNERS),$(VIEWS)/pistoia_ha_$(corner).spef)
-sdc: $(VIEWS)/pistoia_ha_func.sdc $(VIEWS)/pistoia_ha_shift.sdc
+sdc: $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(VIEWS)/pistoia_ha_$(mode)_$(corner).sdc))
 
 $(VIEWS)/pistoia_ha.lef: $(RESULTS)/6_final.odb flow/views.tcl
 	@mkdir -p $(VIEWS)
@@ -214,9 +216,13 @@ $(VIEWS)/pistoia_ha_%.spef: $(RESULTS)/6_final.odb flow/views.tcl
 	@mkdir -p $(VIEWS)
 	VIEW=spef CORNER=$* openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl > $(LOGS)/7_spef_$*.log 2>&1 || (tail -20 $(LOGS)/7_spef_$*.log; exit 1)
 
-$(VIEWS)/pistoia_ha_%.sdc: $(RESULTS)/6_final.odb flow/views.tcl constraints/%.sdc
+$(VIEWS)/pistoia_ha_func_%.sdc: $(RESULTS)/6_final.odb flow/views.tcl constraints/func.sdc
 	@mkdir -p $(VIEWS)
-	VIEW=sdc MODE=$* CORNER=slow openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl > $(LOGS)/7_sdc_$*.log 2>&1 || (tail -20 $(LOGS)/7_sdc_$*.log; exit 1)
+	VIEW=sdc MODE=func CORNER=$* openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl > $(LOGS)/7_sdc_func_$*.log 2>&1 || (tail -20 $(LOGS)/7_sdc_func_$*.log; exit 1)
+
+$(VIEWS)/pistoia_ha_shift_%.sdc: $(RESULTS)/6_final.odb flow/views.tcl constraints/shift.sdc
+	@mkdir -p $(VIEWS)
+	VIEW=sdc MODE=shift CORNER=$* openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl > $(LOGS)/7_sdc_shift_$*.log 2>&1 || (tail -20 $(LOGS)/7_sdc_shift_$*.log; exit 1)
 
 # Scan shift simulation of the final netlist
 scan: $(RESULTS)/6_final.odb

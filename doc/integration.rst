@@ -96,9 +96,10 @@ Port budgets
 
 Each mode has its own constraints, constraints/func.sdc and constraints/shift.sdc. They call a helper of the sign-off
 installation that finds each clock's mean arrival at its registers, so for the chip use the written views
-``pistoia_ha_func.sdc`` and ``pistoia_ha_shift.sdc`` (Views, below). These are read on the routed block with
-propagated clocks, and each budget that counts from a mean arrival names the clock pin of the register nearest that
-mean as its ``-reference_pin``.
+``pistoia_ha_MODE_CORNER.sdc`` (Views, below), the one of the corner that you time. These are read on the routed
+block with that corner's extracted wires and propagated clocks, and each budget that counts from a mean arrival
+names the clock pin of the register nearest that mean as its ``-reference_pin``. That register differs between
+corners, and in each view it is the one that the block's sign-off used at that corner.
 
 Both modes use the same environment. Setup uncertainty is 3% of each period and hold uncertainty 8 ps, cell and
 wire delays are derated by 5% each way and the four SRAM macro types by 10%. A ``BUFx2_ASAP7_75t_R`` drives every
@@ -286,8 +287,8 @@ the sign-off. The GDS is ``results/6_final.gds`` and the other views are in ``vi
      - Parasitics of the routed block. The kit has one set of extraction rules, so the corners share their wires
        and differ in their cells alone.
    * - SDC
-     - ``pistoia_ha_func.sdc``, ``pistoia_ha_shift.sdc``
-     - Each mode's constraints as read on the routed block (Port budgets, above)
+     - ``pistoia_ha_MODE_CORNER.sdc`` for func and shift at slow, typical and fast
+     - Each mode's constraints as read on the routed block with that corner's wires (Port budgets, above)
 
 Every timing view rests on typical-only SRAM models, so its figures are estimates in that respect. Where a
 Liberty model times a port differently from the budgets above, the budgets and the netlist, SPEF and SDC views

@@ -298,7 +298,7 @@ proc read_timing_view {} {
     puts "read views: SPEF $corner annotates every driver with a load; $unannotated drivers without loads have none"
 
     # Compare the budgets' reference registers with sign-off's at this corner
-    set written [budget_references $views/${design}_$mode.sdc]
+    set written [budget_references $views/${design}_${mode}_$corner.sdc]
     set signed [budget_references $::env(SIGNOFF_OUT)/timing/$mode/$tag/effective.sdc]
     foreach clock [lsort -unique [concat [dict keys $written] [dict keys $signed]]] {
         set ours [expr {[dict exists $written $clock] ? [dict get $written $clock] : "none"}]
@@ -310,7 +310,7 @@ proc read_timing_view {} {
     }
 
     # Read the mode's constraints and report them once
-    step "SDC $mode" {read_sdc [need $views/${design}_$mode.sdc]}
+    step "SDC $mode $corner" {read_sdc [need $views/${design}_${mode}_$corner.sdc]}
     puts "read views: [llength [all_clocks]] clocks: [lsort [lmap clock [all_clocks] {get_name $clock}]]"
     check_setup -verbose
     report_checks -path_delay max -format full_clock_expanded -digits 1

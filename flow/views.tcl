@@ -28,7 +28,7 @@ if {$view eq "spef"} {
     exit
 }
 
-# Write the mode's constraints as read with the tree built
+# Write the mode's constraints as read with the tree built at this corner
 # The port budgets count from the register nearest the mean clock arrival,
 # which moves with the wires, so the parasitics are read first, as sign-off does.
 if {$view eq "sdc"} {
@@ -36,7 +36,7 @@ if {$view eq "sdc"} {
     read_spef $spef
     set ::clock_tree_built 1
     read_sdc constraints/$mode.sdc
-    write_sdc -no_timestamp $views/${design}_$mode.sdc
+    write_sdc -no_timestamp $views/${design}_${mode}_$corner.sdc
     file delete $spef
     exit
 }
