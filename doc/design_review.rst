@@ -82,9 +82,12 @@ Findings
        on the host also loses its valid, because the host quiet rule was applied to lane resets.
      - high
      - Every operation, replay entry, beat job and completion carries the lane's reset epoch, and stale ones are
-       dropped. The lane's core side restarts only when no request of the lane from before the reset is left in
-       the block. The host and AXI4-Lite quiet rule applies to the core reset alone.
-     - ``make -C model model-messages``, bench run ``test=lane_reset`` (each lane in turn)
+       dropped. The epoch advances once each time the lane's core side enters reset, so further resets while a
+       read waits for its fill cannot bring it back to that read's value. The lane's core side restarts only when
+       no request of the lane from before the reset is left in the block. The host and AXI4-Lite quiet rule
+       applies to the core reset alone.
+     - ``make -C model model-messages``, bench run ``test=lane_reset`` (each lane in turn, and four and eight
+       resets of lane 0 while its read waits for a fill)
    * - R9
      - A core reset alone restarts the FIFO read and free pointers but not the write pointer in rx_fclk, so the
        core runs old requests again or sees more entries than the FIFO holds.
