@@ -141,6 +141,15 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_4_eco_shift.odb
 	ECO_STEP=route $(TIME) openroad -exit -no_init flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 || (tail -20 $(LOGS)/5_4_eco.log; exit 1)
 	@grep -E "^eco|Number of violations" $(LOGS)/5_4_eco.log | tail -4
 
+# Markers that the ECO's route leaves: their nets are stripped and routed again
+# around the kept wires, or a clean route is passed on
+$(BUILD)/eco_drc.key: $(RESULTS)/5_4_eco.odb FORCE
+	$(call key,$< flow/setup.tcl flow/eco_drc.tcl,Design Synthesis Macros Layers Routing ECO)
+
+$(RESULTS)/5_4_eco_drc.odb: $(BUILD)/eco_drc.key
+	$(TIME) openroad -exit -no_init flow/eco_drc.tcl > $(LOGS)/5_4_eco_drc.log 2>&1 || (tail -20 $(LOGS)/5_4_eco_drc.log; exit 1)
+	@grep -E "^eco drc|Number of violations" $(LOGS)/5_4_eco_drc.log | tail -4
+
 # Timing of the changed block on its extracted wires, one session a corner and mode
 ECO_REPORTS := $(foreach check,func_slow func_fast shift_fast,$(BUILD)/reports/5_4_eco_report_$(check).done)
 eco-report: $(ECO_REPORTS)
@@ -152,7 +161,7 @@ $(BUILD)/reports/5_4_eco_report_%.done: $(RESULTS)/5_4_eco.odb
 # miss setup at SS go to their SLVT twin, and those under the hold margin at FF
 # in func, then in shift, to their RVT twin; twins have the same metal, so
 # nothing is routed again. The result is timed as above.
-$(BUILD)/vt.key: $(RESULTS)/5_4_eco.odb FORCE
+$(BUILD)/vt.key: $(RESULTS)/5_4_eco_drc.odb FORCE
 	$(call key,$< flow/setup.tcl flow/parasitics.tcl flow/eco_vt.tcl constraints/func.sdc constraints/shift.sdc,Design Synthesis Macros Layers Vt)
 
 $(RESULTS)/5_5_eco_vt_setup.odb: $(BUILD)/vt.key

@@ -12,13 +12,13 @@
 # on scan_in[4] into g_rx[3].u_fifo.data_beat_out[41]/SI, which the flow's
 # FF session timed at +75.9 ps: the two count its input budget from
 # reference registers 40.9 ps apart at FF, which neither margin covers.
-#   VT_STEP=setup   slow corner, func: from 5_4_eco.odb to 5_5_eco_vt_setup.odb
+#   VT_STEP=setup   slow corner, func: from 5_4_eco_drc.odb to 5_5_eco_vt_setup.odb
 #   VT_STEP=hold    fast corner, func, then VT_MODE=shift: to 5_5_eco_vt.odb
 #   VT_STEP=report  one corner and mode (VT_CORNER, VT_MODE) timed on the
 #                   extracted wires of the result
 set step $::env(VT_STEP)
 set steps {
-    setup {slow func 5_4_eco 5_5_eco_vt_setup}
+    setup {slow func 5_4_eco_drc 5_5_eco_vt_setup}
     hold_func {fast func 5_5_eco_vt_setup 5_5_eco_vt_hold}
     hold_shift {fast shift 5_5_eco_vt_hold 5_5_eco_vt}
 }
