@@ -415,3 +415,14 @@ recording sign-off run on the eighth run's build (pending list of 37a1701; 2026-
      - 3,973 after two iterations in 91 min (139 min to the end); ECO route 0 markers in 173 min
      - 75,642
      - 2026-12-23-route-time-and-shift-gates.rst
+   * - f16eccc238aa, eleventh run, clean checkout of e536752 brought to 5fabc8d during its ECO
+     - lane epoch advances only at a reset that finds the lane's core side out of reset
+     - ECO route with 468 markers over data macro 2; repair stage stopped (836 markers after its first iteration);
+       no sign-off beyond ``--only slack,clocks,electrical`` on the ECO's route
+     - +12.6 at global route after repair, -38.2 extracted before the ECO
+     - -0.179 extracted before the ECO
+     - -18.8 at FF in func, -19.0 in shift before the ECO (440 and 127 cells)
+     - 0
+     - 3,963 after two iterations in 50 min; ECO route 468 markers after 13 iterations in 1 h 58 min
+     - not counted here
+     - 2026-12-24-eleventh-run.rst

@@ -9,26 +9,17 @@ SRAM macros, in a 3:1 strip between the emulator-link I/O slice (north) and the 
 
 ![Routed layout](doc/images/routed.png)
 
-**The design is not signed off.** The latest `make signoff`, the ninth, ran unattended from a clean checkout of
-b5d23f0 (RTL of 3d48319) in an empty build, and its sign-off in modes func and shift at SS, TT and FF ended with
-`SIGNOFF FAIL`: 28 checks passed, among them electrical (no pin over the slew or load limits), clocks (core_clk
-port skew 57.8 ps against 58.8), routing (0 markers), drc, lvs, IR drop, goals and record; slack failed on setup
--8.0 ps at SS in func (2 endpoints) and hold -0.6 ps at FF (one scan input), both left by the ECO stage. Of the own
-checks, scan shift through all 16 chains, the lane sheet, utilization and the four-state reset on the routed
-netlist pass; the clock check fails on core_clk skew (94.9 ps at SS, limit 80; insertion 349.4 ps, limit 350,
-met). Since then a threshold-voltage stage after the ECO (flow/eco_vt.tcl, ad7df28) swaps cells of paths under
-margin to their SLVT or RVT twin, which needs no routing. On the ninth run's build, continued with that stage (621b99f), `signoff run --only slack,electrical` passed electrical and met setup at every corner (+16.6 ps in func at SS); hold still misses by 0.6 ps at FF on one scan input, scan_in[4], whose input budget the flow counts from a reference register 40.9 ps later than sign-off's, so the flow times it at +75.9 ps and no repair reaches it. No other check ran on that database. Its record is
-runs/2026-12-23-ninth-signoff.rst. The tenth run, a clean checkout of e401cf1 with a 30 ps hold margin for paths
-from input ports in the ECO, was stopped after the ECO's repair sessions, since on its slower machine it could
-not reach sign-off within the working session; it has no sign-off figure (runs/2026-12-23-tenth-run.rst). Trials on
-that run's blocks showed the flow timing as sign-off does in func and leaving gated registers untimed in shift, and
-led to fe9e46f, which frees the clock gates' arcs in the flow's shift sessions and stops the routing stage's detailed
-route after two iterations, since the ECO routes the block again (runs/2026-12-23-route-time-and-shift-gates.rst).
-Continued by hand from the tenth run's global routes with fe9e46f's routing, ECO and Vt stages, the block passed
-sign-off's slack (48 of 48: setup +13.7 ps at SS, hold +7.5 ps at FF in both modes) and electrical checks, and
-failed clocks on core_clk port skew (67.7 ps at SS, limit 58.8, 24 of 336 host port registers); nothing else was
-judged, and no whole run of fe9e46f has been made. Figures that rest on the SRAM macros rest on typical-only models and are
-estimates. Release 1.0 is not cut: the design is not signed off from one unattended run of one commit.
+**The design is not signed off.** The latest run, the eleventh (f16eccc238aa, a clean checkout of e536752 brought
+to 5fabc8d during its ECO stage, with no stage key changed), builds the RTL in which a lane's reset epoch advances
+only at a reset that finds the lane's core side out of reset. It reached the ECO's route, which ended with 468
+markers in one window over data macro 2 (x 200 to 220 um, y 10 to 20 um, 330 of them on M6), on the nets between
+the centre gap and the east pair's channel. The repair stage after it (flow/eco_drc.tcl) routed those nets again and
+read 836 markers, and was stopped. That run has no Vt stage, GDS, views or full sign-off. Its record is
+runs/2026-12-24-eleventh-run.rst. The last full sign-off, the ninth run's (clean checkout of b5d23f0, RTL of
+3d48319), ended with `SIGNOFF FAIL` on slack (setup -8.0 ps at SS, hold -0.6 ps at FF), with 28 checks passed
+(runs/2026-12-23-ninth-signoff.rst). The figures in the table below are those of earlier runs, each named. Figures
+that rest on the SRAM macros rest on typical-only models and are estimates. Release 1.0 is not cut: the design is
+not signed off from one unattended run of one commit.
 
 The picture is the routed design of the ninth run (clean checkout of b5d23f0), drawn by `make image-routed` (signal layers M2 to M7 and the
 M8 and M9 straps): the four lane FIFOs fill the two ends, the data macros stand from the south edge as two pairs,
@@ -78,12 +69,11 @@ Vt stage" the same build continued after its ECO stage with ad7df28 (runs/2026-1
 The outline that 53% starting utilization yields, from the floorplan of run 22bcb021ba5c: core 341.874 x 113.940
 um, die 344.034 x 116.100 um, die_area_um2 = 39,942 (sign-off of the routed database).
 
-**RTL.** The RTL was frozen at commit 616babd, the RTL of run 22bcb021ba5c and of every routed database so far.
-Two faults found by new bench runs since then are fixed in 3d48319, with the failing runs as their reason (Known
-weaknesses below): the lane rotation of the arbiter and the replay queue's wake on a stale entry's removal. The
-same commit adds an assertion on each lane's count of outstanding requests. The bench, coverage and mutant checks
-pass on it (CI on 3d48319), and no routed database has this RTL yet. A later RTL change needs a reason from a
-report, a review or a failing test.
+**RTL.** The RTL is that of e536752. Its last change advances a lane's reset epoch only at a reset that finds the
+lane's core side out of reset (Pistoia-HA specification, Resets); the `lane_reset` bench run pulses a lane's reset
+four and eight times while its read waits for a fill and fails on the RTL before it. The bench, coverage and mutant
+checks of sign-off pass on it, with two surviving mutants (Known weaknesses). No routed database with this RTL has
+been signed off. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Using the repository
 
@@ -96,13 +86,13 @@ scratch disk.
 | --- | --- |
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, every bench run again with the arbiter probe (`make bench-all`), the four-state reset and pointer-code checks, the flow through placement, then the early sign-off, the floorplan check, and placement and throughput goals judged on the placed database side by side (859 s in its last run, on a clean checkout of 4f331f0, within the 20 minutes aimed at; 1,495 s on 8e78958; the function checks are the longest part) |
 | `make place` | synthesis, floorplan, power grid and placement at 850 MHz |
-| `make cts route eco gds` | the clock trees, routing, the ECO stage on the routed block and the GDS |
-| `make views` | the hand-off views: LEF, Liberty for each mode and corner, netlist, SPEF for each corner, SDC for each mode |
+| `make cts route eco gds` | the clock trees, routing, the ECO stage on the routed block, the repair of the ECO route's markers, the threshold-voltage stage and the GDS |
+| `make views` | the hand-off views: LEF, Liberty, SDC for each mode and corner, netlist, SPEF for each corner |
 | `make image`, `make image-routed` | pictures of the placed cells and of the routed layers |
 | `make signoff` | every result from a clean checkout, then the full sign-off and the project's own checks |
 | `make model` | the two Murphi models (outside CI, about ten minutes) |
 | `make bench-all`, `make bench-depths` | every bench run with the arbiter probe, and the workload at FIFO depths 6 and 16 |
-| `make read-views` | reads each hand-off view back in a fresh session of the tool that takes it |
+| `make read-views` | reads each hand-off view back in a fresh session of the tool that takes it, and fails when an SDC view names another `-reference_pin` than sign-off used at the same corner (not yet run on a build) |
 
 The design is placed flat, so no flat-timing script across a hierarchy is needed.
 
@@ -118,6 +108,12 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
 
 ## Known weaknesses
 
+- The eleventh run's ECO route left 468 markers over the south end of data macro 2, on the nets between the centre
+  gap and the east pair's channel (the eviction buffers' gated beat clocks, victim data and the read data of data
+  macros 2 and 3), where M6 is the only horizontal layer. Routing the 49 nets again around the kept wires read 836
+  markers, since their global routes pass through the same window; the global router counts the full M6 capacity
+  over the macros (adjustment 0.0). The ninth run's ECO route of nearly the same design reached 0 markers
+  (runs/2026-12-24-eleventh-run.rst).
 - Detailed routing of the seventh run (d6df8d9) ended at its iteration cap with 314 markers over data macro 1,
   where the nets between the west pair's channel and the centre gap cross it on M6 alone, the only horizontal layer
   over it. The tags stood 3 um east of that macro, so those nets could drop to the lower layers only in that strip
@@ -181,14 +177,12 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   (runs/2026-12-23-route-time-and-shift-gates.rst). The ECO's hold sessions also take every path from an input
   port to a 30 ps margin with delay buffers (flow/port_hold.tcl, e401cf1); none of these changes has been through a
   whole run with sign-off.
-- Port skew of core_clk met in the ninth run by 1.0 ps (57.8 ps at SS, limit 58.8; 77.1 ps in the eighth). The
-  eighth run's late host port registers hung on a leaf net that crossed data macro 3 and on a branch net that
-  crossed data macros 2 and 3; the tree stage now splits such leaves by side and moves tree buffers across the
-  macros again once the leaves stand at their registers (8b4eaa3, b5d23f0). The worst register,
-  u_host_port.response_data[107], still hangs on a branch buffer in the east pair's channel that reaches it across
-  data macro 3, so the margin is thin. On the route of the trials of fe9e46f, whose ECO routed the clock nets again,
-  it read 67.7 ps at SS (24 of 336 registers over), with response_data[107] again the worst
-  (runs/2026-12-23-route-time-and-shift-gates.rst).
+- Port skew of core_clk: the ninth run met it by 1.0 ps (57.8 ps at SS, limit 58.8), and the trial of fe9e46f on
+  the tenth run's global routes missed it at 67.7 ps after the ECO routed the clock nets again, with
+  u_host_port.response_data[107] the worst (runs/2026-12-23-route-time-and-shift-gates.rst). On the eleventh run's
+  routing stage wires every u_host_port register stood within 25.0 ps of the core_clk mean at SS (probe, not
+  sign-off; runs/2026-12-24-eleventh-run.rst). How far the ECO's route moves it was judged only by the partial
+  sign-off given above.
 - On the eighth run's routed netlist the four-state reset run ended with scan_out[2] unknown behind
   u_tag_pipe.p3[137], a chain-end flop with a synchronous reset. The flop takes its reset and holds 0 at the end of
   each core reset; five core cycles after release it loads an MSHR row tag bit from the MSHR register file macro,
