@@ -4,9 +4,8 @@ Pistoia-HA integration notes
 Pistoia-HA is delivered as one hard block, a 3:1 strip of 344.034 x 116.100 um placed between the emulator-link I/O
 slice on its north edge and the CXL controller on its south edge. Signals route on M1 to M7, and M8 and M9 carry
 power alone. The ports and their protocols are given in the Pistoia-HA interface, and the floorplan is derived in the
-Pistoia-HA specification, Floorplan. Measured figures below come from run 22bcb021ba5c with the flow of 55d8fde
-(Pistoia-HA runs, Second full sign-off). That run ended with ``SIGNOFF FAIL``, so its views carry the setup, hold,
-slew and clock misses that the record lists.
+Pistoia-HA specification, Floorplan. Each measured figure below names its run. No run has been signed off, so
+any views built today carry the misses that the run records list.
 
 Pins
 ----
@@ -87,9 +86,10 @@ forwards half_clk on five output pins.
      - half_clk forwarded to the configuration hub through the same DDR cell. The AXI4-Lite budgets count from it.
 
 The host port budgets count from the mean ``core_clk`` arrival at the block's registers, so the controller's port
-registers must see ``core_clk`` at that same time. The block's tree measured 82.3 ps of skew and up to 354.2 ps of
-insertion at SS, against the specification's 80 ps and 350 ps (``make clock-check`` on the routed database of the
-run above). half_clk insertion from the ``core_clk`` pin measured 378.8 ps (limit 420 ps).
+registers must see ``core_clk`` at that same time. On the ninth run's routed block (clean checkout of b5d23f0,
+Pistoia-HA runs) the tree measured 94.9 ps of skew and up to 349.4 ps of insertion at SS, against the
+specification's 80 ps and 350 ps, and 76.6 ps and 245.9 ps at FF (``make clock-check``). half_clk insertion from
+the ``core_clk`` pin measured 356.9 ps at SS (limit 420 ps).
 
 Port budgets
 ------------
@@ -218,10 +218,11 @@ between the two rails. The power-grid script builds the rest of the grid below t
 The LEF view obstructs every layer that the block occupies over its whole area, so plan no chip routing across it.
 
 The specification limits the static IR drop to 3% of the supply on each rail, and the chip's drop up to the block's
-pins adds to the block's own. The sign-off of run 22bcb021ba5c with the flow of 55d8fde measured 1.85% on VDD and
-1.73% on VSS inside the block, at the 0.63 V slow-corner supply and the workload's power of 51.4 mW. These are
-estimates, because the SRAM macro models are typical-only. Your grid up to the block's pins may therefore drop at
-most 1.15% on VDD and 1.27% on VSS, 7.2 mV and 8.0 mV. The analysis fed each rail at all of its M9 pins, so connect
+pins adds to the block's own. The sign-off of the ninth run (clean checkout of b5d23f0) measured an IR drop of
+2.06% inside the block at the 0.63 V slow-corner supply and the workload's power of
+51.7 mW. This is an estimate, because the SRAM macro models are typical-only. Your grid up to the block's pins may
+therefore drop at most 0.94% on each rail (5.9 mV). That run's report gives one figure, which is applied to both
+rails here, so the share is not split by rail. The analysis fed each rail at all of its M9 pins, so connect
 every strap of both rails.
 
 Scan and test
@@ -295,7 +296,9 @@ Liberty model times a port differently from the budgets above, the budgets and t
 stand.
 
 ``make read-views`` reads each view back in a fresh session of the tool that takes it and fails on any error, or on
-any warning that it does not name as known. On the views of the third run (flow of d17fad5) it passed: the LEF in
+any warning that it does not name as known. It also fails when an SDC view's budget counts from another register
+than sign-off's constraints as read at the same corner (``SIGNOFF_OUT``, by default ``build/signoff/full``); that
+comparison has not yet run on a build. On the views of the third run (flow of d17fad5) the rest passed: the LEF in
 OpenROAD and the GDS in KLayout agree with the die, and the netlist with each corner's SPEF and each mode's SDC
 times in OpenSTA as the flow's own extracted timing does. The Liberty models have no arcs for the AXI4-Lite and
 transmit pins, which half_clk and axil_aclk clock, so you time those ports with the netlist, SPEF and SDC views.
