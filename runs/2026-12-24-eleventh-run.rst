@@ -72,11 +72,66 @@ every corner, so since 0e7dbbc the views hold one SDC for each mode and corner.
 Sign-off
 --------
 
-``signoff run signoff/pistoia_ha.toml --only slack,clocks,electrical -D layout=5_4_eco`` was started on the ECO's
-routed database (markers and all) at the end of the working session; its result is not part of this record.
+``signoff run signoff/pistoia_ha.toml --only slack,clocks,electrical -D layout=5_4_eco -j 6`` ran on the ECO's
+routed database, markers and all, before any Vt stage:
 
-Not run on this build: the Vt stage, finishing, GDS, the views and their read-back, the full sign-off and the own
-checks.
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 432 s
+         fail slew/func/SS: 27 pins over; worst slew_split_1_114161/A 0.334 ns (at most 0.32), _074432_/B 0.3316 ns (at most 0.32)
+         fail slew/shift/SS: 27 pins over; worst slew_split_1_114161/A 0.334 ns (at most 0.32), _074432_/B 0.3316 ns (at most 0.32)
+   PASS  slack        48 of 48 items passed, 434 s
+
+Worst slack from its timing tables, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +0.7
+     - +26.7
+     - +32.7
+     - +26.3
+     - +15.5
+     - +5.9
+   * - shift
+     - +665.8
+     - +805.7
+     - +886.8
+     - +26.3
+     - +15.5
+     - +5.9
+
+The clocks check failed on port skew by about 1 ps, on one register that is not in the host port:
+
+.. code-block:: text
+
+   FAIL  clocks       37 of 40 items passed, 1115 s
+         fail port_skew/func/SS/core_clk: 0.060013 ns (at most 0.0588), u_replay_queue.wake_held$_SDFF_PN0_/CLK at 0.292, mean 0.232; 1 of 336 port registers over
+         fail port_skew/func/TT/core_clk: 0.059257 ns (at most 0.0588), ...; 1 of 336 port registers over
+         fail port_skew/func/FF/core_clk: 0.059481 ns (at most 0.0588), ...; 1 of 336 port registers over
+
+Which port path reaches u_replay_queue.wake_held, and why its clock arrives 60 ps after the mean, was not traced.
+
+The 27 slew misses were not traced. The wires over data macro 2 carry markers, so every figure here is of a route
+that is not clean.
+
+The comparison of budget references that ``make read-views`` makes (flow/read_views.tcl, budget_references) was
+run alone on the SDC files at hand. Sign-off's func constraints as read at FF on this database against themselves
+gave the same register for every clock (core_clk u_data_array.g_queue[0].u_queue.entry[7], half_clk and the four
+receive clocks their own). The flow's FF reading of 5_2_eco_setup.odb against them failed, as it must:
+``core_clk budgets count from u_fill_buffers.g_buffer[1].u_store.g_beat[3].beat_data[13]$_DFF_P_/CLK in the SDC
+view and from u_data_array.g_queue[0].u_queue.entry[7]$_SDFF_PN0_/CLK in sign-off``.
+
+Not run on this build: the Vt stage, finishing, GDS, the views and their read-back, the other sign-off checks and
+the own checks.
 
 What is open
 ------------

@@ -14,7 +14,10 @@ to 5fabc8d during its ECO stage, with no stage key changed), builds the RTL in w
 only at a reset that finds the lane's core side out of reset. It reached the ECO's route, which ended with 468
 markers in one window over data macro 2 (x 200 to 220 um, y 10 to 20 um, 330 of them on M6), on the nets between
 the centre gap and the east pair's channel. The repair stage after it (flow/eco_drc.tcl) routed those nets again and
-read 836 markers, and was stopped. That run has no Vt stage, GDS, views or full sign-off. Its record is
+read 836 markers, and was stopped. That run has no Vt stage, GDS, views or full sign-off. `signoff run --only slack,clocks,electrical` on its ECO
+database passed slack (setup +0.7 ps at SS, hold +5.9 ps at FF, both modes) and failed electrical (27 pins over the
+slew limit at SS, worst 334.0 ps against 320) and clocks (core_clk port skew 60.0 ps at SS against 58.8, on
+u_replay_queue.wake_held alone). Its record is
 runs/2026-12-24-eleventh-run.rst. The last full sign-off, the ninth run's (clean checkout of b5d23f0, RTL of
 3d48319), ended with `SIGNOFF FAIL` on slack (setup -8.0 ps at SS, hold -0.6 ps at FF), with 28 checks passed
 (runs/2026-12-23-ninth-signoff.rst). The figures in the table below are those of earlier runs, each named. Figures
@@ -181,8 +184,8 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   the tenth run's global routes missed it at 67.7 ps after the ECO routed the clock nets again, with
   u_host_port.response_data[107] the worst (runs/2026-12-23-route-time-and-shift-gates.rst). On the eleventh run's
   routing stage wires every u_host_port register stood within 25.0 ps of the core_clk mean at SS (probe, not
-  sign-off; runs/2026-12-24-eleventh-run.rst). How far the ECO's route moves it was judged only by the partial
-  sign-off given above.
+  sign-off; runs/2026-12-24-eleventh-run.rst). After its ECO route sign-off read 60.0 ps at SS on one register,
+  u_replay_queue.wake_held, not in the host port; that path was not traced.
 - On the eighth run's routed netlist the four-state reset run ended with scan_out[2] unknown behind
   u_tag_pipe.p3[137], a chain-end flop with a synchronous reset. The flop takes its reset and holds 0 at the end of
   each core reset; five core cycles after release it loads an MSHR row tag bit from the MSHR register file macro,
