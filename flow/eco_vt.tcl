@@ -116,6 +116,7 @@ for {set pass 1} {$pass <= $vt_eco_passes} {incr pass} {
         foreach inst $cells {
             if {[[$inst getMaster] isBlock] || [on_clock $inst]} continue
             if {$delay eq "min" && [regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} continue
+            if {$delay eq "min" && [odb::dbBoolProperty_find $inst vt_slew] ne "NULL"} continue
             set twin [vt_twin $inst $flavor]
             if {$twin eq "NULL"} continue
             $inst swapMaster $twin
@@ -138,4 +139,45 @@ if {$swapped > $vt_eco_max_cells} {
 puts "eco vt: $swapped cells swapped to their ${flavor}VT twin"
 report_worst_slack -$delay -digits 1
 report_tns -$delay -digits 1
+
+# Drivers of slow edges at SS go to their SLVT twin
+# The ECO's repair of slew is timed on the wires that its route then replaces:
+# on the eleventh run's ECO route, 27 load pins of two fanout buffers' nets
+# read up to 334 ps at SS against the cells' 320 ps limit. The driver of each
+# net with a pin over the target, and each driver whose own output is over it,
+# takes its SLVT twin, whose metal is the same and whose drive is stronger.
+# The cells are marked, and the hold steps leave them alone.
+if {$step eq "setup"} {
+    set drivers {}
+    set slow_pins 0
+    foreach pin [get_pins -hierarchical *] {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew <= $vt_slew_target} continue
+        incr slow_pins
+        if {[get_property $pin direction] eq "output"} {
+            set driver $pin
+        } else {
+            set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        }
+        foreach d $driver {
+            if {[catch {sta::sta_to_db_inst [$d instance]} inst] || $inst eq "NULL" || $inst eq ""} continue
+            if {$inst ni $drivers} {
+                lappend drivers $inst
+            }
+        }
+    }
+    set slew_swapped 0
+    foreach inst $drivers {
+        if {[[$inst getMaster] isBlock] || [on_clock $inst]} continue
+        set twin [vt_twin $inst SL]
+        if {$twin ne "NULL"} {
+            $inst swapMaster $twin
+            incr slew_swapped
+        }
+        odb::dbBoolProperty_create $inst vt_slew 1
+    }
+    puts "eco vt: $slow_pins pins over $vt_slew_target ps at SS, [llength $drivers] drivers, $slew_swapped swapped to their SLVT twin"
+    puts "eco vt: [sta::max_slew_violation_count] pins over their slew limit after the swap"
+    report_worst_slack -max -digits 1
+}
 write_db $build/results/$output.odb

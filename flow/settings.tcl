@@ -136,6 +136,9 @@ set vt_eco_port_hold_margin 25
 set vt_eco_passes 4
 set vt_eco_paths 500
 set vt_eco_max_cells 600
+# Target, in ps, for the slew at SS of every pin after the swap of their
+# drivers to SLVT; the cells' limit there is 320 ps
+set vt_slew_target 305
 
 # Clock
 set clock_vt SLVT
@@ -172,13 +175,22 @@ set hold_buffer_pct 30
 # Routing
 set route_bottom M2
 set route_adjustment 0.25
-# M6 keeps its full capacity: nets between each data pair's channel and the
-# centre gap cross the inner data macro, which blocks M1 to M4, on M6 alone.
+# Nets between each data pair's channel and the centre gap cross the inner
+# data macro, which blocks M1 to M4, on M6 alone. With M6 at its full
+# capacity, the eleventh run's global routes after the ECO's repairs filled
+# 26 rows of M6 over data macro 2 past 90% of their free tracks, up to 250%
+# in a row beside a supply strap (make m6-demand), and its detailed route
+# left 468 markers there. With 0.10 the routing stage's global routes of that
+# run's tree database filled 3 such rows instead of 8, for 4% more wire
+# (1,116,268 um against 1,072,926), with no overflow; 0.15 and 0.20, which
+# leave 7 of 9 tracks a row, were still removing overflow after 28 extra
+# iterations. Region adjustments on M6 over the macros raised its capacity
+# instead (GRT-0113, underflow where a strap leaves none).
 # M2 and M3 give up more of theirs: in run 22bcb021ba5c global routing used
 # 38% of M2 and 39% of M3 against 14% of M5 and 2% of M7, the detailed router
 # left 38,158 markers after its first iteration, most of them on M2 and M3
 # where the cells' pins are reached, and took 3 h 43 min at 12 threads.
-set route_layer_adjustments {M2 0.6 M3 0.45 M4 0.3 M5 0.15 M6 0.0 M7 0.15}
+set route_layer_adjustments {M2 0.6 M3 0.45 M4 0.3 M5 0.15 M6 0.10 M7 0.15}
 set route_iterations 12
 # The routing stage's detailed route stops after the iteration of this number
 # (the router counts from 0, so 1 gives two iterations). Its wires only give
