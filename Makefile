@@ -123,7 +123,7 @@ $(RESULTS)/5_route.odb: $(BUILD)/route.key
 # Engineering change on the routed block: the shift clock leg, slew, load and
 # setup at the slow corner, hold at the fast corner in func, then in shift
 $(BUILD)/eco.key: $(RESULTS)/5_route.odb FORCE
-	$(call key,$< flow/setup.tcl flow/parasitics.tcl flow/route_layers.tcl flow/eco.tcl flow/port_hold.tcl constraints/func.sdc constraints/shift.sdc,Design Synthesis Macros Layers Repair Clock Routing ECO)
+	$(call key,$< flow/setup.tcl flow/parasitics.tcl flow/route_layers.tcl flow/eco.tcl flow/eco_route.tcl flow/port_hold.tcl flow/port_leaves.tcl constraints/func.sdc constraints/shift.sdc,Design Synthesis Macros Layers Repair Clock Routing ECO)
 
 $(RESULTS)/5_2_eco_setup.odb: $(BUILD)/eco.key
 	ECO_STEP=setup $(TIME) openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl > $(LOGS)/5_2_eco_setup.log 2>&1 || (tail -20 $(LOGS)/5_2_eco_setup.log; exit 1)
@@ -144,7 +144,7 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_4_eco_shift.odb
 # Markers that the ECO's route leaves: their nets are stripped and routed again
 # around the kept wires, or a clean route is passed on
 $(BUILD)/eco_drc.key: $(RESULTS)/5_4_eco.odb FORCE
-	$(call key,$< flow/setup.tcl flow/eco_drc.tcl,Design Synthesis Macros Layers Routing ECO)
+	$(call key,$< flow/setup.tcl flow/eco_drc.tcl flow/eco_route.tcl,Design Synthesis Macros Layers Routing ECO)
 
 $(RESULTS)/5_4_eco_drc.odb: $(BUILD)/eco_drc.key
 	$(TIME) openroad -exit -no_init flow/eco_drc.tcl > $(LOGS)/5_4_eco_drc.log 2>&1 || (tail -20 $(LOGS)/5_4_eco_drc.log; exit 1)

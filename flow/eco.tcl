@@ -59,15 +59,9 @@ if {$step eq "route"} {
         }
     }
     puts "eco: every signal wire stripped ($stripped nets), routed again from the guides"
-    set_thread_count $eco_route_threads
-    set_routing_layers -signal $route_bottom-[lindex $signal_layers 1] -clock [lindex $clock_layers 0]-[lindex $clock_layers 1]
-    set start [clock seconds]
-    detailed_route \
-        -output_drc $build/reports/5_4_eco_drc.rpt \
-        -droute_end_iter $route_iterations \
-        -verbose 1
-    puts "eco: $stripped nets routed in [expr {[clock seconds] - $start}] s, $unrouted of them changed by the repairs"
-    check_antennas -report_file $build/reports/5_4_eco_antenna.txt
+    source flow/eco_route.tcl
+    set seconds [eco_detailed_route $build/reports/5_4_eco_drc.rpt $build/reports/5_4_eco_antenna.txt]
+    puts "eco: $stripped nets routed in $seconds s, $unrouted of them changed by the repairs"
     write_db $build/results/$output.odb
     exit
 }
@@ -133,6 +127,10 @@ global_route -start_incremental
 set touched_nets {}
 
 if {$step eq "setup"} {
+    # Port registers clocked far from the mean go to a nearer leaf first
+    # (port_leaves.tcl), so that the repairs time their new clock
+    source flow/port_leaves.tcl
+    set touched_nets [port_leaf_moves $eco_port_leaf_limit $eco_port_leaf_reach $eco_port_leaf_step]
     # Repair slew and load on the routed wires, then setup
     # The margins cover the new wires, timed as pin loads until they are
     # routed.
@@ -166,7 +164,7 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {[dict size $before] - [llength $kept]}]
 puts "eco: [llength $changed] cells new or resized, $removed removed or resized"
-if {![llength $changed] && !$removed} {
+if {![llength $changed] && !$removed && ![llength $touched_nets]} {
     puts "eco: nothing to change, $input.odb passed on"
     file copy -force $build/results/$input.odb $build/results/$output.odb
     exit

@@ -60,13 +60,7 @@ dict for {name _} $marker_nets {
     }
 }
 puts "eco drc: $stripped wires stripped"
-set_thread_count $eco_route_threads
-set_routing_layers -signal $route_bottom-[lindex $signal_layers 1] -clock [lindex $clock_layers 0]-[lindex $clock_layers 1]
-set start [clock seconds]
-detailed_route \
-    -output_drc $build/reports/5_4_eco_drc_repair.rpt \
-    -droute_end_iter $route_iterations \
-    -verbose 1
-puts "eco drc: $stripped nets routed again in [expr {[clock seconds] - $start}] s"
-check_antennas -report_file $build/reports/5_4_eco_drc_antenna.txt
+source flow/eco_route.tcl
+set seconds [eco_detailed_route $build/reports/5_4_eco_drc_repair.rpt $build/reports/5_4_eco_drc_antenna.txt]
+puts "eco drc: $stripped nets routed again in $seconds s"
 write_db $build/results/5_4_eco_drc.odb

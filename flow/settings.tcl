@@ -112,6 +112,13 @@ set eco_port_hold_buffer BUFx2_ASAP7_75t_R
 set eco_port_hold_passes 4
 set eco_port_hold_max_cells 200
 set eco_port_hold_setup_floor 100
+# Port registers of core_clk clocked further than this, in ps, from the mean
+# arrival at SS move to the register tree's leaf within reach, in um, whose
+# sinks are clocked nearest the mean, if that gains at least the step, in ps
+# (port_leaves.tcl). The specification allows 5% of the period, 58.8 ps.
+set eco_port_leaf_limit 45
+set eco_port_leaf_reach 20
+set eco_port_leaf_step 15
 # At most this many new or resized cells by ECO on the routed block; 0 passes
 # the routed block on unchanged. The seventh run missed on 7 setup and 8 shift
 # hold endpoints, 1 slew and 1 load pin; the ninth run's hold session changed
