@@ -162,7 +162,7 @@ $(BUILD)/reports/5_4_eco_report_%.done: $(RESULTS)/5_4_eco.odb
 # in func, then in shift, to their RVT twin; twins have the same metal, so
 # nothing is routed again. The result is timed as above.
 $(BUILD)/vt.key: $(RESULTS)/5_4_eco_drc.odb FORCE
-	$(call key,$< flow/setup.tcl flow/parasitics.tcl flow/eco_vt.tcl constraints/func.sdc constraints/shift.sdc,Design Synthesis Macros Layers Vt)
+	$(call key,$< flow/setup.tcl flow/parasitics.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl constraints/func.sdc constraints/shift.sdc,Design Synthesis Macros Layers Vt)
 
 $(RESULTS)/5_5_eco_vt_setup.odb: $(BUILD)/vt.key
 	VT_STEP=setup $(TIME) openroad -exit -no_init -threads $(NUM_CORES) flow/eco_vt.tcl > $(LOGS)/5_5_eco_vt_setup.log 2>&1 || (tail -20 $(LOGS)/5_5_eco_vt_setup.log; exit 1)

@@ -89,6 +89,7 @@ proc on_clock {inst} {
 # Swap the cells of every path under the margin, pass by pass, until none is
 # left or no cell on them can change. Hold swaps leave registers alone, whose
 # slower clock-to-output would cost the paths they start.
+set swaps [dict create]
 set swapped 0
 for {set pass 1} {$pass <= $vt_eco_passes} {incr pass} {
     # Each search frees the paths of the one before, so each list is used
@@ -120,6 +121,7 @@ for {set pass 1} {$pass <= $vt_eco_passes} {incr pass} {
             set twin [vt_twin $inst $flavor]
             if {$twin eq "NULL"} continue
             $inst swapMaster $twin
+            dict set swaps [$inst getName] [list [$twin getName] 0]
             incr changed
         }
     }
@@ -174,10 +176,34 @@ if {$step eq "setup"} {
             $inst swapMaster $twin
             incr slew_swapped
         }
-        odb::dbBoolProperty_create $inst vt_slew 1
+        dict set swaps [$inst getName] [list [[$inst getMaster] getName] 1]
     }
     puts "eco vt: $slow_pins pins over $vt_slew_target ps at SS, [llength $drivers] drivers, $slew_swapped swapped to their SLVT twin"
     puts "eco vt: [sta::max_slew_violation_count] pins over their slew limit after the swap"
     report_worst_slack -max -digits 1
 }
-write_db $build/results/$output.odb
+
+# Write the swaps into a fresh copy of the input database
+# This session ran extract_parasitics, which drops the detailed router's
+# patches from its database: the twelfth run's Vt stage wrote its database
+# here, and sign-off's drc read 22,447 V1 enclosures on M2 and 19 shapes
+# missing from the GDS. eco_vt_apply.tcl writes the output instead.
+set list_file $build/results/${output}_swaps.txt
+set sink [open $list_file w]
+dict for {name entry} $swaps {
+    puts $sink [list $name {*}$entry]
+}
+close $sink
+set ::env(VT_INPUT) $input
+set ::env(VT_OUTPUT) $output
+set ::env(VT_SWAPS) $list_file
+if {[catch {exec openroad -exit -no_init flow/eco_vt_apply.tcl 2>@1} result]} {
+    puts $result
+    puts "eco vt: the session that writes $output.odb failed"
+    exit 1
+}
+puts [lindex [split [string trim $result] "\n"] end]
+if {![regexp "eco vt apply: [dict size $swaps] cells written" $result]} {
+    puts "eco vt: $output.odb was not written with the [dict size $swaps] swapped cells"
+    exit 1
+}
