@@ -4,8 +4,9 @@ Pistoia-HA integration notes
 Pistoia-HA is delivered as one hard block, a 3:1 strip of 344.034 x 116.100 um placed between the emulator-link I/O
 slice on its north edge and the CXL controller on its south edge. Signals route on M1 to M7, and M8 and M9 carry
 power alone. The ports and their protocols are given in the Pistoia-HA interface, and the floorplan is derived in the
-Pistoia-HA specification, Floorplan. Each measured figure below names its run. No run has been signed off, so
-any views built today carry the misses that the run records list.
+Pistoia-HA specification, Floorplan. Each measured figure below names its run. The block handed off is that of
+the twelfth run, whose sign-off ended in ``SIGNOFF FAIL`` on one clock pin over the slew limit; the views built
+from it carry that miss and the clock tree's skew and insertion misses below.
 
 Pins
 ----
@@ -86,10 +87,11 @@ forwards half_clk on five output pins.
      - half_clk forwarded to the configuration hub through the same DDR cell. The AXI4-Lite budgets count from it.
 
 The host port budgets count from the mean ``core_clk`` arrival at the block's registers, so the controller's port
-registers must see ``core_clk`` at that same time. On the ninth run's routed block (clean checkout of b5d23f0,
-Pistoia-HA runs) the tree measured 94.9 ps of skew and up to 349.4 ps of insertion at SS, against the
-specification's 80 ps and 350 ps, and 76.6 ps and 245.9 ps at FF (``make clock-check``). half_clk insertion from
-the ``core_clk`` pin measured 356.9 ps at SS (limit 420 ps).
+registers must see ``core_clk`` at that same time. On the twelfth run's routed block, the block handed off
+(Pistoia-HA runs), the tree measured 119.2 ps of skew and up to 379.1 ps of insertion at SS, against the
+specification's 80 ps and 350 ps, and 100.8 ps and 271.3 ps at FF (``make clock-check``). Sign-off put the mean
+``core_clk`` arrival at the registers at 273.9 ps at SS and 184.8 ps at FF, with each of its 336 port registers
+within 30.1 ps of it at SS and 31.4 ps at FF. half_clk insertion from the ``core_clk`` pin measured 364.3 ps at SS (limit 420 ps).
 
 Port budgets
 ------------
@@ -218,12 +220,11 @@ between the two rails. The power-grid script builds the rest of the grid below t
 The LEF view obstructs every layer that the block occupies over its whole area, so plan no chip routing across it.
 
 The specification limits the static IR drop to 3% of the supply on each rail, and the chip's drop up to the block's
-pins adds to the block's own. The sign-off of the ninth run (clean checkout of b5d23f0) measured an IR drop of
-2.06% inside the block at the 0.63 V slow-corner supply and the workload's power of
-51.7 mW. This is an estimate, because the SRAM macro models are typical-only. Your grid up to the block's pins may
-therefore drop at most 0.94% on each rail (5.9 mV). That run's report gives one figure, which is applied to both
-rails here, so the share is not split by rail. The analysis fed each rail at all of its M9 pins, so connect
-every strap of both rails.
+pins adds to the block's own. The sign-off of the twelfth run (Pistoia-HA runs), the block handed off, measured
+12.95 mV (2.06%) on VDD and 12.73 mV (2.02%) on VSS inside the block at the 0.63 V slow-corner supply and the
+workload's power of 51.7 mW. These are estimates, because the SRAM macro models are typical-only. Your grid up
+to the block's pins may therefore drop at most 0.94% on VDD (5.9 mV) and 0.98% on VSS (6.2 mV). The analysis fed
+each rail at all of its M9 pins, so connect every strap of both rails.
 
 Scan and test
 -------------
@@ -297,10 +298,10 @@ stand.
 
 ``make read-views`` reads each view back in a fresh session of the tool that takes it and fails on any error, or on
 any warning that it does not name as known. It also fails when an SDC view's budget counts from another register
-than sign-off's constraints as read at the same corner (``SIGNOFF_OUT``, by default ``build/signoff/full``); that
-comparison has not yet run on a build. On the views of the third run (flow of d17fad5) the rest passed: the LEF in
-OpenROAD and the GDS in KLayout agree with the die, and the netlist with each corner's SPEF and each mode's SDC
-times in OpenSTA as the flow's own extracted timing does. The Liberty models have no arcs for the AXI4-Lite and
+than sign-off's constraints as read at the same corner (``SIGNOFF_OUT``, by default ``build/signoff/full``). On the
+twelfth run's views every session passed: the LEF in OpenROAD and the GDS in KLayout agree with the die, every SDC
+view's budgets count from sign-off's registers, and the netlist with each corner's SPEF and each mode's SDC times in
+OpenSTA to the same worst slack as sign-off. The Liberty models have no arcs for the AXI4-Lite and
 transmit pins, which half_clk and axil_aclk clock, so you time those ports with the netlist, SPEF and SDC views.
 
 - LEF, in openroad with the kit's technology LEF. The size must equal the die of the final DEF, the supply pins

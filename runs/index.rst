@@ -426,3 +426,17 @@ recording sign-off run on the eighth run's build (pending list of 37a1701; 2026-
      - 3,963 after two iterations in 50 min; ECO route 468 markers after 13 iterations in 1 h 58 min
      - not counted here
      - 2026-12-24-eleventh-run.rst
+   * - f16eccc238aa, twelfth run, checkout of 935974b brought to cbd7d0c before its ECO and to e4a2547 before its
+       Vt stage, on the eleventh run's databases up to the tree
+     - as the eleventh run; M6 at 0.10 at global routing, port registers moved to nearer leaves, slew pass in the
+       Vt stage, Vt swaps written without extraction
+     - GDS, views and ``SIGNOFF FAIL`` (28 checks passed; electrical failed on one clock pin, 341 ps against 320 at
+       SS); own clock check missed skew (119.2 ps) and insertion (379.1 ps) at SS
+     - +12.2 at global route after repair, -21.9 extracted before the ECO, -34.2 on the ECO's route, +5.7 in
+       sign-off after the Vt stage
+     - 0.0 in sign-off
+     - +6.7 at FF in func and shift in sign-off (-27.2 and -21.7 before the ECO; 476 and 136 cells)
+     - 0
+     - 4,636 after two iterations in 43 min; ECO route 0 markers after eight iterations in 60 min
+     - 89,678 placed (75,756 after synthesis)
+     - 2026-12-24-twelfth-run.rst
