@@ -97,13 +97,14 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
 
 ## Known weaknesses
 
-- The core_clk tree misses the specification's skew limit of 80 ps at SS (`make clock-check`; 119.2 ps in the twelfth run, with 379.1 ps of insertion against 350),
-  and the item stays in signoff/pending. The macros block M1 to M4 and only M6 crosses them east to west, so tree
+- The core_clk tree misses the specification's limits at SS: skew 119.2 ps against 80 and insertion 379.1 ps
+  against 350 in the twelfth run (`make clock-check`), and the item stays in signoff/pending. The macros block M1 to M4 and only M6 crosses them east to west, so tree
   nets that cross a data macro column run round its north end, and the tree builder places its branch buffers by
   geometry alone. The tree stage drives each clock gate's leaves from one buffer on each side of the columns and
-  keeps register leaves and branch nets on their side, which brought the skew from about 120 ps to the figure
-  above (runs/2026-12-22-tree-sides-and-slew-split.rst). A trunk that enters each channel from the north band has
-  not been built.
+  keeps register leaves and branch nets on their side, which brought the skew from about 120 ps to 94.9 ps and the
+  insertion to 349.4 ps in the ninth run (runs/2026-12-22-tree-sides-and-slew-split.rst). The twelfth run has
+  nearly the same tree on nearly the same placement; how much of its rise comes from the clock nets' routes with
+  M6 at 0.10 was not measured. A trunk that enters each channel from the north band has not been built.
 - One clock pin misses the slew limit at SS: the input of clkbuf_side_7 of lane 0's beat clock gate
   (g_rx[0].u_fifo.u_beat_clock_gate, ICGx4 in SLVT at x 123.6 um) reads 341 ps against 320, at the end of a net of
   about 100 um to x 222.5 um. The tree stage gives each clock gate one side buffer on each side of the data macro
@@ -114,8 +115,8 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   leaves beyond data macro 3 arrive 60 to 80 ps after the mean, and flow/port_leaves.tcl moves a port register on
   them to a leaf within 20 um nearer the mean. In the twelfth run it moved u_replay_queue.wake_held; the first
   stages of the reset synchronizers of lanes 2 and 3 stood 57.3 and 59.9 ps from the mean on the flow's measure,
-  with no leaf in reach, and on the final wires sign-off's port skew check read at most 30.1 ps at SS (limit 58.8); whether it counts
-  those first stages among its port registers was not checked.
+  with no leaf in reach. On the final wires sign-off's port skew check read at most 30.1 ps at SS (limit 58.8);
+  whether it counts those first stages among its port registers was not checked.
 - Nets between each data pair's channel and the centre gap cross the inner data macro on M6 alone, the only
   horizontal layer over it. Global routing keeps 10% of M6 free; even so, on the guides that the ECO's route
   followed, 19 rows of M6 over data macro 2 stood over 90% of their free tracks (peak 133.3%), and 9 over data macro
@@ -133,10 +134,12 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   of paths still under margin to their SLVT or RVT twin, which needs no routing, and writes them into a fresh copy
   of the routed database, since the session that extracts the wires loses the router's patches.
 - The hand-off SDC views are written per mode and corner. Each port budget names the register nearest the mean
-  clock arrival as its `-reference_pin`, and sign-off chooses that register at each corner. In the twelfth run all six SDC views named sign-off's register for every clock (`make read-views`).
+  clock arrival as its `-reference_pin`, and sign-off chooses that register at each corner. In the twelfth run
+  all six SDC views named sign-off's register for every clock (`make read-views`); a chip that reads the views of
+  another corner than the one it times gets another register's arrival.
 - The timing models have no arcs for the AXI4-Lite and transmit pins, whose budgets count from forwarded clocks.
   Time those pins with the netlist, SPEF and SDC views.
-- At the end of the core reset 9 of the 16 scan_out bits stay unknown on the routed netlist, each behind a chain-end
+- At the end of the core reset 7 of the 16 scan_out bits stay unknown on the routed netlist, each behind a chain-end
   flop without reset, and scan_out carries nothing in functional mode. A half_clk chain end with a synchronous reset
   would not be covered by the four-state reset check, since half_clk stops during the core reset; there is none.
 - Two mutants survive the bench. `!ready[position]` stuck at 1 in ha_way_queue (line 126) raises way 1's blocked
