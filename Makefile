@@ -23,7 +23,7 @@ export RTL_FILES
 
 include tb/bench.mk
 
-.PHONY: all model xstate xstate-netlist gray synth floorplan place cts route eco eco-report final gds views lef lib netlist spef sdc signoff congestion m6-demand image image-routed early check-floorplan check-floorplan-bad parasitics-bad own-checks lane-sheet lane-sheet-bad clock-check clock-check-bad util-check util-check-bad read-views ci clean-flow FORCE
+.PHONY: all model xstate xstate-netlist gray synth floorplan place cts route eco eco-report final gds views lef lib netlist spef sdc signoff congestion m6-demand image image-routed early check-floorplan check-floorplan-bad via-pairs-bad parasitics-bad own-checks lane-sheet lane-sheet-bad clock-check clock-check-bad util-check util-check-bad read-views ci clean-flow FORCE
 
 all: gds
 
@@ -141,14 +141,15 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_4_eco_shift.odb
 	ECO_STEP=route $(TIME) openroad -exit -no_init flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 || (tail -20 $(LOGS)/5_4_eco.log; exit 1)
 	@grep -E "^eco|Number of violations" $(LOGS)/5_4_eco.log | tail -4
 
-# Markers that the ECO's route leaves: their nets are stripped and routed again
-# around the kept wires, or a clean route is passed on
+# Markers that the ECO's route leaves, and V1 cuts corner to corner under the
+# design rule manual's 23 nm: their nets are stripped and routed again around
+# the kept wires, or a clean route is passed on
 $(BUILD)/eco_drc.key: $(RESULTS)/5_4_eco.odb FORCE
-	$(call key,$< flow/setup.tcl flow/eco_drc.tcl flow/eco_route.tcl,Design Synthesis Macros Layers Routing ECO)
+	$(call key,$< flow/setup.tcl flow/eco_drc.tcl flow/eco_route.tcl flow/via_pairs.tcl,Design Synthesis Macros Layers Routing ECO)
 
 $(RESULTS)/5_4_eco_drc.odb: $(BUILD)/eco_drc.key
 	$(TIME) openroad -exit -no_init flow/eco_drc.tcl > $(LOGS)/5_4_eco_drc.log 2>&1 || (tail -20 $(LOGS)/5_4_eco_drc.log; exit 1)
-	@grep -E "^eco drc|Number of violations" $(LOGS)/5_4_eco_drc.log | tail -4
+	@grep -E "^eco drc: (round|[0-9]|SKIPPED)|Number of violations" $(LOGS)/5_4_eco_drc.log | tail -8
 
 # Timing of the changed block on its extracted wires, one session a corner and mode
 ECO_REPORTS := $(foreach check,func_slow func_fast shift_fast,$(BUILD)/reports/5_4_eco_report_$(check).done)
@@ -286,6 +287,17 @@ early: $(RESULTS)/3_place.odb
 check-floorplan: $(RESULTS)/3_place.odb
 	openroad -python -exit flow/check_floorplan.py $< flow/settings.tcl
 
+# The routing repair's V1 corner finder on a drawn case must name its one pair
+via-pairs-bad:
+	@mkdir -p build
+	@if openroad -exit -no_init flow/via_pairs_case.tcl > build/via_pairs_bad.log 2>&1; then \
+	    tail -1 build/via_pairs_bad.log; echo "via-pairs-bad: the finder passed a pair 20.1 nm apart"; exit 1; \
+	elif grep -q "^via pairs: near_a and near_b at" build/via_pairs_bad.log && grep -q "^via pairs: 1 pairs among 6 V1 cuts" build/via_pairs_bad.log; then \
+	    grep "^via pairs:" build/via_pairs_bad.log; echo "via-pairs-bad: the finder failed as it must"; \
+	else \
+	    tail -5 build/via_pairs_bad.log; echo "via-pairs-bad: failed for another reason"; exit 1; \
+	fi
+
 # The same check on a deliberately bad floorplan must fail
 check-floorplan-bad:
 	@if openroad -python -exit flow/check_floorplan.py tests/cases/bad_floorplan.def flow/settings.tcl; then \
@@ -388,6 +400,7 @@ ci:
 	part xstate $(MAKE) xstate || status=1; show xstate; \
 	part gray $(MAKE) gray || status=1; show gray; \
 	part floorplan-bad $(MAKE) check-floorplan-bad || status=1; show floorplan-bad; \
+	part via-pairs-bad $(MAKE) via-pairs-bad || status=1; show via-pairs-bad; \
 	if part place $(MAKE) place; then \
 	    show place; \
 	    part early $(MAKE) -j2 -O early check-floorplan & early=$$!; \

@@ -81,9 +81,9 @@ scratch disk.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, every bench run again with the arbiter probe (`make bench-all`), the four-state reset and pointer-code checks, the flow through placement, then the early sign-off, the floorplan check, and placement and throughput goals judged on the placed database side by side (1,087 s in the last CI run, on 12a8a44, within the 20 minutes aimed at; the function checks are the longest part) |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, every bench run again with the arbiter probe (`make bench-all`), the four-state reset and pointer-code checks, the routing repair's V1 corner finder on a drawn case (`make via-pairs-bad`), the flow through placement, then the early sign-off, the floorplan check, and placement and throughput goals judged on the placed database side by side (1,087 s in the last CI run, on 12a8a44, within the 20 minutes aimed at; the function checks are the longest part) |
 | `make place` | synthesis, floorplan, power grid and placement at 850 MHz |
-| `make cts route eco gds` | the clock trees, routing, the ECO stage on the routed block, the repair of the ECO route's markers (passed on when there are none), the threshold-voltage stage and the GDS |
+| `make cts route eco gds` | the clock trees, routing, the ECO stage on the routed block, the routing repair (the nets of the ECO route's markers and of V1 cuts that face each other corner to corner under 23 nm are routed again; passed on when there are none), the threshold-voltage stage and the GDS |
 | `make views` | the hand-off views: LEF, Liberty and SDC for each mode and corner, netlist, SPEF for each corner |
 | `make image`, `make image-routed` | pictures of the placed cells and of the routed layers |
 | `make signoff` | every result from a clean checkout, then the full sign-off and the project's own checks |
@@ -148,6 +148,14 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   run). Since ac5b469 the ECO's route may take 30 iterations (12 before), since the thirteenth run's markers were
   still falling at its last ones; no run has finished with it yet. With the option, holding back 0.15 or 0.20 of M6
   (0.10 now) left global routes with overflow after 50 extra iterations.
+- The router holds V1 cuts 18 nm apart in every direction, as the technology LEF gives, while the design rule
+  manual asks 23 nm corner to corner between two cuts with 5 nm M2 end caps (V1.S.2); the VIA12 that the router
+  uses reaches 5 nm beyond its cut on M2 at both ends. The routing repair (flow/eco_drc.tcl, with the finder in
+  flow/via_pairs.tcl) holds every V1 cut of a signal wire to the cuts around it in the whole block, routes the
+  nets of each pair under 23 nm again with a 2 nm V1 obstruction between the two cuts, and stops the build when a
+  pair is left after three rounds. It does not hold the power grid's cuts to each other, nor pairs 23 nm or more
+  apart, which V1.S.3 and V1.S.4 judge where a cut has no such end cap. `make via-pairs-bad` shows the finder
+  naming the one pair under 23 nm of a drawn case and passing its two others.
 - A whole run takes about 3 h 30 min on this machine, from the twelfth run's stages: 148 s of synthesis, 227 s of
   placement, 6 min of tree, 21 min of routing stage, 43 min of two-iteration detailed routing, 8 min of ECO
   sessions, 60 min of ECO route, 10 min of Vt stage, about 15 min of GDS and views and 46 min of sign-off. The
