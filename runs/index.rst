@@ -463,3 +463,13 @@ recording sign-off run on the eighth run's build (pending list of 37a1701; 2026-
      - not run
      - not counted here
      - 2026-12-24-fourteenth-run.rst
+   * - f16eccc238aa, fifteenth run, clean checkout of 1606634 from an empty build folder
+     - as the thirteenth run; ECO route of up to 30 iterations
+     - ECO route, stopped in its fifteenth iteration with 185 markers after fourteen (2 h 57 min)
+     - +15.5 at global route after repair, -6.4 extracted before the ECO, as in the thirteenth run
+     - 0.0 at global route
+     - -39.0 and -3.1 before the ECO (253 and 69 cells), as in the thirteenth run
+     - 0
+     - 4,317 after two iterations in 56 min; 0 V1 pairs under 23 nm on the routing stage's database
+     - not counted here
+     - 2026-12-26-fifteenth-run.rst

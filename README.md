@@ -24,7 +24,10 @@ ended with 190 markers, 189 of them over the south end of data macro 2, where th
 no pin over the slew or load limits. The project's clock check there read core_clk skew 93.9 ps (limit 80) and
 insertion 325.5 ps (limit 350) at SS. The fourteenth run (runs/2026-12-24-fourteenth-run.rst) gave the resistance-aware
 option to the clock nets alone, and stopped at the routing stage's first repair; the flow routes as the
-thirteenth run did, and now gives the ECO's route up to 30 iterations.
+thirteenth run did, and now gives the ECO's route up to 30 iterations. A `make signoff` of a clean checkout of
+1606634 failed on one V1.S.2 marker (two V1 cuts under 23 nm corner to corner), a rule that the router does not
+know; the routing repair now finds such pairs in the whole block and routes their nets again (Known weaknesses).
+The fifteenth run (runs/2026-12-26-fifteenth-run.rst), a clean build of 1606634, was stopped in its ECO's route.
 
 The picture is the routed block of the twelfth run, drawn by `make image-routed` (signal layers M2 to M7 and the M8 and
 M9 straps): the four lane FIFOs fill the two ends, the data macros stand from the south edge as two pairs, and the
@@ -146,7 +149,9 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   routes for the clock nets alone, by putting their guides on those of a global route without the option, left
   5,263 overflow in the combined guides, and the routing stage's first repair stopped with GRT-0183 (fourteenth
   run). Since ac5b469 the ECO's route may take 30 iterations (12 before), since the thirteenth run's markers were
-  still falling at its last ones; no run has finished with it yet. With the option, holding back 0.15 or 0.20 of M6
+  still falling at its last ones. The fifteenth run's route repeated those counts and read 185 after fourteen
+  iterations, and was stopped there (runs/2026-12-26-fifteenth-run.rst); no run has finished with 30 iterations
+  yet. With the option, holding back 0.15 or 0.20 of M6
   (0.10 now) left global routes with overflow after 50 extra iterations.
 - The router holds V1 cuts 18 nm apart in every direction, as the technology LEF gives, while the design rule
   manual asks 23 nm corner to corner between two cuts with 5 nm M2 end caps (V1.S.2); the VIA12 that the router
@@ -155,13 +160,17 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   nets of each pair under 23 nm again with a 2 nm V1 obstruction between the two cuts, and stops the build when a
   pair is left after three rounds. It does not hold the power grid's cuts to each other, nor pairs 23 nm or more
   apart, which V1.S.3 and V1.S.4 judge where a cut has no such end cap. `make via-pairs-bad` shows the finder
-  naming the one pair under 23 nm of a drawn case and passing its two others.
-- A whole run takes about 3 h 30 min on this machine, from the twelfth run's stages: 148 s of synthesis, 227 s of
+  naming the one pair under 23 nm of a drawn case and passing its two others. In the block that a clean checkout
+  of 1606634 builds, sign-off's drc found one such pair, at (178.37, 66.79) um; no block built with the repair
+  has reached sign-off yet.
+- A whole run of the twelfth run's flow took about 3 h 30 min on this machine: 148 s of synthesis, 227 s of
   placement, 6 min of tree, 21 min of routing stage, 43 min of two-iteration detailed routing, 8 min of ECO
   sessions, 60 min of ECO route, 10 min of Vt stage, about 15 min of GDS and views and 46 min of sign-off. The
-  global router with M6 at 0.10 took 858 s for the routing stage's first session, against 442 s at 0.0. With the
-  resistance-aware global routes of the thirteenth run that session took 1,825 s (30 extra iterations to remove
-  overflow) and the ECO's route 7,720 s (thirteen iterations, 190 markers left).
+  global router with M6 at 0.10 took 858 s for the routing stage's first session, against 442 s at 0.0. The flow
+  now takes much longer, and no whole run of it has been timed: in the fifteenth run (clean checkout of 1606634,
+  empty build folder) the stages up to the ECO's route took 1 h 52 min, the routing stage's first session 1,789 s
+  and its detailed routing 3,350 s, and the ECO's route 2 h 57 min for its first fourteen iterations, of which the
+  last four took 12 to 19 minutes each, with up to sixteen more to go.
 - The ECO stage (flow/eco.tcl) repairs setup and slew at SS and hold at FF in each mode on the extracted wires,
   then strips every signal wire and routes the block again from the guides, because routing only the changed nets
   made the router take up the guides of every net beside them (3.2 million markers in its first iteration). The
