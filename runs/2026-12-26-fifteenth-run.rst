@@ -64,3 +64,28 @@ Every stage up to the ECO's route repeated the thirteenth run's figures (same ma
   11.6, 11.7 and 19.2. The route was stopped at 16:33 UTC in its fifteenth iteration, 2 h 57 min after it began,
   to free the machine for the shortened route below: at that pace its last sixteen iterations alone would have
   taken another three to five hours. The run has no routing repair, GDS, views or sign-off.
+
+A shortened ECO route and the routing repair on it
+--------------------------------------------------
+
+To reach the routing repair on this block in the time left, a copy of the flow of 8b9d197 with
+eco_route_iterations set to 4 routed the fifteenth run's ECO database (5_4_eco_shift.odb) again, at the same 14
+threads:
+
+- ECO route, 5,099 s at a peak of 40.6 GB: 34,468, 4,225, 2,809, 372 and 351 markers, the full route's first five
+  iterations. V1 finder (61 s): 0 pairs under 23 nm among 259,703 cuts of signal wires.
+- flow/eco_drc.tcl on that database, with eco_route_iterations set to 1: 351 markers on 152 nets, 0 V1 pairs;
+  150 wires stripped and routed again in 2,472 s at a peak of 43.1 GB, with 1,964 and then 799 markers; the
+  finder then read 0 pairs among 259,702 cuts of signal wires. The trial's 5_4_eco_drc.odb went no further.
+
+The pair that sign-off found in the block of 1606634 was therefore made by a later iteration of the ECO's route, or
+by the routing repair on a later route's markers; no run here has reached either. The finder has not yet met a pair
+in this block, and the repair's obstruction path has run on the small block above only.
+
+What is open
+------------
+
+- The V1.S.2 marker: the routing repair of 8b9d197 has not run on a block that holds the pair, and no block built
+  with it has reached sign-off.
+- The ECO route of 30 iterations, the Vt stage, GDS, views and full sign-off of this flow: not run to the end.
+- core_clk skew at SS (93.9 ps against 80 on the thirteenth run's ECO database) and the items of signoff/pending.

@@ -470,6 +470,7 @@ recording sign-off run on the eighth run's build (pending list of 37a1701; 2026-
      - 0.0 at global route
      - -39.0 and -3.1 before the ECO (253 and 69 cells), as in the thirteenth run
      - 0
-     - 4,317 after two iterations in 56 min; 0 V1 pairs under 23 nm on the routing stage's database
+     - 4,317 after two iterations in 56 min; 0 V1 pairs under 23 nm on the routing stage's database, on a
+       five-iteration ECO route of its database (351 markers) and after a routing repair of that route
      - not counted here
      - 2026-12-26-fifteenth-run.rst

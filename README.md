@@ -161,8 +161,11 @@ The design is placed flat, so no flat-timing script across a hierarchy is needed
   pair is left after three rounds. It does not hold the power grid's cuts to each other, nor pairs 23 nm or more
   apart, which V1.S.3 and V1.S.4 judge where a cut has no such end cap. `make via-pairs-bad` shows the finder
   naming the one pair under 23 nm of a drawn case and passing its two others. In the block that a clean checkout
-  of 1606634 builds, sign-off's drc found one such pair, at (178.37, 66.79) um; no block built with the repair
-  has reached sign-off yet.
+  of 1606634 builds, sign-off's drc found one such pair, at (178.37, 66.79) um. The finder found no pair under
+  23 nm in the fifteenth run's routing stage, in a five-iteration ECO route of its database, or after a routing
+  repair of that route, so the pair comes from a later iteration of the ECO's route or from the repair of a later
+  route; no run here has reached those, the repair's obstruction path has run on a small block only, and no block
+  built with the repair has reached sign-off.
 - A whole run of the twelfth run's flow took about 3 h 30 min on this machine: 148 s of synthesis, 227 s of
   placement, 6 min of tree, 21 min of routing stage, 43 min of two-iteration detailed routing, 8 min of ECO
   sessions, 60 min of ECO route, 10 min of Vt stage, about 15 min of GDS and views and 46 min of sign-off. The
