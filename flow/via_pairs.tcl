@@ -3,14 +3,15 @@
 # direction. The design rule manual asks more where two cuts are not aligned:
 # 23 nm corner to corner where both have a 5 nm M2 end cap (V1.S.2), which
 # every VIA12 has, and more where either has none. The router can therefore
-# leave two cuts on neighbouring M2 tracks, offset by less than a cut and a
-# half, which break V1.S.2. This finds them in a routed database so that the
+# leave two cuts on neighbouring M2 tracks, offset by 18 to 32 nm in x, which
+# break V1.S.2. This finds them in a routed database so that the
 # routing repair (eco_drc.tcl) can route their nets again; sign-off judges
 # the GDS.
 #
 # via_corner_pairs BLOCK LAYER LIMIT_DBU returns one entry for each pair of
-# cuts on LAYER, one of them on a signal wire, whose projections do not
-# overlap in either axis and whose corners stand less than LIMIT_DBU apart:
+# cuts on LAYER, one of them on a signal wire, whose projections overlap in
+# neither axis (or only touch) and whose corners stand less than LIMIT_DBU
+# apart:
 # {net_a net_b x y distance_dbu special_a special_b}, x and y being the middle
 # of the gap in database units and special_* 1 for a cut of a special net.
 # It sets ::via_pairs_cut_count and ::via_pairs_signal_cut_count to the cuts
